@@ -1,0 +1,179 @@
+Hekla-ERC design review
+=======================
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Each worked concrete cases through it step by step, recomputed its
+budgets, and reported only the faults that a failing case could show. Rows R1
+to R10 come from that review, and rows S1 to S4 from a second review of the
+same kind after the fixes, some of which replace earlier fixes. The table
+gives the fix that the specification now takes and the testbench run or flow
+run that covers each fault. A test marked planned is not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - A row pass ends in a grating of 4-pixel period, 62 records in its
+       last 16 beats. The 12 lane stages that ``pix_ready`` cannot stop
+       build a backlog of about 32 records against a 16-record queue, so
+       records are lost, or the last one is written after the hand-over at
+       cycle 24 while the matcher prefetches.
+     - serious
+     - The detector issues a run only while the records queued and the runs
+       in the lanes stay within a credit limit ``C``. The hand-over point
+       ``H`` follows from ``C``, records go only into a released buffer, and
+       the prefetch depth follows from ``H``.
+     - ``dense_end`` (planned)
+   * - R2
+     - The last beat of a pass holds five crossings and there are four
+       lanes. The fifth run issues a cycle late and its record is written at
+       cycle 16, one past the limit of 15.
+     - serious
+     - The path of a single run is at most ``16 - ceil(8 / LANES)`` cycles.
+       The divider forms only the 6-bit fraction, in three stages.
+     - ``dense_end``, with eight crossings on the last beat and an assertion
+       on the 15 cycles (planned)
+   * - R3
+     - Sixteen grating lines give 1,024 edges in 256 beats. At two records a
+       cycle into the edge list, the pass takes about 1,260 cycles instead
+       of 1,024.
+     - serious
+     - The specification states the throughput envelope (at most 32 runs in
+       any 16 consecutive beats) and the bound for a denser pass, which is
+       processed exactly but more slowly.
+     - ``workload`` with its pass cycles and matched edges, and
+       ``clustered`` (planned)
+   * - R4
+     - The map hand-over has no idle cycle, so the next tile's row pass
+       accumulates while the solver, with its single multiplier, still reads
+       the previous tile's row sums.
+     - serious
+     - At each pass end the five sums are copied into a solver input set and
+       cleared in the same cycle. A busy solver holds the copy, as completed
+       by S2.
+     - ``workload``, back-to-back tiles with different shifts and
+       magnifications (planned)
+   * - R5
+     - Passes are paired by count alone. A spurious ``map_last`` at word
+       511, or a core reset in mid-pass, shifts the map passes by one for
+       good, and row edges are matched against column maps with no flag.
+     - serious
+     - Both streams carry a 2-bit pass tag, and passes pair by tag. A pass
+       without a partner is dropped and counted, and the result is marked
+       invalid, which S4 makes sticky.
+     - ``framing``, ``core_reset`` (planned)
+   * - R6
+     - A core reset alone returns the core to the reset configuration
+       (threshold 150) while the APB side still reads back the values
+       written. An APB reset alone does the reverse, and nothing sends the
+       image again.
+     - serious
+     - After ``rst_n`` the core requests the whole image and holds
+       ``pix_ready`` and ``map_ready`` low until it arrives. After
+       ``presetn`` the APB side sends its reset image.
+     - ``core_reset``, ``apb_reset``, ``reset_cdc`` (planned)
+   * - R7
+     - The threshold changes from 150 to 100 between passes P and P+1. The
+       last runs of P are selected at 150 but fitted with 100, an error of
+       1.25 pixels with no flag, and the matcher applies a new gate about a
+       pass late.
+     - serious
+     - The core snapshots the configuration at the first beat of each pass.
+       The threshold travels with each run, and the gate with the edge list
+       to the matcher.
+     - ``config_change`` (planned)
+   * - R8
+     - With the counters in the ``pclk`` domain behind a handshake of about
+       60 ns an event, a pass that drops 76 records past 1,024 shows about 4,
+       and three line-end drops in one cycle count as one.
+     - serious
+     - The counters count in ``clk``, take several events a cycle and
+       saturate. The APB side reads a snapshot, taken by request and
+       acknowledge.
+     - ``drops``, ``apb`` (planned)
+   * - R9
+     - The run 120, 120, 180, 120, 140, 120 at threshold 150 gives
+       ``D = 0``, and a fit beyond its run wraps the 7.6-bit position to the
+       far end of the line.
+     - minor
+     - A run with ``D = 0`` or a fit outside its run is dropped and counted
+       as a fit drop. The first fix, which kept only the crossing pair, was
+       replaced by S1.
+     - ``drops`` (planned)
+   * - R10
+     - The A_DIN hold at the slow corner is 1.05 to 1.22 ns, not 0.85 ns. It
+       would take about 0.44 ns of hold cells on each of 384 pins, and in
+       the ECO about three buf_2 a pin, 2.4% of the 6% change bound.
+     - minor
+     - The SRAM clock pins hang on an early branch of the tree and arrive
+       0.6 to 0.8 ns before the registers' mean at the slow corner. The ECO
+       reports swaps of withdrawn cells apart from other changes.
+     - first full layout pass, the clock tree record in ``runs/`` with the
+       SRAM clock arrival and the hold cells on the SRAM pins (planned)
+   * - suggestion
+     - Bar the delay cells, buf_1 and inv_1 from the frozen flow, so that
+       the kit update finds nothing to swap.
+     - none
+     - Not taken. The frozen design is signed off with the kit as installed,
+       so the ECO meets real withdrawn cells, and the early SRAM clock of
+       R10 keeps the delay cells few.
+     - none
+   * - S1
+     - The range check kept only fits within the crossing pair
+       (``2 <= x <= 3``) and dropped good edges. The run 0, 0, 0, 170, 255,
+       255 at threshold 150 fits at ``x = 3.08``, and the blurred edge 3, 20,
+       75, 152, 220, 248 at 3.06. A straight feature edge has the same phase
+       on every line, so whole edges vanished, and ``x = 3`` exactly
+       overflowed the 6-bit fraction.
+     - serious
+     - Any crossing within its six-pixel run is kept. The integer part comes
+       from comparing ``N`` with multiples of ``D`` and the fraction from the
+       three-stage divider (the specification, Fitter).
+     - ``drops``, range cases (planned)
+   * - S2
+     - The next tile's row sums could overwrite the solver's inputs while it
+       was still solving. A sparse row pass after a dense column pass copies
+       its sums three cycles after the solver starts. The solver budget of
+       2,048 cycles was wrong too, because column passes can end about 1,030
+       cycles apart.
+     - serious
+     - Each pass-end copy waits while the solver holds that set. The solver
+       releases both sets within 1,000 cycles of the column pass's copy.
+     - ``backpressure`` with the ``sparse_stall`` case (planned)
+   * - S3
+     - Sparse and blank passes escaped the back-pressure, so an edge list
+       could be handed over before it was written. With the map stalled
+       during map pass 0, a blank pixel pass 1 and a pass 2 with four edges
+       for buffer 0 have all their beats accepted, and the hand-over at
+       ``H`` finds no records written.
+     - serious
+     - The last beat of a pass is not accepted until the matcher has
+       released that pass's edge-list buffer.
+     - ``backpressure`` with the ``sparse_stall`` case (planned)
+   * - S4
+     - After a tag mismatch the streams could realign on the wrong tiles and
+       report valid results, for example after a core reset while the map
+       source continues, because a skipped tile moves the tags by two.
+     - serious
+     - Any synchronisation fault (framing, tag, unpaired pass, or a first
+       tag other than 0) sets the sticky flag SYNC_LOST. Every later result
+       is marked invalid until a core reset restarts both sources.
+     - ``framing`` (planned)
+
+The reviewers found no fault in these items:
+
+- the numerator and denominator of the fit against the reference
+- the coverage of the nine candidates by the 16-pixel map window
+- the fit of the macro pairs, their channels and the map corridor in the
+  quadrants of the outline
+- the pin counts
+- the port budgets
+- static IR drop and current density
+- the widths of the 36-bit sums
+- the scan plan

@@ -1,0 +1,787 @@
+Hekla-ERC interface
+===================
+
+The block ``hekla_erc`` takes image tiles on the pixel stream and the
+rendered database edge map on the map stream, and returns one result word a
+tile on the result stream. The three streams are valid/ready interfaces on
+the core clock ``clk`` (115 MHz, 8.695 ns). Configuration, status and event
+counters are reached through an APB3 slave on ``pclk`` (50 MHz, 20 ns), which
+is asynchronous to ``clk``. Each clock has its own active-low reset. The
+function, the arithmetic and the internal formats are given in the
+specification.
+
+The parameter ``LANES`` (fitter lanes, default 4, legal 3 to 6) changes no
+port. It changes only how long ``pix_ready`` stays low after a beat with
+many crossings.
+
+Ports
+-----
+
+The module header lists the ports in the order of the tables. The reset
+value is the value while the port's own domain is in reset. A dash marks an
+input or an output without a defined reset value.
+
+Pixel stream:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 7 7 8 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - reset
+     - meaning
+   * - ``pix_valid``
+     - in
+     - 1
+     - ``clk``
+     - \-
+     - the source offers a beat
+   * - ``pix_data``
+     - in
+     - 64
+     - ``clk``
+     - \-
+     - eight pixels, pixel ``k`` of the beat in bits ``8k+7:8k``
+   * - ``pix_pass``
+     - in
+     - 2
+     - ``clk``
+     - \-
+     - pass tag
+   * - ``pix_last``
+     - in
+     - 1
+     - ``clk``
+     - \-
+     - last beat of the pass (beat 1,023)
+   * - ``pix_ready``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - the block takes the beat, driven from a register
+
+Map write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 7 7 8 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - reset
+     - meaning
+   * - ``map_valid``
+     - in
+     - 1
+     - ``clk``
+     - \-
+     - the source offers a map word
+   * - ``map_data``
+     - in
+     - 64
+     - ``clk``
+     - \-
+     - eight map bytes, byte ``k`` for pixel ``k`` of the matching beat
+   * - ``map_pass``
+     - in
+     - 2
+     - ``clk``
+     - \-
+     - pass tag
+   * - ``map_last``
+     - in
+     - 1
+     - ``clk``
+     - \-
+     - last word of the pass (word 1,023)
+   * - ``map_ready``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - the block takes the word, driven from a register
+
+Result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 7 7 8 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - reset
+     - meaning
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - a result word is offered
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - \-
+     - result word
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - \-
+     - the sink takes the result word
+
+APB3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 7 7 8 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - reset
+     - meaning
+   * - ``apb_psel``
+     - in
+     - 1
+     - ``pclk``
+     - \-
+     - slave select
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``pclk``
+     - \-
+     - access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - \-
+     - 1 for a write, 0 for a read
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - \-
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - \-
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - \-
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - 0
+     - high whenever the APB side is out of reset
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - \-
+     - error response
+
+Clocks and resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 7 7 8 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - reset
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - \-
+     - \-
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - \-
+     - core reset, active low, released in ``clk``
+   * - ``pclk``
+     - in
+     - 1
+     - \-
+     - \-
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - \-
+     - APB reset, active low, released in ``pclk``
+
+Test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 7 7 8 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - reset
+     - meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - \-
+     - \-
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - \-
+     - \-
+     - bypasses the reset synchronisers
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - \-
+     - chain inputs, bits 6:0 on ``clk`` and bit 7 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - \-
+     - chain outputs, bits 6:0 on ``clk`` and bit 7 on ``pclk``
+
+Streams
+-------
+
+Handshake
+~~~~~~~~~
+
+A beat is transferred at each rising edge of ``clk`` at which valid and
+ready are both high. A source may leave gaps (valid low) anywhere in a pass.
+``pix_ready`` and ``map_ready`` come from registers and do not depend on the
+same cycle's valid.
+
+Passes and beats
+~~~~~~~~~~~~~~~~
+
+Each 128 x 64-pixel tile is sent twice on the pixel stream, as a row pass
+followed by a column pass, and every pass is exactly 1,024 beats. A row pass
+carries the 64 lines ``y = 0`` to 63, each in 16 beats with ``x``
+ascending. A column pass carries the 128 lines ``x = 0`` to 127, each in 8
+beats with ``y`` ascending. Beat ``j`` of a line carries pixels ``8j`` to
+``8j+7`` of that line as 8-bit unsigned values, pixel ``8j+k`` in bits
+``8k+7:8k`` of ``pix_data``.
+
+The map stream carries the rendered edge map of the same pass in the same
+order. Map word ``w`` of a pass covers the pixels of pixel beat ``w``, and
+byte ``k`` of ``map_data`` belongs to pixel ``8j+k``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 7
+     - valid, a database edge lies in this pixel
+   * - 6
+     - polarity, 1 for rising (dark to bright along the line) and 0 for
+       falling
+   * - 5:0
+     - offset of the edge within the pixel, in 1/64 pixel
+
+Both streams mark beat 1,023 of a pass with ``pix_last`` or ``map_last`` and
+hold the pass tag on ``pix_pass`` or ``map_pass`` for the whole pass. The tag
+is the pass number modulo 4, counted from 0 after a core reset. Bit 0 is
+therefore set on a column pass, and a tile is a row pass with an even tag
+followed by the column pass with the next tag. The core pairs each pixel
+pass with the map pass of the same tag. The two streams are not otherwise
+tied to each other, and either can run ahead of the other until the buffer
+that its next pass needs is still in use.
+
+Flow control
+~~~~~~~~~~~~
+
+The two ready signals are low in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - case
+     - ``pix_ready``
+     - ``map_ready``
+   * - core reset, until its synchroniser releases the core
+     - low
+     - low
+   * - after a core reset, until the configuration image has arrived in the
+       core
+     - low
+     - low
+   * - first beat of a pass while ENABLE is clear in the core's image (a
+       pass in progress always completes)
+     - low
+     - low
+   * - after a beat with ``n`` runs, for ``ceil(n / LANES) - 1`` cycles
+     - low
+     -
+   * - the records queued in the edge writer and the runs in the fitter
+       lanes have reached the credit limit ``C``
+     - low
+     -
+   * - last beat of a pass, until the matcher has released that pass's
+       edge-list buffer
+     - low
+     -
+   * - the map buffer of the pass (tag bit 0) still holds an earlier pass
+       that the matcher has not released
+     -
+     - low
+   * - result queue full, or a solver input set still in use, once the
+       stall has reached the edge writer or the map buffers
+     - low
+     - low
+
+Runs, credits and ``C`` are defined in the specification (Crossing
+detection, Edge records and the edge list, Pipeline and latency). Within the
+limit given under Throughput envelope, the block sustains one pass every
+1,024 cycles.
+
+Result stream
+~~~~~~~~~~~~~
+
+``res_valid`` is high while the two-entry result queue holds a result, and
+the oldest result stays on ``res_data`` until it is taken. ``res_ready`` can
+be held low for any time. The queue then fills, the solver stalls and both
+ready signals fall as above, so no result is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 19:0
+     - ``sx``, x shift, signed, 1/1024 pixel
+   * - 39:20
+     - ``sy``, y shift, signed, 1/1024 pixel
+   * - 59:40
+     - ``m``, magnification error, signed, 2^-24
+   * - 60
+     - degenerate tile, ``sx``, ``sy`` and ``m`` are zero
+   * - 61
+     - invalid, a synchronisation fault has occurred since the last core
+       reset
+   * - 63:62
+     - tile number modulo 4, counted from 0 after a core reset
+
+The values and their saturation are defined in the specification (Solver).
+
+APB3 slave
+----------
+
+The slave inserts no wait states. Every transfer completes in the first
+cycle of its access phase with ``apb_pready`` high, except while the APB
+reset lasts, when ``apb_pready`` is low and no transfer completes. ``apb_paddr`` is a byte
+address, and bits 1:0 are ignored. ``apb_pslverr`` is high in the access
+phase of an access to an address outside the register map, and of a write to
+a read-only register (STATUS or a COUNTER), which changes nothing. A read of
+SNAPSHOT returns 0 without an error. Bits outside the fields read 0 and are
+ignored on a write.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 7 17 6 9 37
+
+   * - address
+     - register
+     - bits
+     - field
+     - access
+     - reset
+     - function
+   * - 0x000
+     - CTRL
+     - 0
+     - ENABLE
+     - rw
+     - 0
+     - passes start only while set in the core's image
+   * - 0x004
+     - THRESHOLD
+     - 7:0
+     - THRESHOLD
+     - rw
+     - 150 (0x96)
+     - crossing threshold, 8-bit intensity
+   * - 0x008
+     - GATE
+     - 8:0
+     - GATE
+     - rw
+     - 128 (0x080)
+     - outlier gate, 1/64 pixel
+   * - 0x00C
+     - STATUS
+     - 0
+     - SYNC_LOST
+     - ro
+     - 0
+     - a synchronisation fault since the last core reset, from the last
+       snapshot
+   * -
+     -
+     - 1
+     - CONFIG_BUSY
+     - ro
+     - 0
+     - live, an image transfer is in flight or pending
+   * -
+     -
+     - 2
+     - SNAPSHOT_BUSY
+     - ro
+     - 0
+     - live, a counter snapshot has been requested and has not arrived
+   * -
+     -
+     - 3
+     - CORE_CONFIGURED
+     - ro
+     - 0
+     - the core holds a configuration image, from the last snapshot
+   * - 0x010
+     - SNAPSHOT
+     - \-
+     - \-
+     - wo
+     - \-
+     - a write of any value requests a counter snapshot, ignored while
+       SNAPSHOT_BUSY is set, reads 0
+   * - 0x020 + 4i
+     - COUNTER i (i = 0 to 8)
+     - 15:0
+     - \-
+     - ro
+     - 0
+     - counter ``i`` from the last snapshot
+
+Reads have no side effect. The counters are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 22 60
+
+   * - i
+     - address
+     - name
+     - event counted
+   * - 0
+     - 0x020
+     - TILES
+     - result entered into the result queue
+   * - 1
+     - 0x024
+     - LINE_DROPS
+     - run dropped because it leaves its line
+   * - 2
+     - 0x028
+     - FIT_DROPS
+     - run dropped by the fitter
+   * - 3
+     - 0x02C
+     - OVERFLOW_DROPS
+     - record past the 1,024th of a pass
+   * - 4
+     - 0x030
+     - FRAMING_ERRORS
+     - framing error on the pixel or the map stream
+   * - 5
+     - 0x034
+     - TAG_ERRORS
+     - tag error on the pixel or the map stream
+   * - 6
+     - 0x038
+     - UNPAIRED
+     - map pass dropped by the pairing
+   * - 7
+     - 0x03C
+     - UNMATCHED
+     - record with no counting candidate
+   * - 8
+     - 0x040
+     - OUTLIERS
+     - winner beyond the outlier gate
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+CTRL, THRESHOLD and GATE read back the values written. The core works from
+its own copy, the configuration image, which holds ENABLE, THRESHOLD and GATE
+and is always copied whole from the APB side by a handshake between the
+clocks. A write to any of the three registers starts a transfer, or marks one
+pending if a transfer is in flight. The pending transfer starts when the one
+in flight ends and carries the registers as they are at that moment, so
+several writes made during one transfer reach the core together. CONFIG_BUSY
+is set while a transfer is in flight or pending.
+
+The core snapshots its image when the first beat of each pixel pass is
+accepted, and the whole pass uses that snapshot. The threshold selects and
+fits the pass's crossings and the gate judges the pass's matches, however
+late they are processed. A pass on either stream starts only while ENABLE is
+set, and a pass in progress always completes. To make a value apply from a
+given pass, software writes it and waits until CONFIG_BUSY reads 0 before the
+pass's first beat is sent.
+
+Counters and snapshot
+~~~~~~~~~~~~~~~~~~~~~
+
+The nine counters count in the ``clk`` domain. Each is 16 bits wide,
+saturates at 65,535 and counts every event of a cycle, including several
+events in the same cycle. They are cleared only by a core reset.
+
+Software reads them through a snapshot. A write to SNAPSHOT sets
+SNAPSHOT_BUSY, and the core then copies all nine counters and the flags
+SYNC_LOST and CORE_CONFIGURED in one ``clk`` cycle. The copy takes the
+counter values from before that cycle's increments, so an event counted in
+the copy cycle appears in the next snapshot. When the copy has reached the
+APB side, SNAPSHOT_BUSY clears, and the COUNTER registers and STATUS bits 0
+and 3 hold the new values until the next snapshot.
+
+Port timing
+-----------
+
+The budgets apply in the functional mode. Each delay is the largest delay
+outside the block, measured from the edge of the port's clock, and the
+smallest is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 25 9 13 13
+
+   * - interface
+     - ports
+     - side
+     - clock
+     - input delay
+     - output delay
+   * - pixel stream
+     - ``pix_*``
+     - west
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+   * - map write
+     - ``map_*``
+     - inner edges of the notch, near the inner corner
+     - ``clk``
+     - 3.1 ns
+     - 3.1 ns
+   * - result
+     - ``res_*``
+     - east
+     - ``clk``
+     - 4.8 ns
+     - 4.8 ns
+   * - APB3
+     - ``apb_*``
+     - south
+     - ``pclk``
+     - 9 ns
+     - 9 ns
+   * - clocks and resets
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - south, below the inner corner
+     - \-
+     - \-
+     - \-
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - \-
+     - \-
+     - \-
+
+The clock inputs are driven by sg13g2_buf_8 and every other input by
+sg13g2_buf_4. Every output drives 10 fF, except the result outputs, which
+drive 20 fF.
+
+Synchronisation faults
+----------------------
+
+Each stream has an expected tag, 0 after a core reset and one more (modulo 4)
+after each pass. These events are synchronisation faults:
+
+- A framing error is a ``pix_last`` on a beat other than beat 1,023 of the
+  pass, or a beat 1,023 without ``pix_last``, and the same on the map stream.
+  The pass ends at the beat with the last flag or at beat 1,023, whichever
+  comes first. It is counted in FRAMING_ERRORS.
+- A tag error is a first beat of a pass whose tag differs from the expected
+  tag, or a tag that changes within a pass. The first pass after a core
+  reset must therefore carry tag 0. It is counted in TAG_ERRORS.
+- An unpaired pass is found when the oldest completed pixel pass and the
+  oldest completed map pass have different tags. The map pass is then
+  dropped without a match and counted in UNPAIRED, and the pixel pass waits
+  for the next map pass.
+
+Any of them sets SYNC_LOST, which stays set until a core reset, and every
+later result has its invalid bit set. Both streams keep flowing, so a faulty
+source cannot deadlock the block. The streams cannot be realigned from their
+tags alone, because a skipped tile moves the tags by two.
+
+Contention and ordering
+-----------------------
+
+These are the cases in which two requests meet on one buffer, register or
+counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - A pixel pass must write the edge-list buffer that the matcher still
+       holds for the pass two before it.
+     - The edge writer holds its records, the credits stop the detector and
+       ``pix_ready`` falls. The last beat of the pass is not accepted until
+       the matcher has released the buffer, so the hand-over always finds
+       the whole pass written, even for a pass with few or no records.
+   * - A map pass is offered for a map buffer that the matcher still holds.
+     - ``map_ready`` stays low until the buffer is released, after the
+       matcher's last read of the earlier pass or when that pass is dropped
+       as unpaired.
+   * - A pass ends while the solver still holds the input set of its kind
+       (row or column).
+     - The copy of the pass's sums waits and the matcher stalls. The solver
+       releases both sets within 1,000 cycles of the column pass's copy.
+   * - The result queue is full.
+     - The solver stalls and the stall backs up to both ready signals. No
+       result is lost.
+   * - CTRL, THRESHOLD or GATE is written while an image transfer is in
+       flight.
+     - A transfer is marked pending and starts when the one in flight ends,
+       with the register values of that moment. Each pass uses the image
+       that the core holds when its first beat is accepted.
+   * - The first beat of a pass is accepted while an image transfer is in
+       flight.
+     - The order is free, because the image arrives at a point that is not
+       fixed relative to the streams. The pass takes the old image or the
+       new one.
+   * - A counter is incremented in the cycle in which the snapshot copies it.
+     - The snapshot holds the value before the increment, and the next
+       snapshot includes it.
+   * - Several events for one counter in one cycle, such as framing errors on
+       both streams.
+     - Every event is counted.
+   * - SNAPSHOT is written while SNAPSHOT_BUSY is set.
+     - The write is ignored without an error, and the snapshot in progress
+       completes.
+   * - An APB transfer is started during the APB reset.
+     - It does not complete while ``apb_pready`` is low.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through a two-stage synchroniser of
+its own clock. Each must be held low for at least 40 ns (two ``pclk``
+periods), so that the other side of each handshake between the clocks sees
+it before it ends.
+
+A core reset alone clears the pipelines, the buffer states, the sums, the
+result queue, the counters, SYNC_LOST, the tile number and the expected
+tags, and marks the configuration as missing. Results in the queue and
+passes in progress are lost. After the reset, the core requests the whole
+configuration image and keeps both ready signals low until it has arrived.
+Both sources must restart at the first beat of a pass with tag 0. The APB
+side keeps working and keeps its registers and its last snapshot, so
+COUNTER and STATUS bits 0 and 3 show values from before the reset until the
+next snapshot.
+
+An APB reset alone returns the registers to their reset values and clears
+the counter snapshot, and ``apb_pready`` is low while it lasts. After the
+reset, the APB side sends its reset image. The core finishes the pass in
+progress and takes the reset image at the next pass. Because the reset image
+has ENABLE clear, no further pass starts on either stream until software
+sets ENABLE again.
+
+When both resets are asserted, together or overlapping, the core ends up
+holding the APB side's reset image in every order of release. The core asks
+for the image after its own reset, and the APB side answers with its
+registers, which hold their reset values. Both ready signals stay low until
+software sets ENABLE and that image has arrived.
+
+If ``rst_n`` interrupts a configuration transfer, the core requests the
+whole image again, so the configuration in use equals the read-back. If ``presetn`` interrupts it, the
+reset image follows and the core holds it from the next pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - port
+     - during ``rst_n``
+     - after ``rst_n``
+     - during ``presetn``
+     - after ``presetn``
+   * - ``pix_ready``, ``map_ready``
+     - low
+     - low until the image has arrived
+     - unaffected
+     - low at the next first beat until ENABLE is set
+   * - ``res_valid``
+     - low
+     - low until the next result
+     - unaffected
+     - unaffected
+   * - ``apb_pready``
+     - high
+     - high
+     - low
+     - high
+   * - APB registers
+     - as written
+     - as written, old snapshot
+     - reset values
+     - reset values, snapshot cleared
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flip-flop. There are eight chains, stitched after
+synthesis from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold ``clk``
+flip-flops and chain 7 holds ``pclk`` flip-flops, so no chain crosses a clock
+domain and no lockup latch is needed. In the RTL, ``scan_out`` is tied low.
+Both clocks run at 25 MHz in the scan shift mode.
+
+``scan_en`` selects the shift path and drives the test enable of every clock
+gate, so gated flip-flops shift with the others. ``test_mode`` bypasses both
+reset synchronisers, so that ``rst_n`` and ``presetn`` reach the flip-flops
+directly. Both are held low in functional operation.
