@@ -1,0 +1,709 @@
+import argparse
+import math
+import random
+import statistics
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import hekla_model as model
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+WIDTH = 128
+HEIGHT = 64
+CENTRE_X = 64.0
+CENTRE_Y = 32.0
+MARGIN = 0.15
+SHARP = 0.4
+DEFAULT_GATE = 128
+
+
+# geometry of one tile
+
+@dataclass
+class Transform:
+    shift_x: float = 0.0
+    shift_y: float = 0.0
+    magnification: float = 0.0
+
+    def image(self, axis, value):
+        if axis == "x":
+            return CENTRE_X + (1 + self.magnification) * (value - CENTRE_X) + self.shift_x
+        return CENTRE_Y + (1 + self.magnification) * (value - CENTRE_Y) + self.shift_y
+
+    def source(self, axis, value):
+        if axis == "x":
+            return CENTRE_X + (value - self.shift_x - CENTRE_X) / (1 + self.magnification)
+        return CENTRE_Y + (value - self.shift_y - CENTRE_Y) / (1 + self.magnification)
+
+    def place(self, estimate, axis, rng):
+        # Puts an edge and its image into one gap between pixel centres, so that every
+        # line sees the same side of the edge in the image and in the map. The image is
+        # spread evenly about the middle of the gap, because the six-pixel fit pulls
+        # toward that middle and an uneven spread would bias the solved shift.
+        displacement = self.image(axis, estimate) - estimate
+        spread = 0.49 - MARGIN - abs(displacement)
+        if spread < 0.03:
+            raise ValueError(f"shift too large to align an edge at {estimate:.2f}")
+        middle = math.floor(estimate) + 0.5
+        return self.source(axis, middle + (2 * rng.random() - 1) * spread)
+
+
+@dataclass
+class Rectangle:
+    x1: float
+    x2: float
+    y1: float
+    y2: float
+    level: int
+    blur: float
+
+
+@dataclass
+class Checker:
+    x_edges: list
+    y_edges: list
+    x_sign: int
+    y_sign: int
+
+
+def coverage(centre, low, high, width):
+    overlap = min(centre + width / 2, high) - max(centre - width / 2, low)
+    return max(0.0, overlap) / width
+
+
+def band_average(centre, edges, first_sign, width):
+    low = centre - width / 2
+    high = centre + width / 2
+    total = 0.0
+    sign = first_sign
+    start = -math.inf
+    for edge in edges + [math.inf]:
+        overlap = min(high, edge) - max(low, start)
+        if overlap > 0:
+            total += sign * overlap
+        sign = -sign
+        start = edge
+    return total / width
+
+
+def band_sign(position, edges, first_sign):
+    crossed = sum(1 for edge in edges if edge <= position)
+    return first_sign if crossed % 2 == 0 else -first_sign
+
+
+class Tile:
+    def __init__(self, transform, background):
+        self.transform = transform
+        self.background = background
+        self.rectangles = []
+        self.checker = None
+        self.checker_levels = None
+        self.blur = 2.5
+        self.image = None
+        self.row_edges = [[] for _ in range(HEIGHT)]
+        self.column_edges = [[] for _ in range(WIDTH)]
+
+    def clean_field(self):
+        values = [[float(self.background)] * WIDTH for _ in range(HEIGHT)]
+        image = self.transform.image
+        for shape in self.rectangles:
+            x1, x2 = image("x", shape.x1), image("x", shape.x2)
+            y1, y2 = image("y", shape.y1), image("y", shape.y2)
+            across = [coverage(x, x1, x2, shape.blur) for x in range(WIDTH)]
+            down = [coverage(y, y1, y2, shape.blur) for y in range(HEIGHT)]
+            amplitude = shape.level - self.background
+            for y in range(HEIGHT):
+                if down[y] == 0:
+                    continue
+                row = values[y]
+                for x in range(WIDTH):
+                    if across[x]:
+                        row[x] += amplitude * across[x] * down[y]
+
+        if self.checker:
+            dark, bright = self.checker_levels
+            middle = (dark + bright) / 2
+            half = (bright - dark) / 2
+            x_edges = [image("x", edge) for edge in self.checker.x_edges]
+            y_edges = [image("y", edge) for edge in self.checker.y_edges]
+            across = [band_average(x, x_edges, self.checker.x_sign, self.blur) for x in range(WIDTH)]
+            down = [band_average(y, y_edges, self.checker.y_sign, self.blur) for y in range(HEIGHT)]
+            for y in range(HEIGHT):
+                values[y] = [middle + half * across[x] * down[y] for x in range(WIDTH)]
+        return values
+
+    def render(self, rng, thresholds, noise=2):
+        # Noise is never allowed to move a pixel across a threshold the tile is sent
+        # with, because a flat region near the threshold would otherwise break into
+        # crossings that no database edge explains.
+        self.image = []
+        for row in self.clean_field():
+            pixels = []
+            for value in row:
+                clean = min(255, max(0, math.floor(value + 0.5)))
+                noisy = min(255, max(0, clean + rng.randrange(2 * noise + 1) - noise))
+                if any((noisy >= t) != (clean >= t) for t in thresholds):
+                    noisy = clean
+                pixels.append(noisy)
+            self.image.append(pixels)
+        self.collect_edges()
+
+    def collect_edges(self):
+        for shape in self.rectangles:
+            rising = int(shape.level > self.background)
+            for y in range(HEIGHT):
+                if shape.y1 < y < shape.y2:
+                    self.row_edges[y] += [(shape.x1, rising), (shape.x2, 1 - rising)]
+            for x in range(WIDTH):
+                if shape.x1 < x < shape.x2:
+                    self.column_edges[x] += [(shape.y1, rising), (shape.y2, 1 - rising)]
+
+        if self.checker:
+            pattern = self.checker
+            for y in range(HEIGHT):
+                sign = band_sign(y, pattern.y_edges, pattern.y_sign)
+                for k, edge in enumerate(pattern.x_edges):
+                    after = pattern.x_sign * (-1) ** (k + 1) * sign
+                    self.row_edges[y].append((edge, int(after > 0)))
+            for x in range(WIDTH):
+                sign = band_sign(x, pattern.x_edges, pattern.x_sign)
+                for k, edge in enumerate(pattern.y_edges):
+                    after = pattern.y_sign * (-1) ** (k + 1) * sign
+                    self.column_edges[x].append((edge, int(after > 0)))
+
+    def paint_row(self, y, x, values, edges=()):
+        self.image[y][x:x + len(values)] = list(values)
+        self.row_edges[y] += list(edges)
+
+    def paint_column(self, x, y, values, edges=()):
+        for k, value in enumerate(values):
+            self.image[y + k][x] = value
+        self.column_edges[x] += list(edges)
+
+    def pixel_words(self, column):
+        if column:
+            lines = [[self.image[y][x] for y in range(HEIGHT)] for x in range(WIDTH)]
+        else:
+            lines = self.image
+        return pack_lines(lines)
+
+    def map_words(self, column):
+        edges = self.column_edges if column else self.row_edges
+        length = HEIGHT if column else WIDTH
+        lines = []
+        for line_edges in edges:
+            line = [0] * length
+            for position, polarity in line_edges:
+                code = math.floor(64 * position + 0.5)
+                pixel = code >> 6
+                if not 0 <= pixel < length:
+                    continue
+                if line[pixel]:
+                    raise ValueError("two database edges fall into one pixel")
+                line[pixel] = 0x80 | (polarity << 6) | (code & 63)
+            lines.append(line)
+        return pack_lines(lines)
+
+
+def pack_lines(lines):
+    words = []
+    for line in lines:
+        for start in range(0, len(line), 8):
+            words.append(sum(value << (8 * k) for k, value in enumerate(line[start:start + 8])))
+    return words
+
+
+# databases
+
+def spaced_edges(rng, start, stop, spacing, transform, axis, aligned):
+    edges = []
+    position = start + rng.random() * spacing[0]
+    while position < stop:
+        edges.append(transform.place(position, axis, rng) if aligned else position)
+        position = edges[-1] + spacing[0] + rng.random() * (spacing[1] - spacing[0])
+    return edges
+
+
+def checker_tile(rng, transform, aligned=True):
+    dark = 20 + rng.randrange(21)
+    bright = 200 + rng.randrange(31)
+    tile = Tile(transform, dark)
+    tile.blur = 2.0 + rng.random()
+    tile.checker_levels = (dark, bright)
+    tile.checker = Checker(
+        x_edges=spaced_edges(rng, -6.0, WIDTH + 6.0, (4.0, 7.0), transform, "x", aligned),
+        y_edges=spaced_edges(rng, -6.0, HEIGHT + 6.0, (4.0, 7.0), transform, "y", aligned),
+        x_sign=rng.choice((-1, 1)),
+        y_sign=rng.choice((-1, 1)),
+    )
+    threshold = (dark + bright + 1) // 2
+    tile.render(rng, [threshold])
+    return tile, threshold
+
+
+def edge(value, transform, axis, rng, aligned):
+    return transform.place(value, axis, rng) if aligned else value
+
+
+def add_rectangle(tile, rng, box, level, blur, aligned=True):
+    x1, x2, y1, y2 = box
+    transform = tile.transform
+    tile.rectangles.append(Rectangle(
+        edge(x1, transform, "x", rng, aligned), edge(x2, transform, "x", rng, aligned),
+        edge(y1, transform, "y", rng, aligned), edge(y2, transform, "y", rng, aligned),
+        level, blur))
+
+
+def scatter_rectangles(tile, rng, region, count, aligned=True, blur=2.5, gap=3.5):
+    x_low, x_high, y_low, y_high = region
+    boxes = []
+    attempts = 0
+    while len(boxes) < count and attempts < 5000:
+        attempts += 1
+        width = 5 + rng.random() * 14
+        height = 5 + rng.random() * 10
+        x1 = x_low + rng.random() * max(0.0, x_high - x_low - width)
+        y1 = y_low + rng.random() * max(0.0, y_high - y_low - height)
+        box = (x1, x1 + width, y1, y1 + height)
+        if any(box[0] < other[1] + gap and other[0] < box[1] + gap
+               and box[2] < other[3] + gap and other[2] < box[3] + gap for other in boxes):
+            continue
+        boxes.append(box)
+    for box in boxes:
+        add_rectangle(tile, rng, box, 200 + rng.randrange(31), blur, aligned)
+
+
+def grating(tile, rng, y1, y2, level=215, x_first=0.5, aligned=True):
+    for k in range(WIDTH // 4):
+        left = x_first + 4 * k
+        add_rectangle(tile, rng, (left, left + 2, y1, y2), level, SHARP, aligned)
+
+
+# streams
+
+def pass_beats(words, tag, last_at=(1023,)):
+    return [(tag, int(k in last_at), word) for k, word in enumerate(words)]
+
+
+@dataclass
+class Segment:
+    pixel: list = field(default_factory=list)
+    maps: list = field(default_factory=list)
+    configs: list = field(default_factory=list)
+    truths: list = field(default_factory=list)
+    outcome: object = None
+
+    def add_tile(self, tile, tag=0, configs=((150, DEFAULT_GATE), (150, DEFAULT_GATE)),
+                 pixel_last=None, map_last=None):
+        for column in (0, 1):
+            pass_tag = (tag + column) & 3
+            self.pixel += pass_beats(tile.pixel_words(column), pass_tag,
+                                     (pixel_last or {}).get(column, (1023,)))
+            self.maps += pass_beats(tile.map_words(column), pass_tag,
+                                    (map_last or {}).get(column, (1023,)))
+            self.configs.append(configs[column])
+        self.truths.append(tile.transform)
+
+
+def peak_crossings(beats, tag, threshold):
+    per_beat = [0] * len(beats)
+    for crossing in model.detect_pass(beats, tag, threshold):
+        per_beat[crossing.beat] += 1
+    window = max(sum(per_beat[k:k + 16]) for k in range(len(per_beat) - 15))
+    return max(per_beat), window
+
+
+# cases
+
+def workload(rng):
+    segment = Segment()
+    for number in range(8):
+        transform = Transform(
+            shift_x=round(rng.uniform(-0.2, 0.2), 3),
+            shift_y=round(rng.uniform(-0.2, 0.2), 3),
+            magnification=round(rng.uniform(-0.0015, 0.0015), 5),
+        )
+        tile, threshold = checker_tile(rng, transform)
+        segment.add_tile(tile, tag=2 * number, configs=[(threshold, DEFAULT_GATE)] * 2)
+    return [segment], []
+
+
+def dense_end(rng):
+    transform = Transform(0.21, -0.14, 0.0012)
+    tile = Tile(transform, 28)
+    scatter_rectangles(tile, rng, (2, 118, 2, 50), 9)
+    grating(tile, rng, 62.5, 66.0, x_first=0.5)
+    for y in (54, 56, 58, 60):
+        add_rectangle(tile, rng, (126.5, 130.0, y - 0.5, y + 0.5), 222, SHARP)
+    tile.render(rng, [125])
+
+    segment = Segment()
+    segment.add_tile(tile, configs=[(125, DEFAULT_GATE)] * 2)
+    return [segment], []
+
+
+def clustered(rng):
+    transform = Transform(-0.17, 0.12, -0.0009)
+    tile = Tile(transform, 31)
+    grating(tile, rng, 23.5, 39.5, x_first=0.5)
+    scatter_rectangles(tile, rng, (4, 124, 46, 62), 1)
+    tile.render(rng, [122])
+
+    segment = Segment()
+    segment.add_tile(tile, configs=[(122, DEFAULT_GATE)] * 2)
+    return [segment], []
+
+
+def config_change(rng):
+    configs = [(150, 96), (100, 40), (170, 160), (120, 64)]
+    segment = Segment()
+    for number, transform in enumerate((Transform(0.9, -0.6, 0.006), Transform(-0.7, 1.0, -0.005))):
+        tile = Tile(transform, 24 + 8 * number)
+        add_rectangle(tile, rng, (10.3, 14.8, -8, 72), 212, 2.5, aligned=False)
+        add_rectangle(tile, rng, (-8, 136, 27.4, 31.9), 206, 2.5, aligned=False)
+        scatter_rectangles(tile, rng, (19, 124, 2, 24), 5, aligned=False)
+        scatter_rectangles(tile, rng, (19, 124, 36, 62), 5, aligned=False)
+        tile.render(rng, [t for t, _ in configs])
+        segment.add_tile(tile, tag=2 * number, configs=configs[2 * number:2 * number + 2])
+    return [segment], []
+
+
+def drops(rng):
+    segment = Segment()
+
+    tile = Tile(Transform(0.12, 0.08, 0.0006), 30)
+    grating(tile, rng, 1.5, 22.5)
+    add_rectangle(tile, rng, (0.5, 1.5, 29.5, 40.5), 214, SHARP)
+    add_rectangle(tile, rng, (125.5, 126.5, 43.5, 50.5), 214, SHARP)
+    add_rectangle(tile, rng, (40.5, 60.5, 61.5, 62.5), 214, SHARP)
+    add_rectangle(tile, rng, (70.5, 80.5, -0.5, 0.5), 214, SHARP)
+    scatter_rectangles(tile, rng, (8, 118, 28, 56), 4)
+    tile.render(rng, [128])
+    segment.add_tile(tile, configs=[(128, DEFAULT_GATE)] * 2)
+
+    tile = Tile(Transform(-0.1, 0.15, 0.0), 30)
+    add_rectangle(tile, rng, (88.5, 104.5, 46.5, 58.5), 218, 2.5)
+    add_rectangle(tile, rng, (4.5, 16.5, 30.5, 56.5), 209, 2.5)
+    tile.render(rng, [150, 130])
+    tile.paint_row(10, 20, [0, 0, 0, 170, 255, 255] + [255] * 8, [(22.5, 1), (33.5, 0)])
+    tile.paint_row(14, 40, [3, 20, 75, 152, 220, 248] + [248] * 7, [(42.5, 1), (52.5, 0)])
+    tile.paint_row(18, 50, [120] * 10 + [120, 120, 180, 120, 140, 120] + [120] * 10)
+    tile.paint_row(22, 80, [200])
+    tile.paint_column(100, 20, [100] * 10 + [100, 110, 120, 130, 140, 150] + [145] * 5,
+                      [(32.5, 1), (40.5, 0)])
+    segment.add_tile(tile, tag=2, configs=[(150, 46), (130, DEFAULT_GATE)])
+    return [segment], []
+
+
+def framing(rng):
+    segments = []
+    notes = []
+
+    spurious = Segment()
+    tile = Tile(Transform(0.18, -0.22, 0.0015), 26)
+    scatter_rectangles(tile, rng, (3, 54, 2, 62), 5)
+    tile.render(rng, [128])
+    spurious.add_tile(tile, configs=[(128, DEFAULT_GATE)] * 2, map_last={1: (511, 1023)})
+    segments.append(spurious)
+    notes.append("segment 0 has map_last on word 511 of the column map pass, so the map "
+                 "stream holds a 512-word pass and a 512-word pass with tag 1")
+
+    missing = Segment()
+    for number in range(2):
+        transform = Transform(0.11 * (number + 1), -0.09, 0.0008 - 0.0014 * number)
+        tile, threshold = checker_tile(rng, transform)
+        missing.add_tile(tile, tag=2 * number, configs=[(threshold, DEFAULT_GATE)] * 2,
+                         pixel_last={0: ()} if number == 0 else None)
+    segments.append(missing)
+    notes.append("segment 1 has no pix_last on beat 1023 of its first pixel pass")
+
+    wrong_tag = Segment()
+    tile, threshold = checker_tile(rng, Transform(-0.2, 0.25, -0.0011))
+    wrong_tag.add_tile(tile, tag=2, configs=[(threshold, DEFAULT_GATE)] * 2)
+    segments.append(wrong_tag)
+    notes.append("segment 2 starts both streams at tag 2")
+
+    clean = Segment()
+    tile, threshold = checker_tile(rng, Transform(0.17, 0.05, 0.0013))
+    clean.add_tile(tile, configs=[(threshold, DEFAULT_GATE)] * 2)
+    segments.append(clean)
+    notes.append("segment 3 is a clean tile that must give a valid result after the reset")
+    return segments, notes
+
+
+def sparse_stall(rng):
+    segment = Segment()
+
+    tile, threshold = checker_tile(rng, Transform(0.14, -0.2, 0.0013))
+    segment.add_tile(tile, configs=[(threshold, DEFAULT_GATE)] * 2)
+
+    tile = Tile(Transform(0.16, -0.18, 0.0012), 29)
+    for y1, y2 in ((2.3, 7.6), (10.4, 15.7), (26.3, 31.4), (33.6, 37.2), (47.3, 52.8), (56.4, 61.7)):
+        add_rectangle(tile, rng, (-8, 136, y1, y2), 203 + rng.randrange(6), 2.5)
+    add_rectangle(tile, rng, (30.5, 50.5, 19.5, 20.5), 228, SHARP)
+    add_rectangle(tile, rng, (110.5, 136, 40.5, 41.5), 228, SHARP)
+    tile.render(rng, [215, 128])
+    segment.add_tile(tile, tag=2, configs=[(215, DEFAULT_GATE), (128, DEFAULT_GATE)])
+
+    tile = Tile(Transform(-0.12, 0.1, 0.0), 27)
+    add_rectangle(tile, rng, (60.5, 62.5, 20.5, 40.5), 220, SHARP)
+    tile.render(rng, [255, 128])
+    segment.add_tile(tile, tag=0, configs=[(255, DEFAULT_GATE), (128, DEFAULT_GATE)])
+    return [segment], []
+
+
+CASE_BUILDERS = {
+    "workload": (workload, 1),
+    "dense_end": (dense_end, 2),
+    "clustered": (clustered, 3),
+    "config_change": (config_change, 4),
+    "drops": (drops, 5),
+    "framing": (framing, 6),
+    "sparse_stall": (sparse_stall, 7),
+}
+
+
+# checks on the generated cases
+
+def run(segment):
+    outcome = model.run_segment(segment.pixel, segment.maps, segment.configs)
+    if outcome.timing_dependent:
+        raise ValueError("a result's invalid bit would depend on timing")
+    if outcome.pending_pixel_beats or outcome.pending_map_beats:
+        raise ValueError("a stream ends inside a pass")
+    return outcome
+
+
+def check_workload(segment):
+    for index, report in enumerate(segment.outcome.passes):
+        beats = segment.pixel[1024 * index:1024 * index + 1024]
+        busiest, window = peak_crossings([data for _, _, data in beats], report.tag, report.threshold)
+        if report.matched != model.RECORD_LIMIT or busiest > 3 or window > 32:
+            raise ValueError(f"workload pass {index}: {report.matched} matched, "
+                             f"{busiest} runs in a beat, {window} in 16 beats")
+
+
+def check_dense_end(segment):
+    row, column = segment.outcome.passes
+    beats = [d for _, _, d in segment.pixel[:1024]]
+    crossings = model.detect_pass(beats, 0, row.threshold)
+    final_runs = sum(1 for c in crossings if c.beat >= 1008 and not c.dropped_at_line_end)
+    beats = [d for _, _, d in segment.pixel[1024:2048]]
+    crossings = model.detect_pass(beats, 1, column.threshold)
+    final_beat = sum(1 for c in crossings if c.beat == 1023)
+    if final_runs != 62 or row.records >= model.RECORD_LIMIT or final_beat != 8:
+        raise ValueError(f"dense_end: {final_runs} runs at the end, {row.records} records, "
+                         f"{final_beat} crossings in the last beat")
+
+
+def check_config_change(segment):
+    # every pass must give another result when it runs with the previous pass's snapshot
+    configs = segment.configs
+    previous = [configs[0]] + configs[:-1]
+    for name, stale in (
+        ("configuration", previous),
+        ("threshold", [(old[0], new[1]) for old, new in zip(previous, configs)]),
+        ("gate", [(new[0], old[1]) for old, new in zip(previous, configs)]),
+    ):
+        other = model.run_segment(segment.pixel, segment.maps, stale).results
+        if any(a == b for a, b in zip(other, segment.outcome.results)):
+            raise ValueError(f"config_change: the previous pass's {name} leaves a result unchanged")
+
+
+def check_drops(segment):
+    reports = segment.outcome.passes
+    if reports[0].runs <= model.RECORD_LIMIT or reports[0].overflow_drops == 0:
+        raise ValueError("drops: the first pass must overflow")
+    for index, report in enumerate(reports):
+        beats = [d for _, _, d in segment.pixel[1024 * index:1024 * index + 1024]]
+        per_beat = {}
+        for crossing in model.detect_pass(beats, report.tag, report.threshold):
+            if crossing.dropped_at_line_end:
+                per_beat[crossing.beat] = per_beat.get(crossing.beat, 0) + 1
+        if index < 2 and max(per_beat.values()) < 2:
+            raise ValueError("drops: two line-end drops in one beat are missing")
+
+
+def check_sparse_stall(segment):
+    records = [report.records for report in segment.outcome.passes]
+    if records[1] != 1024 or records[2] != 3 or records[4] != 0 or records[5] != 4:
+        raise ValueError(f"sparse_stall: records {records}")
+
+
+CHECKS = {
+    "workload": check_workload,
+    "dense_end": check_dense_end,
+    "config_change": check_config_change,
+    "drops": check_drops,
+    "sparse_stall": check_sparse_stall,
+}
+
+
+# files
+
+def hex_lines(beats):
+    return [f"{(tag << 1) | last:x}{data:016x}" for tag, last, data in beats]
+
+
+def write_case(name, segments, notes):
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    pixel = [beat for s in segments for beat in s.pixel]
+    maps = [beat for s in segments for beat in s.maps]
+    configs = [config for s in segments for config in s.configs]
+    results = [word for s in segments for word in s.outcome.results]
+    reports = [report for s in segments for report in s.outcome.passes]
+
+    def write(file_name, lines):
+        (folder / file_name).write_text("".join(line + "\n" for line in lines))
+
+    write("pix.hex", hex_lines(pixel))
+    write("map.hex", hex_lines(maps))
+    write("cfg.hex", [f"{threshold:02x}{gate:03x}" for threshold, gate in configs])
+    write("res.hex", [f"{word:016x}" for word in results])
+    write("cnt.hex", [f"{value:04x}" for value in segments[-1].outcome.counters])
+
+    info = [
+        f"tiles {len(results)}",
+        f"passes {len(reports)}",
+        f"pix_beats {len(pixel)}",
+        f"map_beats {len(maps)}",
+        "records " + " ".join(str(r.records) for r in reports),
+        "matched " + " ".join(str(r.matched) for r in reports),
+        f"segments {len(segments)}",
+    ]
+    if len(segments) > 1:
+        pixel_first = map_first = result_first = 0
+        for number, segment in enumerate(segments):
+            if number:
+                info.append(f"reset {pixel_first} {map_first} {result_first}")
+            pixel_first += len(segment.pixel)
+            map_first += len(segment.maps)
+            result_first += len(segment.outcome.results)
+        for number, segment in enumerate(segments):
+            info.append(f"counters.{number} " + " ".join(f"{v:04x}" for v in segment.outcome.counters))
+        notes = notes + [
+            "each reset line gives the pix beat and map word before which rst_n is asserted and the "
+            "number of results expected by then, and the bench resets only when every beat before "
+            "that point has been accepted and those results have arrived",
+            "tiles count from 0 again after each reset, and cnt.hex holds the counters of the last segment",
+        ]
+    info += [f"note {note}" for note in notes]
+    write("info.txt", info)
+
+
+def build(name):
+    builder, seed = CASE_BUILDERS[name]
+    segments, notes = builder(random.Random(seed))
+    for segment in segments:
+        segment.outcome = run(segment)
+    if name in CHECKS:
+        CHECKS[name](segments[0])
+    return segments, notes
+
+
+def summary(name, segments):
+    reports = [r for s in segments for r in s.outcome.passes]
+    results = [w for s in segments for w in s.outcome.results]
+    counters = segments[-1].outcome.counters
+    print(f"{name}: {len(results)} results, {len(reports)} passes, records "
+          f"{[r.records for r in reports]}, matched {[r.matched for r in reports]}")
+    print("  counters " + " ".join(f"{n}={v}" for n, v in zip(model.COUNTER_NAMES, counters)))
+
+
+# accuracy
+
+def fitter_accuracy(count, rng):
+    errors = []
+    locking = []
+    dropped = 0
+    while len(errors) < count:
+        dark = 20 + rng.randrange(21)
+        bright = 200 + rng.randrange(31)
+        blur = 1.5 + 2 * rng.random()
+        position = 2 + rng.random()
+        rising = rng.random() < 0.5
+        threshold = dark + int((0.3 + 0.4 * rng.random()) * (bright - dark))
+        run = []
+        for k in range(6):
+            level = coverage(k, position, math.inf, blur)
+            value = dark + (bright - dark) * (level if rising else 1 - level)
+            run.append(min(255, max(0, math.floor(value + 0.5) + rng.randrange(5) - 2)))
+        if (run[2] >= threshold) == (run[3] >= threshold):
+            continue
+        fit = model.fit_run(run, threshold)
+        if not fit.kept:
+            dropped += 1
+            continue
+        errors.append(fit.offset / 64 - fit.numerator / fit.denominator)
+        level = (threshold - dark) / (bright - dark) - 0.5
+        crossing = position + (level if rising else -level) * blur
+        locking.append(fit.numerator / fit.denominator - crossing)
+    return errors, locking, dropped
+
+
+def solver_accuracy(segments):
+    rows = []
+    for segment in segments:
+        for transform, word in zip(segment.truths, segment.outcome.results):
+            result = model.unpack_result(word)
+            scale = 1 + transform.magnification
+            rows.append((
+                result["sx"] / 1024 + transform.shift_x / scale,
+                result["sy"] / 1024 + transform.shift_y / scale,
+                (result["m"] / 2 ** 24 + transform.magnification / scale) * 1e6,
+            ))
+    return rows
+
+
+def accuracy(tiles):
+    errors, locking, dropped = fitter_accuracy(200000, random.Random(11))
+    print(f"fitter, {len(errors)} kept runs ({dropped} dropped): error against N/D in floating point "
+          f"mean {statistics.fmean(errors):+.5f} px, min {min(errors):+.5f} px, max {max(errors):+.5f} px")
+    print(f"fitter, N/D in floating point against the true threshold crossing: rms "
+          f"{math.sqrt(statistics.fmean(e * e for e in locking)):.4f} px, largest {max(locking, key=abs):+.4f} px")
+
+    segments, _ = build("workload")
+    samples = {"workload": solver_accuracy(segments)}
+    if tiles:
+        rng = random.Random(21)
+        extra = []
+        for number in range(tiles):
+            transform = Transform(round(rng.uniform(-1, 1), 3), round(rng.uniform(-1, 1), 3),
+                                  round(rng.uniform(-0.004, 0.004), 5))
+            tile, threshold = checker_tile(rng, transform, aligned=False)
+            segment = Segment()
+            segment.add_tile(tile, configs=[(threshold, DEFAULT_GATE)] * 2)
+            segment.outcome = run(segment)
+            extra.append(segment)
+        samples[f"{tiles} tiles at random phase"] = solver_accuracy(extra)
+
+    for name, rows in samples.items():
+        for label, column, unit in (("sx", 0, "px"), ("sy", 1, "px"), ("m", 2, "ppm")):
+            values = [row[column] for row in rows]
+            print(f"{name}: {label} error against truth mean {statistics.fmean(values):+.4f} {unit}, "
+                  f"rms {math.sqrt(statistics.fmean(v * v for v in values)):.4f} {unit}, "
+                  f"largest {max(values, key=abs):+.4f} {unit}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASE_BUILDERS))
+    parser.add_argument("--accuracy", action="store_true")
+    parser.add_argument("--tiles", type=int, default=0)
+    arguments = parser.parse_args()
+
+    if arguments.accuracy:
+        accuracy(arguments.tiles)
+        return 0
+
+    for name in arguments.cases:
+        segments, notes = build(name)
+        write_case(name, segments, notes)
+        summary(name, segments)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

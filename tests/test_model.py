@@ -1,0 +1,253 @@
+import sys
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import hekla_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+
+def blank_pass(tag, last_at=1023, length=1024):
+    return [(tag, int(k == last_at), 0) for k in range(length)]
+
+
+def blank_tiles(count, first_tag=0):
+    beats = []
+    for number in range(2 * count):
+        beats += blank_pass((first_tag + number) & 3)
+    return beats
+
+
+def row_line(pixels, threshold):
+    words = [sum(pixels[8 * j + k] << (8 * k) for k in range(8)) for j in range(16)]
+    return model.detect_pass(words, 0, threshold)
+
+
+class FitterTest(unittest.TestCase):
+    def check(self, run, threshold, b0, b1, numerator, denominator, kept, integer=0, fraction=0):
+        fit = model.fit_run(run, threshold)
+        self.assertEqual((fit.b0, fit.b1, fit.numerator, fit.denominator), (b0, b1, numerator, denominator))
+        self.assertEqual(fit.kept, kept)
+        if kept:
+            self.assertEqual((fit.integer, fit.fraction), (integer, fraction))
+
+    def test_blurred_edge_beyond_pair(self):
+        # x = 20425 / 6630 = 3.0807
+        self.check([0, 0, 0, 170, 255, 255], 150, 680, 2805, 20425, 6630, True, 3, 5)
+
+    def test_asymmetric_edge(self):
+        # x = 17450 / 5706 = 3.0582, remainder 332, fraction 21248 / 5706
+        self.check([3, 20, 75, 152, 220, 248], 150, 718, 2746, 17450, 5706, True, 3, 3)
+
+    def test_exact_integer(self):
+        self.check([100, 110, 120, 130, 140, 150], 130, 750, 2050, 3150, 1050, True, 3, 0)
+
+    def test_falling_edge_sign(self):
+        # Nn = 12725, Dn = 6630, remainder 6095, fraction 390080 / 6630
+        self.check([255, 255, 170, 0, 0, 0], 150, 680, 595, -12725, -6630, True, 1, 58)
+
+    def test_zero_denominator(self):
+        self.check([120, 120, 180, 120, 140, 120], 150, 800, 2000, 1750, 0, False)
+
+    def test_fit_past_run(self):
+        # 2950 >= 6 * 480
+        self.check([120, 120, 120, 180, 120, 140], 150, 800, 2080, 2950, 480, False)
+        self.check([30, 30, 30, 200, 30, 30], 150, 350, 960, 10900, 510, False)
+
+    def test_fit_before_run(self):
+        self.check([30, 30, 200, 30, 30, 30], 150, 350, 790, 8350, -510, False)
+
+    def test_position_word(self):
+        fit = model.fit_run([0, 0, 0, 170, 255, 255], 150)
+        position = 64 * (22 - 2) + fit.offset
+        self.assertEqual(position, 1477)
+        self.assertEqual(model.record_word(position, 10, 1), 1477 | (10 << 13) | (1 << 20))
+
+
+class DetectorTest(unittest.TestCase):
+    def test_line_ends(self):
+        pixels = [0] * 128
+        pixels[1] = 200
+        pixels[61:126] = [200] * 65
+        pixels[127] = 200
+        crossings = row_line(pixels, 100)
+        self.assertEqual([c.pair for c in crossings], [0, 1, 60, 125, 126])
+        self.assertEqual([c.dropped_at_line_end for c in crossings], [True, True, False, True, True])
+        self.assertEqual([c.beat for c in crossings], [0, 0, 7, 15, 15])
+        self.assertEqual([c.polarity for c in crossings], [1, 0, 1, 0, 1])
+
+    def test_threshold_is_inclusive(self):
+        pixels = [99] * 64 + [100] * 64
+        self.assertEqual([c.pair for c in row_line(pixels, 100)], [63])
+        self.assertEqual(row_line(pixels, 101), [])
+
+
+class MatcherTest(unittest.TestCase):
+    def map_with(self, line, entries, tag=0):
+        shape = model.geometry(tag)
+        data = [0] * (shape.lines * shape.length)
+        for pixel, offset, polarity in entries:
+            data[line * shape.length + pixel] = 0x80 | (polarity << 6) | offset
+        words = [sum(data[8 * w + k] << (8 * k) for k in range(8)) for w in range(len(data) // 8)]
+        return model.MapPass(tag, words)
+
+    def test_tie_goes_to_lower_pixel(self):
+        map_pass = self.map_with(3, [(9, 32, 1), (10, 40, 0), (11, 32, 1)])
+        match = model.match_record(model.record_word(672, 3, 1), map_pass, 128)
+        self.assertEqual((match.outcome, match.distance, match.candidate), ("matched", -64, 9))
+
+    def test_search_limit(self):
+        word = model.record_word(640, 0, 0)
+        self.assertEqual(model.match_record(word, self.map_with(0, [(14, 0, 0)]), 511).distance, 256)
+        self.assertEqual(model.match_record(word, self.map_with(0, [(14, 1, 0)]), 511).outcome, "unmatched")
+
+    def test_gate(self):
+        map_pass = self.map_with(3, [(9, 32, 1)])
+        word = model.record_word(672, 3, 1)
+        self.assertEqual(model.match_record(word, map_pass, 63).outcome, "outlier")
+        self.assertEqual(model.match_record(word, map_pass, 64).outcome, "matched")
+
+    def test_window_start(self):
+        self.assertEqual(model.window_start(5 * 64, 2, model.ROW), 32)
+        self.assertEqual(model.window_start(3 * 64 + 63, 2, model.ROW), 32)
+        self.assertEqual(model.window_start(100 * 64, 2, model.ROW), 44)
+        self.assertEqual(model.window_start(63 * 64, 5, model.COLUMN), 47)
+
+
+class SolverTest(unittest.TestCase):
+    # rows: u = -64, 64 with r = 10, 14; columns: u = -32, 32 with r = -4, -4
+    # A = 4, num = 4 * 256 = 1024, den = 4 * 10240 = 40960
+    # m = 2^34 / 40960 = 419430.4, sx = 24 * 2^24 / 2^21 = 192, sy = -64
+    rows = model.Sums(n=2, su=0, suu=8192, sr=24, sur=256)
+    columns = model.Sums(n=2, su=0, suu=2048, sr=-8, sur=0)
+
+    def test_small_tile(self):
+        solution = model.solve(self.rows, self.columns)
+        self.assertEqual(solution, model.Solution(192, -64, 419430, False))
+        self.assertEqual(model.result_word(solution, False, 0), 0x066666FFFC0000C0)
+
+    def test_truncation_toward_zero(self):
+        rows = model.Sums(n=2, su=0, suu=8192, sr=-24, sur=-256)
+        columns = model.Sums(n=2, su=0, suu=2048, sr=8, sur=0)
+        self.assertEqual(model.solve(rows, columns), model.Solution(-192, 64, -419430, False))
+
+    def test_saturation(self):
+        # m = 0.04 * 2^24 = 671088.64 clamps to 2^19 - 1
+        rows = model.Sums(n=2, su=0, suu=819200, sr=0, sur=40960)
+        columns = model.Sums(n=2, su=0, suu=204800, sr=0, sur=0)
+        self.assertEqual(model.solve(rows, columns), model.Solution(0, 0, 524287, False))
+
+    def test_degenerate(self):
+        solution = model.solve(self.rows, model.Sums())
+        self.assertEqual(solution, model.Solution(0, 0, 0, True))
+        self.assertEqual(model.result_word(solution, True, 3), 0xF000000000000000)
+
+    def test_shift_uses_saturated_m(self):
+        # m = 24576 / 57344 = 0.43 clamps, so sx = (2^30 - 524287 * 64) / 2^21 = 496.00003
+        rows = model.Sums(n=2, su=64, suu=8192, sr=64, sur=8192)
+        columns = model.Sums(n=2, su=0, suu=8192, sr=0, sur=0)
+        self.assertEqual(model.solve(rows, columns), model.Solution(496, 0, 524287, False))
+
+
+class ArithmeticTest(unittest.TestCase):
+    def test_sum_wraps_at_36_bits(self):
+        sums = model.Sums(suu=(1 << 35) - 1)
+        sums.add(1, 0)
+        self.assertEqual(sums.suu, -(1 << 35))
+
+    def test_counter_saturates(self):
+        self.assertEqual(model.saturate(0xFFFE + 3), 0xFFFF)
+
+    def test_truncate_divide(self):
+        self.assertEqual(model.truncate_divide(-7, 2), -3)
+        self.assertEqual(model.truncate_divide(7, -2), -3)
+        self.assertEqual(model.truncate_divide(-7, -2), 3)
+
+
+class StreamTest(unittest.TestCase):
+    def test_tile_number_wraps(self):
+        outcome = model.run_segment(blank_tiles(5), blank_tiles(5), [(150, 128)] * 10)
+        self.assertEqual([word >> 62 for word in outcome.results], [0, 1, 2, 3, 0])
+        self.assertEqual(outcome.results[1], 0x5000000000000000)
+
+    def test_unpaired_map_pass(self):
+        maps = blank_pass(1) + blank_pass(0) + blank_pass(1)
+        outcome = model.run_segment(blank_tiles(1), maps, [(150, 128)] * 2)
+        self.assertEqual(outcome.unpaired_map_passes, [0])
+        self.assertEqual(outcome.counters[model.UNPAIRED], 1)
+        self.assertEqual(outcome.counters[model.TAG_ERRORS], 3)
+        self.assertEqual(outcome.results, [0x3000000000000000])
+
+    def test_short_and_unterminated_passes(self):
+        pixels = blank_pass(0, last_at=511, length=512) + blank_pass(1, last_at=None)
+        pixels += blank_pass(2) + blank_pass(3)
+        outcome = model.run_segment(pixels, blank_tiles(2), [(150, 128)] * 4)
+        self.assertEqual(outcome.counters[model.FRAMING_ERRORS], 2)
+        self.assertEqual(outcome.counters[model.TAG_ERRORS], 0)
+        self.assertEqual([word >> 61 & 1 for word in outcome.results], [1, 1])
+
+    def test_fault_after_result_is_timing_dependent(self):
+        pixels = blank_tiles(1) + [(2, 1, 0)] + blank_pass(3)
+        outcome = model.run_segment(pixels, blank_tiles(2), [(150, 128)] * 4)
+        self.assertEqual(outcome.timing_dependent, [0])
+        self.assertEqual([word >> 61 & 1 for word in outcome.results], [0, 1])
+
+
+def read_beats(path):
+    beats = []
+    for line in path.read_text().split():
+        head = int(line[0], 16)
+        beats.append((head >> 1, head & 1, int(line[1:], 16)))
+    return beats
+
+
+def read_info(path):
+    return [tuple(line.split(" ", 1)) for line in path.read_text().splitlines()]
+
+
+class CaseFilesTest(unittest.TestCase):
+    def test_cases_reproduce(self):
+        folders = sorted(p for p in CASES.iterdir() if p.is_dir())
+        self.assertEqual(len(folders), 7)
+        for folder in folders:
+            with self.subTest(case=folder.name):
+                pixel = read_beats(folder / "pix.hex")
+                maps = read_beats(folder / "map.hex")
+                configs = [(int(line[:2], 16), int(line[2:], 16)) for line in (folder / "cfg.hex").read_text().split()]
+                expected = [int(line, 16) for line in (folder / "res.hex").read_text().split()]
+                counters = [int(line, 16) for line in (folder / "cnt.hex").read_text().split()]
+                info = read_info(folder / "info.txt")
+
+                bounds = [[0, 0, 0]]
+                results_before = [0]
+                for key, value in info:
+                    if key == "reset":
+                        pix_first, map_first, result_first = (int(v) for v in value.split())
+                        passes_before = len(model.split_passes(pixel[:pix_first])[0])
+                        bounds.append([pix_first, map_first, passes_before])
+                        results_before.append(result_first)
+                self.assertEqual(len(bounds), int(dict(info)["segments"]))
+                bounds.append([len(pixel), len(maps), len(configs)])
+
+                results = []
+                passes = []
+                for start, stop, result_first in zip(bounds, bounds[1:], results_before):
+                    self.assertEqual(len(results), result_first)
+                    outcome = model.run_segment(pixel[start[0]:stop[0]], maps[start[1]:stop[1]],
+                                                configs[start[2]:stop[2]])
+                    self.assertEqual(outcome.timing_dependent, [])
+                    results += outcome.results
+                    passes += outcome.passes
+                self.assertEqual(results, expected)
+                self.assertEqual(outcome.counters, counters)
+                values = dict(info)
+                self.assertEqual(int(values["tiles"]), len(expected))
+                self.assertEqual(values["records"].split(), [str(r.records) for r in passes])
+                self.assertEqual(values["matched"].split(), [str(r.matched) for r in passes])
+
+
+if __name__ == "__main__":
+    unittest.main()
