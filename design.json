@@ -1,0 +1,98 @@
+{
+  "top": "hekla_erc",
+  "files": [
+    "rtl/hekla_sync.sv",
+    "rtl/hekla_reset_sync.sv",
+    "rtl/hekla_clock_gate.sv",
+    "rtl/hekla_sram_512x64.sv",
+    "rtl/hekla_apb_regs.sv",
+    "rtl/hekla_config_cdc.sv",
+    "rtl/hekla_counters.sv",
+    "rtl/hekla_pixel_input.sv",
+    "rtl/hekla_crossing_detector.sv",
+    "rtl/hekla_fitter_divider.sv",
+    "rtl/hekla_fitter_lane.sv",
+    "rtl/hekla_edge_writer.sv",
+    "rtl/hekla_edge_list.sv",
+    "rtl/hekla_map_input.sv",
+    "rtl/hekla_map_store.sv",
+    "rtl/hekla_sequencer.sv",
+    "rtl/hekla_matcher.sv",
+    "rtl/hekla_accumulator.sv",
+    "rtl/hekla_solver.sv",
+    "rtl/hekla_result_port.sv",
+    "rtl/hekla_erc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hekla_erc_tb",
+    "files": [
+      "tb/hekla_erc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=dense_end",
+      "+test=clustered",
+      "+test=config_change",
+      "+test=drops",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_cdc +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=apb",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hekla_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hekla_erc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design Space Exploration for High-Accuracy 1-Dimensional Edge Detection"
+    ]
+  }
+}
