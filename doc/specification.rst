@@ -432,16 +432,1573 @@ synchronisers are used only through their wrappers.
 Pipeline and latency
 --------------------
 
-(Written with the pixel path RTL: stages, ``C``, ``H``, prefetch depth and the
-dense-pass bound.)
+A beat is accepted in the cycle in which ``pix_valid`` and ``pix_ready`` are
+both high. A record is presented in the cycle in which ``el_wr_valid`` is high
+with the word that holds it. The edge list registers the word at the end of
+that cycle and the macro stores it at the end of the next one. All cycle
+counts below run from the cycle of acceptance (cycle 0).
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work
+     - result registered at the end of the cycle
+   * - 0
+     - pixel input
+     - beat accepted, beat count, framing and tag check, threshold and gate
+       taken at the first beat of a pass
+     - input register (skid register when the input register is held)
+   * - 1
+     - crossing detector
+     - eight new pixels compared with the threshold, window of 13 pixels,
+       eight pair crossings, line-end drops
+     - window register
+   * - 2
+     - crossing detector
+     - up to ``LANES`` runs issued against credits, lowest ``p`` first, run
+       ``k`` of the beat to lane ``k``
+     - run register of the lane
+   * - 3
+     - fitter lane
+     - ``b0``, ``b1``, column of run position 0
+     - sums
+   * - 4
+     - fitter lane
+     - ``N``, ``D``, ``3D`` and ``5D``
+     - terms
+   * - 5
+     - fitter lane
+     - ``Nn - k Dn`` for ``k`` = 0 to 6, range check, ``i``, ``R``, ``Dn``,
+       ``p - 2 + i``
+     - integer stage
+   * - 6, 7, 8
+     - fitter divider
+     - two quotient bits a cycle
+     - lane output (record and fit drop)
+   * - 9
+     - edge writer
+     - records of the cycle enter the record queue in lane order
+     - record queue
+   * - 10
+     - edge writer
+     - word formed from the two oldest records, overflow drop
+     - ``el_wr_*`` registers
+   * - 11
+     - edge list
+     - record presented
+     - edge-list input register
+
+A single run is presented ``S`` = 11 cycles after its beat is accepted, which
+is within 16 - ceil(8 / ``LANES``) (13 cycles at three lanes, 14 at four to
+six). A beat with ``n`` runs issues them over ceil(``n`` / ``LANES``) cycles,
+and the writer presents two records a cycle. When the writer holds no other
+records, the last record of a last beat with ``n`` runs is presented
+10 + ceil(``n`` / 2) cycles after the beat is accepted, 14 cycles for eight
+runs at any lane count, which meets the limit of 15 cycles.
+
+The writer writes a word only with both records known, except for a record
+with an even number that is alone in the queue. It is written at once into
+bits 31:0 and written again with its partner in bits 63:32 when that record
+arrives. The last record of a pass therefore never waits for a partner.
+
+Credits
+~~~~~~~
+
+Records in the lanes cannot be stopped, so the detector issues a run only
+while the runs in the lanes plus the records queued in the writer stay within
+the credit limit ``C`` = 42. A credit is taken when a run is issued and
+returned when the writer presents its record or the lane drops it as a fit
+drop. The return passes a register in the writer and one in the detector, so
+a run that finds the writer idle holds its credit for 10 cycles. The record
+queue holds ``C`` records, split into ``LANES`` banks.
+
+In a stream in which no beat holds more than ``LANES`` runs and no 16
+consecutive beats hold more than 32 runs, the credits needed in any window of
+``w`` cycles are the runs issued in it less the 2 (``w`` - 10) records the
+writer can present. The largest value is reached when a burst of 32 runs at
+``LANES`` a cycle follows a burst that ended 16 beats earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - 3
+     - 4
+     - 5
+     - 6
+   * - credits needed
+     - 30
+     - 36
+     - 38
+     - 40
+
+One more record is allowed for the word lost where the two oldest records
+belong to two passes, and ``C`` = 42 serves every lane count. Such a stream
+is accepted at one beat a cycle without a stall. The window counts beats of
+the stream, so it also covers the last beats of one pass and the first beats
+of the next. The runs counted include those that the fitter drops. A beat
+with more than ``LANES`` runs always takes ceil(``n`` / ``LANES``) detector
+cycles.
+
+Hand-over point
+~~~~~~~~~~~~~~~
+
+``pass_done`` pulses for one cycle exactly ``H`` = 34 cycles after the last
+beat of the pass is accepted, with ``pass_tag``, ``pass_count``,
+``pass_gate`` and ``pass_fault`` of that pass. Every record of the pass has
+been presented by cycle ``H`` - 1.
+
+When the last beat is accepted, at most ``C`` records are in flight and at
+most three beats (in the window, input and skid registers) wait with up to
+24 runs. The detector issues them as the writer returns credits, and the
+writer presents two records a cycle, so the last record is presented by cycle
+ceil((``C`` + 24) / 2) = 33. ``H`` is one cycle later. The bound is checked
+by an assertion in the edge writer in every simulation, together with a
+second one that no record of a pass reaches the writer after its hand-over.
+
+The sequencer must drive ``el_free[b]`` low from the cycle after
+``pass_done`` for buffer ``b`` until the matcher releases the buffer. The
+writer keeps a pass end on buffer ``b`` outstanding until that cycle and
+writes into ``b`` only records of the pass that owns it.
+
+Busy buffer
+~~~~~~~~~~~
+
+A buffer is free for a pass end when ``el_free[b]`` = 1 and no earlier pass
+end on ``b`` waits for its hand-over. Records of a pass whose buffer is not
+free are held in the queue, and the credits then stop the detector. The beat
+due as beat 1,023 of a pass is not accepted while its buffer is not free, so
+a correctly framed pass always ends on a free buffer and ``H`` counts from
+its last beat.
+
+``pix_ready`` is registered, so a ``pix_last`` that arrives early cannot be
+refused. If it finds its buffer not free, the pass ends there as usual, but
+``pix_ready`` stays low and ``H`` counts from the cycle in which the buffer
+becomes free. This happens only on a stream with a framing error.
+
+For the first records of pass ``P`` + 2 not to be held at the sustained
+rate, the matcher must release the buffer of pass ``P`` no more than 1,001
+cycles after ``pass_done`` of ``P``. The first beat of ``P`` + 2 is accepted
+no earlier than 1,025 cycles after the last beat of ``P``, and its first
+record reaches the head of the queue 10 cycles later. A later release is
+correct. The records wait in the queue until it comes, and ``pix_ready`` goes
+low once the credits are used up.
+
+Dense passes
+~~~~~~~~~~~~
+
+A pass of ``B`` beats, in which beat ``b`` holds ``n_b`` runs, is accepted
+within
+
+   ``B`` + ceil(``E`` / 2) + 8 cycles, with ``E`` = sum over ``b`` of
+   max(0, ``n_b`` - 2),
+
+counted from the cycle its first beat is accepted to the cycle its last beat
+is accepted, when ``pix_valid`` stays high, its buffer is free and the
+enable is set. Each run beyond two in a beat costs the writer half a cycle.
+The extra detector cycles of a beat with more than ``LANES`` runs,
+ceil(``n_b`` / ``LANES``) - 1, never exceed (``n_b`` - 2) / 2 for three lanes
+or more, so they overlap with the writer's. The constant covers two beats of
+the previous pass, 16 runs, that can still wait in the detector when the
+first beat arrives. The last record follows within ``H`` - 1 cycles. For
+example, a row pass with 16 lines of a grating of four runs a beat
+(256 beats) and 48 quiet lines has ``E`` = 512 and takes at most 1,288
+cycles.
+
+Pixel input rules
+~~~~~~~~~~~~~~~~~
+
+``pix_ready`` is low in core reset, low while ``cfg_valid`` = 0, and low for
+the first beat of a pass while ``cfg_enable`` = 0. Because it is registered,
+it follows ``cfg_valid`` and ``cfg_enable`` one cycle late: a pass starts when
+the enable was set in the cycle before its first beat. The threshold and the
+gate are taken in the cycle the first beat is accepted.
+
+A pass ends at the beat with ``pix_last`` or at beat 1,023. Each pass with a
+framing error adds one to ``FRAMING_ERRORS``, and each pass with a tag error
+(a first beat without the expected tag, or any later beat whose tag differs
+from that of the first beat) adds one to ``TAG_ERRORS``, however many beats
+are wrong. The pass takes its buffer and its line length from the tag of its
+first beat. Line-end drops are counted when the beat enters the window
+register (at most two a beat), fit drops when the run leaves its lane (at
+most ``LANES`` a cycle) and overflow drops when the writer takes the record
+(at most two a cycle).
+
+Matcher, accumulator and solver timing
+--------------------------------------
+
+The back end runs on ``clk`` without multicycle paths. Every SRAM input is
+driven from a register next to the macro, and every read is captured by a
+plain register at the macro output, so a read issued in cycle ``t`` reaches
+the macro in cycle ``t + 1`` and its data are available to logic in cycle
+``t + 3``. Cycle numbers below count from the cycle in which a request is
+presented to the edge list or the map store.
+
+Map store and hand-over
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted map beat is held in the port register for one cycle and written
+into the macro in the next, so the write of a word lands two cycles after the
+cycle in which it was accepted. The map input fills the two buffers in turn,
+one pass each, starting with buffer 0 after a core reset. The buffer is
+chosen by this count because ``map_ready`` must be decided before the first
+beat and its tag are seen. The tag of the first beat is kept for the pairing.
+The choice affects only when ``map_ready`` is low, never a result.
+
+``map_ready`` is a register. It is low in core reset and while ``cfg_valid``
+is 0. Within a pass it stays high. For the first beat of a pass it is high
+only while ``cfg_enable`` is 1 and the next buffer is marked free, both as
+seen one cycle earlier. The matcher marks a buffer free while its last three
+reads of the buffer are still to come. The first write of a new pass follows
+that mark by three cycles and therefore lands in the cycle after the last
+read. The matcher's first read of a pass comes in the cycle after the last
+word of that map pass is written, provided its edge-list pass is ready. At
+the sustained rate both hand-overs of a map buffer are therefore without an
+idle cycle, and a pass enters the map port every 1,024 cycles.
+
+A window that starts in the last word of a line also reads the next word,
+which belongs to the next line, or for the last line of a row pass wraps to
+address 0 of bank 0. Its bytes are masked before the candidates are formed.
+
+Matcher pipeline
+~~~~~~~~~~~~~~~~
+
+The record reader reads one edge-list word a cycle into a prefetch queue of
+34 records, as long as two entries are free. From the queue a record moves
+into the issue register, which holds its position, polarity and both bank
+addresses of its window. One record is issued a cycle, back to back, and a
+pass once started is never stalled. The logic of each stage below works in
+the cycle named and is registered at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - issue: map read request for both banks of the buffer
+   * - 1
+     - macro access
+   * - 3
+     - window select from the captured words, second word masked when it
+       lies outside the line, polarity compare and shift to the nine
+       candidates
+   * - 4
+     - side compares of candidates 0, 4 and 8 against the fraction of ``P``,
+       nearest counting candidate at or right of ``P`` and nearest left of it
+   * - 5
+     - distances of the two winners
+   * - 6
+     - winner (lower ``q`` on equal distance), outlier gate, ``u`` and ``r``,
+       into the matcher output register with the counter increments
+   * - 7
+     - accumulator products
+   * - 8
+     - accumulator sums
+
+Because ``E = 64 q + offset`` rises with ``q``, the nearest edge at or right
+of ``P`` is the lowest counting candidate there and the nearest left of ``P``
+is the highest, so no distance of more than two candidates is compared.
+
+A pass starts when all of the following hold:
+
+- it is the oldest edge-list pass taken by the record reader;
+- the head map pass is complete (its last word is written in this cycle or
+  earlier) and carries the same tag;
+- its first record is in the issue register, unless the pass is empty;
+- every pass end still on its way to the accumulator can be copied on
+  arrival. This holds when no pass end is open, or one is open and the
+  solver is idle.
+
+An empty pass issues one pass-end item and no read.
+
+Prefetch depth
+~~~~~~~~~~~~~~
+
+The first map read of a pass comes 8 cycles after its ``pass_done``. An
+edge-list buffer is marked free ``D - 1`` cycles before the last map read of
+its pass, where ``D`` is the prefetch depth. With ``pass_done`` at ``H``
+cycles after the last beat of a pass and the first record of a pass reaching
+the writer ``L`` cycles after its first beat, passes 1,024 cycles apart and
+the matcher waiting on ``pass_done``, the buffer of pass ``P`` is free before
+the first record of pass ``P + 2`` reaches the writer when
+
+.. math::
+
+   D \ge H - L + 7
+
+``H`` and ``L`` are given under Pipeline and latency. For ``H = 34`` and
+``L = 9`` the bound is 32, and ``D = 34`` is built, two cycles of margin. One
+record of depth less costs one cycle a tile at the sustained rate, so a
+smaller depth than the bound slows the block to ``2048 + (H - L + 7 - D)``
+cycles a tile.
+
+Accumulator
+~~~~~~~~~~~
+
+The product register holds ``u``, ``r``, ``u u`` and ``u r``, set to zero for
+a record that is not a matched edge. The sum register then adds them in one
+36-bit add a sum. At the end of a pass its end item sets a pending flag. The
+sums are copied into the input set of the pass (row for tag bit 0 = 0) in the
+next cycle in which the solver is idle. In the cycle of the copy each sum is
+loaded with the term of the edge that arrives in that cycle, which clears it
+for the next pass. Only the bits that 1,024 edges can reach are copied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - bits in the input set
+   * - n
+     - 11, unsigned
+   * - Su
+     - 23, signed
+   * - Suu
+     - 35, unsigned
+   * - Sr
+     - 20, signed
+   * - Sur
+     - 32, signed
+
+The row set keeps its sums until the next row pass is copied, so a column
+pass without a row pass since the last result is solved with the last row
+sums. After a core reset the row set holds ``n = 0``, which makes such a
+tile degenerate. A column copy starts the solver.
+
+Solver
+~~~~~~
+
+The solver is a sequence of steps on one 58-bit adder, shared by a radix-4
+Booth multiplier and a restoring divider. Its datapath registers sit behind
+one clock gate that is open while the solver is busy. A multiply-accumulate
+step loads its base and operands in one cycle, adds twelve Booth digits in
+twelve cycles and the last digit in one more. A division loads the remainder
+and the quotient in one cycle, checks for a quotient of ``2^20`` or more in
+one cycle and forms twenty quotient bits in twenty cycles. Divisions work on
+magnitudes and truncate toward zero. ``sx`` divides ``floor(|X| / 2^20)`` by
+``n_x``, which gives the same quotient as ``|X| / (n_x 2^20)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - operation
+     - cycles
+   * - 0
+     - ``A = n_x n_y``
+     - 14
+   * - 1 to 6
+     - ``den``
+     - 84
+   * - 7 to 12
+     - ``num``
+     - 84
+   * - 13 to 15
+     - ``|num|``, ``num 2^24 / den``, ``m = sat20``
+     - 25
+   * - 16 to 19
+     - ``Sr_x 2^24 - m Su_x``, its magnitude, division by ``n_x``, ``sx``
+     - 39
+   * - 20 to 23
+     - the same for ``sy``
+     - 39
+   * - 24
+     - result offered to the result queue
+     - 1
+
+A result is offered 286 cycles after the column copy and taken in that cycle
+unless the result queue is full. The solver releases both input sets when
+the result is taken. A tile with ``n_x = 0`` or ``n_y = 0`` goes to step 24
+at step 0, and one with ``den <= 0`` at step 7, with zero for ``sx``, ``sy``
+and ``m``.
+
+Buffer states
+~~~~~~~~~~~~~
+
+Each edge-list buffer is in one of three states. ``el_free`` is high in FREE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - left on
+     - to
+   * - FREE
+     - ``pass_done`` with tag bit 0 equal to the buffer
+     - FULL
+   * - FULL
+     - taken by the record reader, oldest full buffer first
+     - READING
+   * - READING
+     - one cycle after the reader's last read reaches the macro, at once
+       for an empty pass
+     - FREE
+
+Each map buffer is in one of four states. The buffer is marked free to the
+map input in FREE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - left on
+     - to
+   * - FREE
+     - first word of a pass in the port register
+     - FILLING, or FULL for a one-word pass
+   * - FILLING
+     - last word in the port register
+     - FULL
+   * - FULL
+     - start of the paired edge-list pass
+     - MATCHING
+   * - FULL
+     - head of the map queue with a tag other than that of the oldest
+       edge-list pass not yet started (unpaired)
+     - FREE
+   * - MATCHING
+     - issue of the third-last record, at once for a pass of three records
+       or fewer
+     - FREE
+
+Faults and results
+~~~~~~~~~~~~~~~~~~
+
+A map pass counts at most one framing error and one tag error, both at its
+last beat, and a fault is reported for ``SYNC_LOST`` in the same cycle.
+``SYNC_LOST`` is also set by a pixel fault and by an unpaired map pass. The
+invalid bit of a result follows the pass order instead of time. It is set
+when a faulty edge-list pass or map pass was paired, or a map pass was
+dropped, before or with the tile's column pass. A fault in a later pass never
+marks an earlier result, however far the streams run ahead.
+
+The result port is a two-entry queue whose head drives ``res_data``. The tile
+number is the count of results entered into the queue since the core reset,
+modulo 4.
+
+Clock-domain crossings and resets
+---------------------------------
+
+The block has two asynchronous clocks, ``clk`` for the core and ``pclk`` for
+the APB slave. Every signal that crosses between them is a control bit through
+a two-stage synchroniser (``hekla_sync``) or a register that is held stable
+while a synchronised request or acknowledge says that the other side may read
+it. No other path crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - scheme
+     - why it is safe
+   * - ``rst_n`` to ``core_rst_n``
+     - pin to ``clk``
+     - reset synchroniser
+     - asserted asynchronously, released on the second ``clk`` edge
+   * - ``presetn`` to ``apb_rst_n``
+     - pin to ``pclk``
+     - reset synchroniser
+     - asserted asynchronously, released on the second ``pclk`` edge
+   * - configuration request
+     - ``pclk`` to ``clk``
+     - two-stage synchroniser
+     - a level, held until the acknowledge is seen
+   * - configuration acknowledge
+     - ``clk`` to ``pclk``
+     - two-stage synchroniser
+     - a level, held until the request is seen low
+   * - ``cfg_valid``
+     - ``clk`` to ``pclk``
+     - two-stage synchroniser
+     - a level, read only as a request for an image
+   * - configuration image (18 bits)
+     - ``pclk`` to ``clk``
+     - held data, qualified by the request
+     - loaded only while the handshake is idle, stable while the request is
+       high and until the acknowledge has been seen low
+   * - snapshot request
+     - ``pclk`` to ``clk``
+     - two-stage synchroniser
+     - a level, held until the acknowledge is seen
+   * - snapshot acknowledge
+     - ``clk`` to ``pclk``
+     - two-stage synchroniser
+     - a level, held until the request is seen low
+   * - counter snapshot (146 bits)
+     - ``clk`` to ``pclk``
+     - held data, qualified by the acknowledge
+     - written only at the capture that raises the acknowledge, read one
+       ``pclk`` period or more after that
+
+The held data of the two handshakes are timed as a maximum delay of one
+``clk`` period (8.695 ns) in each direction, with no hold check. The receiving
+register samples them at least one period of its own clock after they last
+changed, so a bound of one ``clk`` period leaves margin in both directions. The
+synchronised bits pass through no logic between the two stages, and the first
+stage drives only the second.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration image is ``{ENABLE, THRESHOLD[7:0], GATE[8:0]}``. It is
+copied whole by a four-phase handshake:
+
+1. A write to CTRL, THRESHOLD or GATE marks a transfer as pending.
+2. When the ``pclk`` side is idle (request low and acknowledge seen low) and a
+   transfer is pending or the core has no image, it copies the three registers
+   into its launch register, raises the request and clears the pending mark.
+3. The ``clk`` side sees the request after its synchroniser. In the first
+   cycle in which the request is seen and its acknowledge is low, it loads
+   ``cfg_enable``, ``cfg_threshold`` and ``cfg_gate`` from the launch
+   register, sets ``cfg_valid`` and raises the acknowledge.
+4. The ``pclk`` side sees the acknowledge and drops the request.
+5. The ``clk`` side sees the request low and drops the acknowledge.
+6. The ``pclk`` side sees the acknowledge low and is idle again.
+
+A write during steps 2 to 6 marks another transfer as pending. It starts at
+the next idle cycle and carries the registers as they are at that cycle, so
+back-to-back writes end with the last values in the core. STATUS.CONFIG_BUSY
+is set while a transfer is pending, while the handshake is not idle, and while
+the synchronised ``cfg_valid`` is low.
+
+Measured over random clock phases, the core holds the new image 37 to 45 ns
+after the ``pclk`` edge that ends the write, and CONFIG_BUSY reads 0 from 120
+to 160 ns after that edge. The core takes the image into a pass only at the
+pass's first beat.
+
+Counter snapshot
+~~~~~~~~~~~~~~~~
+
+A snapshot copies the nine counters, ``SYNC_LOST`` and ``cfg_valid`` in one
+``clk`` cycle:
+
+1. A write to SNAPSHOT while SNAPSHOT_BUSY is 0 raises the request. A write
+   while it is 1 is ignored.
+2. The ``clk`` side sees the request. In the first cycle in which the request
+   is seen and its acknowledge is low, it copies the counters and the two flags
+   into its held registers and raises the acknowledge.
+3. The ``pclk`` side sees the acknowledge, loads the COUNTER registers and
+   STATUS bits 0 and 3 from the held registers and drops the request.
+4. The ``clk`` side sees the request low and drops the acknowledge.
+5. The ``pclk`` side sees the acknowledge low. SNAPSHOT_BUSY is set from step 1
+   to this step.
+
+The held registers change only in step 2, which cannot recur until the
+``pclk`` side has finished step 5 and raised a new request. The read registers
+are loaded 60 to 80 ns after the ``pclk`` edge that ends the write, and
+SNAPSHOT_BUSY reads 0 from 100 to 140 ns after it.
+
+Reset behaviour
+~~~~~~~~~~~~~~~
+
+Each reset synchroniser drives its own domain only. In ``test_mode`` both
+synchronisers are bypassed and each domain takes its reset pin directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port or handshake
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - ``pix_ready``, ``map_ready``
+     - low during the reset and until ``cfg_valid`` is set
+     - unchanged
+   * - ``res_valid``
+     - low during the reset
+     - unchanged
+   * - ``apb_pready``
+     - unchanged (high)
+     - low from the assertion of ``presetn`` to the second ``pclk`` edge
+       after its release
+   * - ``apb_prdata``, ``apb_pslverr``
+     - unchanged, the APB side keeps its registers and its last snapshot
+     - registers read their reset values and COUNTER reads 0
+   * - configuration, ``clk`` side
+     - ``cfg_valid`` cleared, acknowledge dropped, request synchroniser
+       cleared
+     - keeps its image and ``cfg_valid``, drops its acknowledge when it sees
+       the request low
+   * - configuration, ``pclk`` side
+     - sees ``cfg_valid`` low and sends the current registers once idle, or
+       keeps a request that is up until it is answered after the reset
+     - request dropped, acknowledge synchroniser cleared, transfer marked
+       pending, so the reset image is sent after the reset
+   * - snapshot, ``clk`` side
+     - counters cleared, acknowledge dropped, held registers kept
+     - drops its acknowledge when it sees the request low
+   * - snapshot, ``pclk`` side
+     - a request that is up is answered after the reset with the counts of
+       that time
+     - request dropped, acknowledge synchroniser and read registers cleared
+
+After ``presetn`` alone, the core keeps running the pass in progress with its
+image and takes the reset image at the next pass. After ``rst_n`` alone, the
+core receives the image that the APB side reads back. With a 40 ns reset and
+no APB traffic, ``cfg_valid`` is set 35 to 45 ns after ``rst_n`` is released,
+because the ``pclk`` side has raised the request during the reset. The
+launch register of the configuration and the held registers of the snapshot
+have no reset, so a reset of either domain never changes data that the other
+domain may be sampling. The launch register is not loaded while ``apb_rst_n``
+is asserted nor in the first cycle after it.
+
+An APB access whose setup phase starts during the reset completes in the first
+cycle in which ``apb_pready`` is high. The read data and ``apb_pslverr`` are
+registered from the address of the previous cycle, which APB holds stable in
+the access phase, and those registers have no reset, so such an access
+returns the register that it addresses.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held for at least 40 ns, two ``pclk`` periods and 4.6
+``clk`` periods. The length matters because a handshake restarted on one side
+must not take a level left over from before the reset as an answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - time needed
+     - why 40 ns covers it
+   * - ``presetn``: the ``clk`` side must see the request low and drop its
+       acknowledge before the ``pclk`` side restarts
+     - two ``clk`` edges for the synchroniser and one to drop the
+       acknowledge, at most 26.1 ns
+     - the request stays low for the 40 ns of the reset and two ``pclk``
+       edges of release, so the restarted acknowledge synchroniser samples a
+       low acknowledge
+   * - ``rst_n``: the ``pclk`` side must act on an acknowledge raised just
+       before the reset (a snapshot load or a dropped request) before the
+       ``clk`` side can capture again
+     - three ``pclk`` edges from the acknowledge to the load, at most 60 ns
+       after the acknowledge rose
+     - a new capture needs the reset, two ``clk`` edges of release and two
+       of request synchroniser before the capturing edge, 74.8 ns or more
+       after the reset started
+   * - ``rst_n``: the ``pclk`` side must see the acknowledge low between an
+       old and a new acknowledge
+     - two ``pclk`` edges, at most 40 ns
+     - the acknowledge stays low for the reset plus four ``clk`` periods,
+       74.8 ns or more
 
 Clocks and test
 ---------------
 
-(Written with the constraints: clock plan, early SRAM clock, scan chains.)
+The block has two clocks, ``clk`` for the core and ``pclk`` for the APB
+registers. They are asynchronous to each other. Every flip-flop is a scan
+flip-flop, and the block has two timing modes: functional (``func``) and scan
+shift (``shift``). The constraints of each mode are written in its own file,
+and both files serve before and after clock tree synthesis. The variable
+``clock_tree_built`` selects ideal clocks before the tree and propagated
+clocks after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk`` period
+     - ``pclk`` period
+     - ``scan_en``
+     - ``test_mode``
+   * - func
+     - 8.695 ns (115 MHz)
+     - 20 ns (50 MHz)
+     - 0
+     - 0
+   * - shift
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+     - 1
+     - 1
+
+Both modes are timed at the slow corner (1.08 V, 125 C) with a setup
+uncertainty of 0.25 ns, a hold uncertainty of 0.05 ns, and derates of 5%
+early and late on cell and net delays. Hold is also timed at the fast corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, not from the
+clock pin. Before the tree this is the ideal clock edge. After it, each budget
+takes as its reference the register whose arrival lies nearest the mean of
+its clock. Every input has a minimum delay of 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay (func)
+     - load
+   * - ``pix_*``
+     - ``clk``
+     - 3.5 ns
+     - 10 fF
+   * - ``map_*``
+     - ``clk``
+     - 3.1 ns
+     - 10 fF
+   * - ``res_*``
+     - ``clk``
+     - 4.8 ns
+     - 20 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 9.0 ns
+     - 10 fF
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 4.0 ns (8.0 ns in shift)
+     - 10 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 4.0 ns (8.0 ns in shift)
+     - 10 fF
+
+``clk`` and ``pclk`` are driven by sg13g2_buf_8 and every other input by
+sg13g2_buf_4. In shift mode the functional ports keep a delay of 4.8 ns
+(``apb_*`` 9.0 ns) against the 40 ns clocks, so that no endpoint is left
+unconstrained.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - exception
+     - reason
+   * - ``clk`` to ``pclk`` and ``pclk`` to ``clk``
+     - ``set_max_delay 8.695 -ignore_clock_latency`` and ``set_false_path -hold``
+     - Data crosses only through two-stage synchronisers behind a handshake
+       that holds it stable, so one ``clk`` period bounds the skew between
+       its bits.
+   * - from ``rst_n``
+     - ``set_max_delay 8.695 -ignore_clock_latency`` and ``set_false_path -hold``
+     - The reset is asserted asynchronously. In func it reaches only its
+       synchroniser. In shift it reaches every ``clk`` flop and is held
+       released while the chains shift.
+   * - from ``presetn``
+     - the same, bounded at 20 ns in func and 8.695 ns in shift
+     - as for ``rst_n``, in the ``pclk`` domain
+   * - ``scan_en``, ``test_mode``
+     - ``set_case_analysis``
+     - The mode is set by these inputs (table above).
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the south edge below the inner corner of the L, and its
+tree is rooted near the inner corner. From there it branches to the
+northwest quadrant (map store), the southwest quadrant (pixel input,
+detector and fitter lanes) and the southeast quadrant (edge list, matcher,
+accumulator, solver and result port).
+
+The clock pins of the six SRAM macros hang on an early branch of their own.
+At the slow corner they must receive the clock 0.6 to 0.8 ns before the mean
+arrival at the registers. The read path of the macro takes 6.4 to 6.6 ns from
+the clock to ``A_DOUT``, which leaves about 1.3 ns of the 8.695 ns period for
+the wire to the capture register and its setup once derates and uncertainty
+are paid. The early clock raises that to about 2.0 ns. The macro inputs need
+0.85 ns (``A_ADDR``) to 1.22 ns (``A_DIN``) of hold at the slow corner, which
+the early clock covers, so that the 384 data inputs need few or no hold
+buffers. The macros' setup times are negative, so the early clock costs no
+setup on the paths into them. The early arrival is measured on the built
+tree against the mean of the register clock pins.
+
+``pclk`` has a small tree of its own in the APB region, south of the inner
+corner. The clock gates are sg13g2_slgcp_1 cells (one for each fitter lane
+and one for the solver datapath). Their ``SCE`` input is driven by
+``scan_en``, so every gate is open while the chains shift.
+
+Scan chains
+~~~~~~~~~~~
+
+Synthesis maps every register to a plain flip-flop. After the floorplan,
+each flip-flop is replaced by its scan twin (``SCD`` and ``SCE`` added), and
+``SCE`` is connected to ``scan_en``. After a first global placement the
+flip-flops are stitched by location into eight chains, in serpentine order
+over horizontal bands of 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - input
+     - output
+   * - 0 to 6
+     - ``clk``, gated clocks included
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+   * - 7
+     - ``pclk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The ``clk`` flip-flops are shared equally between chains 0 to 6. No chain
+crosses a clock domain, so no lockup latch is needed. No chain ends on the
+first stage of a synchroniser, and none on a flip-flop that drives an output
+port. The RTL ties ``scan_out`` low, and the stitching replaces those ties.
+In ``test_mode`` the reset synchronisers are bypassed, so ``rst_n`` and
+``presetn`` reach the clear pins of their domains directly.
 
 Floorplan
 ---------
 
-(Written with the floorplan script: outline, macro places, channels, pins,
-power grid.)
+The die is an L: a square bounding box whose northeast quarter is left to
+the rasterizer. The six SRAM macros stand in the two legs of the L, and the
+logic fills the southwest quadrant, the corridor beside the notch and the
+hub at the inner corner. Coordinates below are in micrometres from the
+southwest corner of the die.
+
+Outline
+~~~~~~~
+
+The outline is sized for a utilisation of 52%. Utilisation counts the area of
+the standard cells after synthesis, with every flip-flop taken at the area of
+its scan twin, plus the area of the macros, over the area of the L-shaped
+core. Cells that placement, the clock tree and repair add later are not
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells (35,731 cells, 6,359 scan flip-flops)
+     - 678,054 um2
+   * - macros (6 x 784.48 x 191.34 um)
+     - 900,614 um2
+   * - core needed at 52%
+     - 3,035,901 um2
+   * - die bounding box
+     - 2040.96 x 2041.20 um
+   * - notch (northeast quarter)
+     - x above 1020.48, y above 1020.60
+   * - core margin (west and east, south and north, and on the notch edges)
+     - 10.08 um, 11.34 um
+   * - core area
+     - 3,037,523 um2
+   * - utilisation at the floorplan, after placement
+     - 52.0%, 52.9%
+
+The core keeps the same margin from every die edge, the two inner edges of the
+notch included. For a square die of side ``D`` with margins ``mx`` and ``my``
+the core area is ``(D - 2 mx)(D - 2 my) - D^2/4``, and ``D`` is the smallest
+side that gives the area needed, rounded up to two rows (7.56 um) in height
+and two sites (0.96 um) in width. The margins are whole numbers of sites
+(21 x 0.48 um) and rows (3 x 3.78 um), so the rows fill the core exactly.
+The die has a lower bound set by the northwest quadrant, which must hold a
+macro width plus a corridor of 180 um, and four macro heights plus two
+channels. At this cell area that bound (1969.92 um) does not apply.
+
+The notch is closed to cells and wires: it has no rows, and every layer from
+Metal1 to TopMetal2 carries a routing obstruction over it. The power grid
+ends at the notch edges.
+
+Macros
+~~~~~~
+
+Every macro has its pins on the bottom edge in R0, so R0 faces its pins south
+and MX faces them north. No macro is rotated, so its VDD!, VDDARRAY! and VSS!
+pins stay upright on Metal4 and are crossed by the horizontal Metal5 straps.
+The places are found by query (master and hierarchical name) and snapped to
+the row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance (``u_sram.u_macro`` under)
+     - lower left
+     - orientation
+     - pins face
+   * - ``u_map_store.g_buffer[1].g_bank[1]``
+     - (10.08, 1837.08)
+     - R0
+     - south
+   * - ``u_map_store.g_buffer[1].g_bank[0]``
+     - (10.08, 1583.82)
+     - MX
+     - north
+   * - ``u_map_store.g_buffer[0].g_bank[1]``
+     - (10.08, 1391.04)
+     - R0
+     - south
+   * - ``u_map_store.g_buffer[0].g_bank[0]``
+     - (10.08, 1137.78)
+     - MX
+     - north
+   * - ``u_edge_list.g_buffer[1]``
+     - (1246.08, 816.48)
+     - R0
+     - south
+   * - ``u_edge_list.g_buffer[0]``
+     - (1246.08, 563.22)
+     - MX
+     - north
+
+The two banks of one map buffer are read together for every record, so each
+buffer is one facing pair. Its channel holds the input registers and the
+128-bit read capture of the pair, and opens east into the corridor between
+the macros and the notch's west edge, where the map port enters. The two
+pairs stand back to back, with no channel between them, because no pins face
+that gap. The map macros are flush with the west and north core edges, so no
+narrow strip of rows is left beside them.
+
+The edge-list pair stands under the notch's south edge, flush with the east
+core edge. Its channel opens west into the hub at the inner corner, where the
+matcher and the sequencer are placed, between the edge list and the map
+store. The accumulator, solver and result port take the area under the
+edge-list pair toward the east edge. The pixel input, the detector and the
+fitter lanes take the southwest quadrant, next to the pixel port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - size
+   * - channel of each facing pair (macro edge to macro edge)
+     - 61.92 um
+   * - halo around every macro, free of rows
+     - 10 um
+   * - corridor between the map macros and the notch's west edge (core)
+     - 215.84 um
+   * - hub between the inner corner and the edge-list macros (core)
+     - 235.68 um
+   * - from the lowest map macro to the inner corner's row
+     - 128.48 um
+
+With the halos, each channel holds 40 um (ten rows) of cells.
+
+Pins
+~~~~
+
+Pins stand on Metal3 on the west and east edges and on the notch's west edge,
+and on Metal2 on the south edge and the notch's south edge, at a pitch of
+4.8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - place
+   * - ``pix_*``
+     - 69
+     - west
+     - centred on the southwest quadrant (y 335 to 671)
+   * - ``map_*``
+     - 69
+     - notch, inner edges
+     - 35 on the west edge going north and 34 on the south edge going east,
+       each from 9.6 um off the inner corner
+   * - ``res_*``
+     - 66
+     - east
+     - centred under the edge-list pair (y 120 to 432)
+   * - ``apb_*``
+     - 81
+     - south
+     - ending 30 um west of the inner corner
+   * - ``pclk``, ``presetn``, ``clk``, ``rst_n``
+     - 4
+     - south
+     - below the inner corner, 10 um apart (``clk`` at x 1025.28)
+   * - ``scan_*``, ``test_mode``
+     - 18
+     - south
+     - starting 30 um east of the inner corner
+
+Power grid
+~~~~~~~~~~
+
+The block's supply pins are its TopMetal2 straps, which the chip top joins
+from above. Each strap width and pitch below counts one set of a VDD and a
+VSS strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of a set
+     - use
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - 7.56 um (rows)
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 2.0 um
+     - 25 um
+     - over each macro, across its Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 4.0 um
+     - 60 um
+     - core straps, over the macros too
+   * - TopMetal2
+     - horizontal
+     - 5.0 um
+     - 90 um
+     - core straps and block supply pins
+
+The rails join the TopMetal1 straps through via stacks, and the macro straps
+join the macro pins (Metal4) and TopMetal1. VDD! and VDDARRAY! of each macro
+are both joined to VDD. TopMetal2 straps are no wider than 5 um and stand
+40 um apart, so the kit's rule of 5 um spacing between wide TopMetal2 lines
+that run side by side for more than 50 um never applies to them.
+
+Signals are routed on Metal1 to Metal5 only. Metal5 is free above the macros
+but for their supply straps.
+
+Reference model and accuracy
+----------------------------
+
+The reference model (``model/hekla_model.py``) computes, from the pixel
+stream, the map stream and the configuration of each pixel pass, everything
+the block returns: every result word, every counter, and the records and
+matched edges of each pass. It follows the sections above step by step in
+exact integer arithmetic. It has no notion of cycles, so it predicts what
+appears at the ports but not when. It needs only the Python 3 standard
+library.
+
+The case generator (``model/make_cases.py``) draws synthetic tiles, renders
+their edge maps, runs the model and writes the cases in ``tests/cases`` that
+the testbench reads. It uses fixed seeds and writes the same bytes on every
+run. The model's own tests (``python3 -m unittest tests/test_model.py``) hold
+fitter, matcher and solver figures worked by hand from this specification,
+and replay every case through the model.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model reads the points below as stated here, and the RTL must agree for
+the cases to pass.
+
+- A pass carries the tag of its first beat. The row or column geometry, the
+  buffer and the pairing use that tag, also when it differs from the
+  expected tag.
+- The expected tag of a stream advances by one after every pass, whatever
+  tag the pass carried. A stream that starts at tag 2 therefore gives a tag
+  error on every pass.
+- A pass counts at most one tag error, even when a wrong first tag is
+  followed by a change within the pass.
+- A pixel pass ended early by ``pix_last`` judges only the pairs whose pixel
+  ``p + 3`` has arrived. The line-end pairs of its unfinished line are not
+  judged.
+- The row set of the solver keeps its sums until the next row pass replaces
+  them, and holds zeros after a core reset.
+- Because the residual is ``r = E - P``, the result is the correction from
+  the image to the database. An image that is the database shifted by
+  ``(sx, sy)`` and magnified by ``1 + m`` about the tile centre returns about
+  ``-sx / (1 + m)``, ``-sy / (1 + m)`` and ``-m / (1 + m)``.
+
+The third, fourth and fifth readings are not exercised by the cases.
+
+A result is invalid in the model when a synchronisation fault lies in a
+pixel pass up to the tile's column pass, in a map pass up to the one paired
+with that column pass, or is an unpaired map pass dropped before that column
+pass was matched. Such a fault always comes before the result is formed. A
+fault in a later pass can come before or after it, depending on the timing
+of the streams and of the solver, so the model reports a valid result that is
+followed by any later fault as timing-dependent, and the generator refuses
+such a case. In the cases every fault lies in the first tile after a core
+reset.
+
+A candidate in a map word that its pass never wrote (after an early
+``map_last``) has no defined value. The model stops with an error there, and
+the cases are built so that no counting candidate needs such a word.
+
+Test tiles
+~~~~~~~~~~
+
+A directed tile is drawn from a database of rectangles and stripes with
+sub-pixel edges. A workload tile is a checkerboard formed as the product of
+two stripe patterns with edges 4 to 7 pixels apart. The image is the
+database shifted by ``(sx, sy)`` and magnified by ``1 + m`` about the tile
+centre (pixel 64, 32 in pixel-centre coordinates), blurred by a box of 2 to 3
+pixels, which gives a linear ramp. Dark levels are 20 to 40 and bright levels
+200 to 230, with noise of up to 2. Noise is left out of any pixel that it
+would move across a threshold the tile is sent with, because flat regions
+close to the threshold would otherwise break into crossings that no database
+edge explains. Directed tiles also contain sharp features (a 0.4-pixel ramp)
+and lines painted pixel by pixel.
+
+The map of each line holds the database edges along that line at
+``E = round(64 X)``, with ``X`` measured from the centre of pixel 0, and the
+polarity along the line. In the workload and in most directed tiles, each
+database edge and its image lie in the same gap between two pixel centres, at
+least 0.15 pixel from either, so every line sees the same side of each edge
+in the image and in the map. This lets every workload record match. The image
+positions are spread evenly about the middle of the gap, because the six-pixel
+fit pulls toward that middle and an uneven spread would bias the solved shift
+and magnification.
+
+Case files
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line a
+     - content
+   * - ``pix.hex``
+     - beat
+     - 17 hex digits, ``{1'b0, pix_pass, pix_last}`` and then ``pix_data``
+   * - ``map.hex``
+     - map word
+     - 17 hex digits, ``{1'b0, map_pass, map_last}`` and then ``map_data``
+   * - ``cfg.hex``
+     - pixel pass
+     - 5 hex digits, ``{threshold, 3'b0, gate}``, programmed before the
+       first beat of the pass
+   * - ``res.hex``
+     - result
+     - 16 hex digits of ``res_data``
+   * - ``cnt.hex``
+     - counter
+     - 4 hex digits, counters 0 to 8 at the end of the case (of its last
+       segment)
+   * - ``info.txt``
+     - key
+     - the key and its values, separated by spaces
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - values
+   * - ``tiles``
+     - number of results
+   * - ``passes``
+     - number of pixel passes
+   * - ``pix_beats``, ``map_beats``
+     - number of lines in ``pix.hex`` and ``map.hex``
+   * - ``records``
+     - records of each pixel pass, in pass order
+   * - ``matched``
+     - matched edges of each pixel pass, in pass order
+   * - ``segments``
+     - number of segments, each of which starts from a core reset
+   * - ``reset``
+     - ``P M R``: ``rst_n`` is asserted before pixel beat ``P`` and map word
+       ``M`` (both counted from 0), once every earlier beat and word has been
+       accepted and ``R`` results have arrived. There is one line for each
+       segment after the first.
+   * - ``counters.S``
+     - the nine counters at the end of segment ``S``, in hex
+   * - ``note``
+     - a remark for the reader of the case
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 59 20
+
+   * - case
+     - tiles
+     - content
+     - design review
+   * - ``workload``
+     - 8
+     - Checkerboard tiles, each with its own shift (up to 0.2 pixel),
+       magnification (up to 1,500 ppm) and threshold at the middle of its
+       contrast. Every pass has more than 1,024 records, is capped at 1,024,
+       and matches all of them. No beat holds more than three crossings, and
+       no 16 consecutive beats more than 32.
+     - R3, R4
+   * - ``dense_end``
+     - 1
+     - The row pass ends in a line of a 4-pixel grating with 62 runs in its
+       last 16 beats, and has 256 records in all. The last beat of the column
+       pass holds eight crossings (pairs 53 to 60 of line 127).
+     - R1, R2
+   * - ``clustered``
+     - 1
+     - Rows 24 to 39 hold a 4-pixel grating, 992 runs in 256 beats, and the
+       row pass has 1,022 records.
+     - R3
+   * - ``config_change``
+     - 2
+     - Thresholds 150, 100, 170 and 120 and gates 96, 40, 160 and 64 in the
+       four passes. The generator checks that each result changes when every
+       pass uses the threshold, the gate or both of the pass before it.
+     - R7
+   * - ``drops``
+     - 2
+     - The first row pass has 1,410 records, 386 of them past 1,024. Both
+       passes of the first tile have beats with two line-end drops, at the
+       start and at the end of a line. The second tile holds the painted runs
+       of the table below.
+     - R8, R9, S1
+   * - ``framing``
+     - 5
+     - Four segments, given below.
+     - R5, S4
+   * - ``sparse_stall``
+     - 3
+     - A column pass with 1,024 records, a row pass with three edges
+       (threshold 215), a column pass with 1,024 records, a blank row pass
+       (threshold 255) and a column pass with four edges. The last result is
+       degenerate.
+     - S2, S3
+
+.. list-table:: Painted runs of the ``drops`` case
+   :header-rows: 1
+
+   * - line
+     - run
+     - threshold
+     - outcome
+   * - row 10, x 20 to 25
+     - 0, 0, 0, 170, 255, 255
+     - 150
+     - kept, ``i = 3``, ``f = 5`` (``x = 3.08``)
+   * - row 14, x 40 to 45
+     - 3, 20, 75, 152, 220, 248
+     - 150
+     - kept, ``i = 3``, ``f = 3`` (``x = 3.06``)
+   * - row 18, x 60 to 65
+     - 120, 120, 180, 120, 140, 120
+     - 150
+     - fit drop, ``D = 0``; the rising crossing before it fits at 6.15 and is
+       dropped too
+   * - row 22, x 80
+     - a single pixel of 200 on a background of 30
+     - 150
+     - both crossings dropped, with fits at 21.99 and -14.56
+   * - column 100, y 30 to 35
+     - 100, 110, 120, 130, 140, 150
+     - 130
+     - kept, ``i = 3``, ``f = 0`` (``x = 3`` exactly)
+
+.. list-table:: Segments of the ``framing`` case
+   :header-rows: 1
+
+   * - segment
+     - fault
+     - results
+     - fault counters
+   * - 0
+     - ``map_last`` on word 511 of the column map pass. Words 512 to 1,023
+       follow as a second 512-word map pass with tag 1. The tile has
+       features only in x below 56, so no column record needs the missing
+       words.
+     - 1, invalid
+     - FRAMING_ERRORS 2, TAG_ERRORS 1, UNPAIRED 0
+   * - 1
+     - no ``pix_last`` on beat 1,023 of the first row pass
+     - 2, both invalid
+     - FRAMING_ERRORS 1
+   * - 2
+     - both streams start at tag 2
+     - 1, invalid
+     - TAG_ERRORS 4
+   * - 3
+     - none
+     - 1, valid
+     - none
+
+The second map pass of segment 0 meets no pixel pass before the reset, so it
+is neither paired nor dropped.
+
+Accuracy
+~~~~~~~~
+
+The figures below are printed by ``python3 model/make_cases.py --accuracy
+--tiles 64``, which runs in about 15 s. The fitter figures come from 200,000
+random blurred edges in the crossing pair of their run (blur 1.5 to 3.5
+pixels, threshold at 30 to 70% of the contrast, noise of up to 2), all of them
+kept. The random-phase tiles are checkerboards whose edges are not aligned to
+the pixel gaps, with shifts up to 1 pixel and magnifications up to 4,000 ppm.
+Their records on lines between an edge and its image have the wrong polarity
+and go unmatched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - sample
+     - mean
+     - rms
+     - largest
+   * - fitter position against ``N / D`` in floating point
+     - 200,000 runs
+     - -0.0078 px
+     -
+     - -0.0156 px
+   * - ``N / D`` against the true threshold crossing
+     - 200,000 runs
+     -
+     - 0.240 px
+     - 0.679 px
+   * - sx against truth
+     - workload, 8 tiles
+     - +0.0028 px
+     - 0.0158 px
+     - 0.0229 px
+   * - sy against truth
+     - workload, 8 tiles
+     - +0.0042 px
+     - 0.0117 px
+     - 0.0228 px
+   * - m against truth
+     - workload, 8 tiles
+     - -46 ppm
+     - 287 ppm
+     - 365 ppm
+   * - sx against truth
+     - 64 tiles, random phase
+     - +0.0130 px
+     - 0.0247 px
+     - 0.0699 px
+   * - sy against truth
+     - 64 tiles, random phase
+     - +0.0130 px
+     - 0.0340 px
+     - 0.0799 px
+   * - m against truth
+     - 64 tiles, random phase
+     - +27 ppm
+     - 654 ppm
+     - 1,460 ppm
+
+The fixed-point fitter differs from the floating-point fit only by the
+truncation of the fraction, which lies between -1/64 pixel and 0. The fit
+itself is limited by the straight line through six pixels of a ramp that
+saturates, which pulls each position toward the middle of its crossing pair.
+Every line that crosses one database edge sees it at the same phase, so the
+35 or so distinct edges of a tile, not its 2,048 records, set the error of
+the solved magnification. A single tile therefore measures magnification to
+a few hundred ppm, about 0.02 pixel at the edge of the tile.
+
+Verification plan
+-----------------
+
+The testbench ``hekla_erc_tb`` (``tb/hekla_erc_tb.sv``) drives ``hekla_erc``
+through its ports only, with the default parameters. It reads the cases in
+``tests/cases``, which the reference model writes, and checks every result
+word against ``res.hex`` and the nine counters against ``cnt.hex``. The
+counters are read over APB after a snapshot, and STATUS is checked with them:
+SYNC_LOST must be set exactly when the case counts a framing error, a tag
+error or an unpaired pass, and CORE_CONFIGURED must be set.
+
+A run is selected with ``+test=NAME`` and ends with the line ``BENCH PASS`` or
+``BENCH FAIL``. Every mismatch is reported with ``$error``. ``+period_ns``
+sets the ``clk`` period (8.695 ns by default), ``pclk`` runs at 20 ns, and
+``+seed`` changes the random gaps. Inputs change 1 ns after the clock edge
+and outputs are sampled at the edge. Each pass's configuration from
+``cfg.hex`` is written before the pass's first beat, and that beat waits
+until CONFIG_BUSY reads 0. Every reset in the runs below lasts the minimum of
+40 ns given under Resets.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 14 55 18
+
+   * - run
+     - case
+     - what it checks
+     - review finding
+   * - ``workload``
+     - workload
+     - Eight tiles back to back, with both sources at full rate and
+       ``res_ready`` high. Results, counters and the envelope stall rule.
+       It prints ``FIGURE pass_cycles``, half the mean interval between
+       results 2 to 8, and ``FIGURE matched_edges``, the least matched
+       edges of any pass, which is printed only when every result matches.
+     - R3, R4
+   * - ``dense_end``
+     - dense_end
+     - Results and counters. The stall rule holds up to the grating at the
+       end of the row pass and in the column pass after its first 64 beats.
+     - R1, R2
+   * - ``clustered``
+     - clustered
+     - Results and counters. The cycles from the first to the last beat of
+       the dense row pass stay within the dense-pass bound, and
+       ``FIGURE dense_pass_cycles`` gives the longest pass.
+     - R3
+   * - ``config_change``
+     - config_change
+     - Each new configuration is written when the previous pass is 0, 6,
+       24, 60, 150 or 700 beats from its end, so that most transfers
+       overlap a pass. Results and counters.
+     - R7
+   * - ``drops``
+     - drops
+     - Results and counters, among them the overflow, line-end and fit
+       drops.
+     - R8, R9, S1
+   * - ``framing``
+     - framing, workload
+     - The four segments, with a core reset after each of the first three
+       once the results given in ``info.txt`` have arrived. Results and the
+       counters of each segment. Then a core reset in pass 3 of the
+       workload while the map source carries on with its words and tags:
+       at least one result must follow, and every result up to the next
+       core reset must be invalid. Then both sources restart, and the whole
+       workload must give the model's results and counters.
+     - R5, S4
+   * - ``core_reset``
+     - workload
+     - The first tile's configuration is written back during pass 5, and
+       ``rst_n`` alone is asserted. Both sources offer their first beats
+       from the reset on, and THRESHOLD is read and written in the first
+       ``pclk`` cycle after it. Both ready signals must stay low for at
+       least three cycles after the release. All eight tiles from tile 0
+       must equal the model, which they do only with the image read back,
+       and the registers must read as written.
+     - R5, R6
+   * - ``apb_reset``
+     - workload
+     - ``presetn`` alone in pass 3, with ``apb_pready`` low during it.
+       Reads in the first ``pclk`` cycle after it return the reset values
+       and a cleared snapshot. Pass 3 completes, and the first beat of pass
+       4 is refused for 300 cycles because the reset image clears ENABLE.
+       Once ENABLE is written again, results and counters must equal the
+       model.
+     - R6
+   * - ``reset_cdc``
+     - workload, tile 0
+     - Both resets together from a random start (``+verilator+rand+reset+2
+       +verilator+seed+7``), then a tile. Then for ``rst_n``, ``presetn``
+       and both together, and for ``k`` = 0 to 10: THRESHOLD is written,
+       the reset follows ``k`` ``pclk`` cycles later, the registers are
+       read back, and a tile must give the model's result with the
+       threshold read back. After ``presetn`` the tile's first beat must
+       wait 250 cycles until ENABLE is written again.
+     - R6
+   * - ``apb``
+     - made by the testbench
+     - Reset values, bits 1:0 of the address ignored, read-back of four
+       patterns, CONFIG_BUSY right after a write, ``apb_pslverr`` on nine
+       unmapped addresses and on writes to STATUS and the counters with
+       nothing changed, SNAPSHOT_BUSY and a second request while it is set.
+       Then the saturating case below, with the counters unchanged until
+       the next snapshot.
+     - R8
+   * - ``backpressure``
+     - workload, sparse_stall
+     - Gaps on 20% of the beats of both sources. ``res_ready`` is held low
+       until ``pix_ready`` has been low for 300 cycles with a beat waiting,
+       and is then high in 60% of the cycles. In sparse_stall the gaps are
+       10%, ``res_ready`` is high in 70% of the cycles, and the map source
+       stops for 3,000 cycles before the map pass of the blank pixel pass.
+       Results and counters.
+     - S2, S3
+
+R10 is covered by the layout runs, not by the testbench. The 15-cycle
+latency of R2 is not visible at the ports and is checked by an assertion in
+the RTL.
+
+Stall rule and dense-pass bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the pixel source never idle, a pass whose 16-beat windows all hold at
+most 32 runs may hold a beat back only for the extra detector cycles of the
+beats before it, ``ceil(n / LANES) - 1`` for a beat with ``n`` runs, plus
+two cycles in the pass. The testbench counts ``n`` from the pixels and the
+pass's threshold by the rule under Crossing detection. The rule stops at the
+first window with more than 32 runs, and leaves out the last beat of each
+pass, which waits for its edge-list buffer, and the first 64 beats after a
+denser pass, while the writer drains its backlog.
+
+Until Pipeline and latency gives the bound of a dense pass, the testbench
+uses its own. A beat takes ``ceil(n / LANES)`` detector cycles and the writer
+drains two records a cycle, so a pass of ``R`` runs takes at most the sum of
+``max(1, ceil(n / LANES))`` over its beats, plus ``ceil(R / 2)``, plus 64
+cycles for the credits and the pipeline.
+
+Saturating case
+~~~~~~~~~~~~~~~
+
+The ``apb`` run sends five tiles whose pixels alternate 255 and 0, at
+threshold 150 and gate 128, against blank maps. Every pair is a crossing,
+and both run shapes fit, so a line of ``L`` pixels gives four line-end drops
+and ``L - 5`` records. Every tile is degenerate (result bit 60 set and the
+values zero).
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - per row pass
+     - per column pass
+     - five tiles
+   * - TILES
+     -
+     -
+     - 5
+   * - LINE_DROPS
+     - 256
+     - 512
+     - 3,840
+   * - OVERFLOW_DROPS
+     - 7,872 - 1,024 = 6,848
+     - 7,552 - 1,024 = 6,528
+     - 65,535 (66,880 saturated)
+   * - UNMATCHED
+     - 1,024
+     - 1,024
+     - 10,240
+
+The other counters stay 0.
+
+Port assertions
+~~~~~~~~~~~~~~~
+
+The assertions hold in every run, from the end of the first reset of both
+domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - rule
+   * - ``pix_source_holds``, ``map_source_holds``
+     - the testbench's sources keep valid and data while ready is low
+   * - ``result_holds``
+     - ``res_valid`` and ``res_data`` stay while ``res_ready`` is low
+   * - ``core_outputs_known``, ``apb_outputs_known``
+     - ``res_valid``, ``pix_ready``, ``map_ready``, ``apb_pready`` and
+       ``apb_pslverr`` are never unknown
+   * - ``result_known``
+     - ``res_data`` is known while ``res_valid`` is set
+   * - ``quiet_in_core_reset``
+     - both ready signals and ``res_valid`` are low during ``rst_n``
+   * - ``quiet_in_apb_reset``
+     - ``apb_pready`` is low during ``presetn``
+   * - ``apb_never_waits``
+     - ``apb_pready`` is high from the third ``pclk`` edge after
+       ``presetn`` is released
+
+Two watchdogs end a run with ``BENCH FAIL``: one after 3 ms of simulated
+time, and one after 40,000 ``clk`` cycles without a transfer on any port.
+
+Limits
+~~~~~~
+
+The results are compared with the model's, which has no notion of cycles.
+The envelope and the dense pass are judged at the pixel port only. A
+simulator that does not take the random-start plusargs starts ``reset_cdc``
+from unknown values instead. The clock gate is simulated by a model of the
+kit cell, and the SRAM by the kit's functional model.

@@ -73,9 +73,8 @@ module hekla_accumulator (
   assign term_r = 36'(product_r);
   assign term_ur = 36'(product_ur);
 
-  // The sums of a finished pass wait here until the solver is idle. Passes are started so that
-  // no edge arrives behind a waiting pass end.
-  // The clear at a copy selects behind the adder, so the copy decision stays off the carry chain.
+  // A finished pass waits here until the solver is idle, and passes are started so that no edge
+  // arrives behind it. The clear selects behind the adder to keep the copy off the carry chain.
   assign copy = pending & ~solver_busy;
   assign copy_done = copy;
   assign solver_start = copy & pending_column;

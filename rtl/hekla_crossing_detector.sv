@@ -58,7 +58,7 @@ module hekla_crossing_detector #(
     assign beat_high[k] = beat_data[8*k +: 8] >= beat_threshold;
   end
 
-  // the last five pixels of the window are the previous beat of the line
+  // the first five window pixels are the last five of the previous beat of the line
   assign next_pixels = {beat_data, window_pixels[103:64]};
   assign next_high = {beat_high, window_high[12:10]};
 
@@ -181,6 +181,7 @@ module hekla_crossing_detector #(
       window_high <= next_high[12:3];
       window_threshold <= beat_threshold;
       window_line <= beat_line;
+      // column of window pixel 0, 8j - 5 modulo 128
       window_base <= {beat_index - 4'd1, 3'b011};
       window_buffer <= beat_buffer;
       window_generation <= beat_generation;

@@ -40,7 +40,7 @@ module hekla_edge_writer #(
     return width;
   endfunction
 
-  // The queue is split into one bank per lane, filled and emptied in turn, so that
+  // the queue is split into one bank per lane, filled and emptied in turn, so that
   // every bank takes at most one record a cycle.
   localparam int DEPTH = (CREDITS + LANES - 1) / LANES;
   localparam int POINTER = width_of(DEPTH);

@@ -9,8 +9,8 @@ module hekla_fitter_divider #(
   output logic [SIDE-1:0] side_out
 );
 
-  // One restoring step doubles the remainder and takes the divisor out where it fits.
-  // The doubled remainder stays below twice the divisor, so bit 13 of the difference
+  // one restoring step doubles the remainder and takes the divisor out where it fits.
+  // the doubled remainder stays below twice the divisor, so bit 13 of the difference
   // is the borrow.
   function automatic logic [13:0] step(input logic [12:0] value, input logic [12:0] divide_by);
     logic [13:0] difference;

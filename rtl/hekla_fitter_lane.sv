@@ -48,7 +48,7 @@ module hekla_fitter_lane (
     end
   end
 
-  // the output register is the last one that needs an edge
+  // lane_done is left out, as the output register needs no edge once loaded
   assign gate_enable = run_valid | valid_run | valid_sums | valid_terms | valid_integer | valid_divide_1 | valid_divide_2;
 
   hekla_clock_gate u_gate (
@@ -63,7 +63,7 @@ module hekla_fitter_lane (
   logic [7:0] threshold_run;
   logic [2:0] offset_run;
   logic [6:0] base_run;
-  logic [9:0] tag_run;
+  logic [9:0] carried_run;
 
   always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 6; m++) begin
@@ -72,7 +72,7 @@ module hekla_fitter_lane (
     threshold_run <= run_threshold;
     offset_run <= run_offset;
     base_run <= run_base;
-    tag_run <= {run_polarity, run_line, run_buffer, run_generation};
+    carried_run <= {run_polarity, run_line, run_buffer, run_generation};
   end
 
   // sums b0 and b1
@@ -80,14 +80,14 @@ module hekla_fitter_lane (
   logic [11:0] sum_1;
   logic [7:0]  threshold_sums;
   logic [6:0]  column_sums;
-  logic [9:0]  tag_sums;
+  logic [9:0]  carried_sums;
 
   always_ff @(posedge gated_clk) begin
     sum_0 <= 11'(pixel[0]) + 11'(pixel[1]) + 11'(pixel[2]) + 11'(pixel[3]) + 11'(pixel[4]) + 11'(pixel[5]);
     sum_1 <= 12'(pixel[1]) + 12'd2 * 12'(pixel[2]) + 12'd3 * 12'(pixel[3]) + 12'd4 * 12'(pixel[4]) + 12'd5 * 12'(pixel[5]);
     threshold_sums <= threshold_run;
     column_sums <= base_run + 7'(offset_run);
-    tag_sums <= tag_run;
+    carried_sums <= carried_run;
   end
 
   // numerator N, denominator D and its multiples 3D and 5D, each modulo its own width
@@ -96,7 +96,7 @@ module hekla_fitter_lane (
   logic [15:0] triple;
   logic [16:0] quintuple;
   logic [6:0]  column_terms;
-  logic [9:0]  tag_terms;
+  logic [9:0]  carried_terms;
 
   always_ff @(posedge gated_clk) begin
     numerator <= 17'd105 * 17'(threshold_sums) + 17'd15 * 17'(sum_1) - 17'd55 * 17'(sum_0);
@@ -104,11 +104,11 @@ module hekla_fitter_lane (
     triple <= 16'd18 * 16'(sum_1) - 16'd45 * 16'(sum_0);
     quintuple <= 17'd30 * 17'(sum_1) - 17'd75 * 17'(sum_0);
     column_terms <= column_sums;
-    tag_terms <= tag_sums;
+    carried_terms <= carried_sums;
   end
 
   // range check and integer part
-  // Each compare runs in the direction of the sign of D, so that Nn - k Dn comes out
+  // each compare runs in the direction of the sign of D, so that Nn - k Dn comes out
   // directly and no separate negation stage is needed.
   logic             negative;
   logic [17:0]      numerator_extended;
@@ -162,7 +162,7 @@ module hekla_fitter_lane (
   always_ff @(posedge gated_clk) begin
     remainder_integer <= remainder;
     magnitude_integer <= magnitude;
-    side_integer <= {keep, position, tag_terms};
+    side_integer <= {keep, position, carried_terms};
   end
 
   // fraction

@@ -44,7 +44,6 @@ module hekla_map_input (
   logic        held_last;
   logic [1:0]  held_tag;
   logic        held_frame_error;
-  logic        held_tag_error;
   logic        held_pass_tag_error;
 
   // beat at the port
@@ -106,7 +105,6 @@ module hekla_map_input (
     held_last <= closing;
     held_tag <= map_pass;
     held_frame_error <= frame_error;
-    held_tag_error <= tag_error;
     held_pass_tag_error <= tag_error_so_far;
   end
 
@@ -122,7 +120,7 @@ module hekla_map_input (
   assign map_end_fault = held_frame_error | held_pass_tag_error;
 
   // errors count once a pass, at its last beat
-  assign map_fault = held_valid & (held_frame_error | held_tag_error);
+  assign map_fault = map_end & map_end_fault;
   assign inc_map_frame = {1'b0, held_valid & held_frame_error};
   assign inc_map_tag = {1'b0, held_valid & held_last & held_pass_tag_error};
 

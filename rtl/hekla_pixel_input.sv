@@ -87,7 +87,7 @@ module hekla_pixel_input (
   assign beat_generation_in = first ? generation[pix_pass[0]] : current_generation;
   assign beat_threshold_in = first ? cfg_threshold : current_threshold;
 
-  // A pass end reaches the writer one cycle after it is registered here, so a buffer
+  // a pass end reaches the writer one cycle after it is registered here, so a buffer
   // whose end is still in that register is treated as taken.
   assign free[0] = buffer_ready[0] & !(end_valid & !end_tag[0]);
   assign free[1] = buffer_ready[1] & !(end_valid & end_tag[0]);
@@ -200,7 +200,7 @@ module hekla_pixel_input (
   assign beat_generation = main_generation;
 
   // ready for the next cycle
-  // The beat due as 1023 is refused while its buffer is taken. An early pix_last that
+  // the beat due as 1023 is refused while its buffer is taken. An early pix_last that
   // meets a taken buffer defers the pass end and closes the port until the buffer frees.
   assign in_pass_next = accept ? !ends : in_pass;
   assign count_next = accept ? index + 10'd1 : count;

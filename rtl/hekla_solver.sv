@@ -20,9 +20,7 @@ module hekla_solver (
   input  logic        result_ready
 );
 
-  // Each step is one of: a multiply-accumulate acc = base +/- multiplier x multiplicand in
-  // twelve radix-4 Booth digits, an absolute value, a restoring division of twenty quotient
-  // bits, or a saturation. Multiplier and divider share the one 58-bit adder.
+  // steps, multiply-accumulate unless named
   //   0  A = n_x n_y                      13 |num|
   //   1  Su_x Su_x                        14 divide, m
   //   2  -n_y Su_x Su_x                   15 m = sat20
@@ -367,8 +365,9 @@ module hekla_solver (
   assign result_valid = busy & (kind == KIND_RESULT);
   assign result_data = {column_invalid, degenerate, degenerate ? 60'd0 : {m, sy, sx}};
 
-  // both input sets are released within 1,000 cycles of the column copy, unless the result
-  // queue is full; the counter feeds only this check and is removed by synthesis
+  // release check
+  // Both input sets go within 1,000 cycles of the column copy unless the result queue is full.
+  // The counter feeds only this check, so synthesis removes it.
   logic [9:0] elapsed;
 
   always_ff @(posedge clk or negedge rst_n) begin
