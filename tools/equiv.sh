@@ -1,0 +1,110 @@
+#!/bin/bash
+# usage: tools/equiv.sh NETLIST SYNTHESIS_NETLIST FILELIST STAGES WORKDIR
+# The RTL is proved equal to the synthesized netlist, which the stages guide, and that netlist
+# register by register to the layout's netlist, whose flops keep their names.
+set -euo pipefail
+
+netlist=$(realpath "$1")
+synthesized=$(realpath "$2")
+filelist=$(realpath "$3")
+stages=$(realpath "$4")
+work=$(realpath -m "$5")
+top=${EQUIV_TOP:-hekla_erc}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# sources, relative to the checkout or to the list
+sources=()
+while read -r line; do
+    line=${line%%#*}
+    line=$(echo "$line" | xargs)
+    [[ -z $line || $line == //* ]] && continue
+    if [[ -e $line ]]; then
+        sources+=("$(realpath "$line")")
+    else
+        sources+=("$(realpath "$(dirname "$filelist")/$line")")
+    fi
+done < "$filelist"
+
+# eqcheck refuses paths through links and inputs in its own folder
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(realpath "$work")
+cd "$work"
+
+# reference without the scan outputs, which the RTL ties low
+gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out \
+    --findings in/ref.findings -o in/ref.v "${sources[@]}"
+
+# both netlists with the scan outputs turned into inner wires
+without_scan_out() {
+python3 - "$1" "$2" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+ports = [p.strip() for p in header.group(1).split(",") if p.strip() != "scan_out"]
+text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
+text, count = re.subn(r"\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text, count=1)
+if count != 1:
+    sys.exit("equiv: no scan_out port in " + sys.argv[1])
+open(sys.argv[2], "w").write(text)
+PY
+}
+without_scan_out "$synthesized" in/synth.v
+without_scan_out "$netlist" in/net.v
+
+cp -r "$stages" in/stages
+
+# An x in the reference (a read past an array's end, say) may take any value in the netlist.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' in/ref.findings; then
+    golden_x=dont_care
+    grep -E '^(x|undriven|full_case|parallel_case|warning) ' in/ref.findings
+fi
+
+# the RTL against the synthesized netlist
+cat > rtl.yaml <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: ['$cells', '$sram']
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 4
+hints: ['in/stages']
+budget_wall_s: ${EQUIV_WALL:-1800}
+threads: ${THREADS:-8}
+report_json: 'rtl.json'
+log_file: 'rtl.log'
+YAML
+rtl_status=0
+eqcheck --config rtl.yaml || rtl_status=$?
+
+# the synthesized netlist against the layout's, flop by flop
+cat > layout.yaml <<YAML
+input_paths: ['in/synth.v', 'in/net.v']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: ['$cells', '$sram']
+registers: paired
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+budget_wall_s: ${EQUIV_WALL:-1800}
+threads: ${THREADS:-8}
+report_json: 'layout.json'
+log_file: 'layout.log'
+YAML
+layout_status=0
+eqcheck --config layout.yaml || layout_status=$?
+
+echo "equiv: RTL to synthesis exit $rtl_status, synthesis to layout exit $layout_status"
+[[ $rtl_status -eq 0 && $layout_status -eq 0 ]]

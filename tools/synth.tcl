@@ -1,0 +1,53 @@
+# gatesyn tools/synth.tcl, run by make with SYNTH_* in the environment
+set top $env(SYNTH_TOP)
+set out $env(SYNTH_OUT)
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+file mkdir $out
+
+set_thread_count $env(THREADS)
+
+# slow corner, cells first so that they give the units
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Scan flops are barred here because the flow swaps every flop for its twin after the floorplan.
+set_dont_use {sg13g2_dlygate4sd* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
+    sg13g2_sdfrbp* sg13g2_sdfbbp* sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# Registers stay as written, in their own polarity, so that sign-off and the equivalence check
+# can pair them by name.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# sources
+set listing $env(SYNTH_FILELIST)
+set base [file dirname [file normalize $listing]]
+set sources {}
+foreach line [split [read [set channel [open $listing]]] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
+    if {[file exists $line]} {
+        lappend sources [file normalize $line]
+    } else {
+        lappend sources [file join $base $line]
+    }
+}
+close $channel
+read_rtl -top $top {*}$sources
+
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+
+# reports
+report_results > $out/results.txt
+report_estimate > $out/estimate.txt
+report_cell_usage > $out/cells.txt
+report_checks -path_count 20 -group_path_count 5 > $out/paths.txt
+report_checks -unconstrained -path_count 1 > $out/unconstrained.txt
+
+write_netlist $out/$top.v

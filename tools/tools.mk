@@ -1,0 +1,19 @@
+# synthesis: gatesyn, layout: laypnr, simulation: poppy, equivalence: eqcheck
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
+PNR_CMD = $(PNR) -exit -no_splash -threads $(THREADS)
+EQUIV_CMD = tools/equiv.sh
+
+# run and simulate one netlist or file list
+SIM_CMD = $(SIM) sim
+
+# versions, which go into every stage's checksum
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQUIV) --version 2>&1)
+
+# files of the tool layer that the stages read
+TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(EQUIV_CMD)
