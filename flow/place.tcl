@@ -1,0 +1,34 @@
+source flow/settings.tcl
+load_design 3_pdn
+set_routing_layers -signal $signal_layers
+file mkdir $build/reports
+
+# port buffers
+# Ports under case analysis are passed over by buffer_ports, so the test inputs get theirs by hand.
+buffer_ports
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 > $build/reports/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $build/reports/4_place_hold.rpt
+report_failing_paths -format tsv -file $build/reports/4_place_failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_place_electrical.rpt
+
+write_verilog $build/4_place.v
+save_design 4_place

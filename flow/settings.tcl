@@ -1,0 +1,74 @@
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set rc_setup $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# run
+set top hekla_erc
+set build $::env(FLOW_BUILD)
+set func_sdc constraints/hekla_erc_func.sdc
+set_thread_count $::env(THREADS)
+
+# cells that no step may add
+set dont_use_cells {sg13g2_dlygate4sd* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
+    sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_buf_16 sg13g2_inv_16}
+
+# floorplan
+set target_utilisation 0.52
+set core_margin 10.08
+set site_width 0.48
+set row_height 3.78
+set macro_halo 10.0
+set macro_channel 60.0
+set map_corridor 180.0
+set pin_pitch 4.8
+
+# scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set core_chains 7
+set scan_bin 40.0
+
+# routing
+set signal_layers Metal1-Metal5
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+
+# power grid
+set rail_width 0.44
+set tm1_width 4.0
+set tm1_pitch 60.0
+set tm2_width 5.0
+set tm2_pitch 90.0
+set macro_strap_width 2.0
+set macro_strap_pitch 25.0
+
+# placement
+set place_density 0.62
+
+proc load_design {stage} {
+    global slow_libs rc_setup func_sdc build dont_use_cells
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+    read_db $build/$stage.odb
+    read_sdc $func_sdc
+    source $rc_setup
+    set_dont_use $dont_use_cells
+}
+
+proc save_design {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}

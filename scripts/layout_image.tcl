@@ -1,0 +1,15 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_def $::env(LAYOUT_DEF)
+
+# cells, macros and pins, with only the top straps of the grid
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/Metal1 false} \
+    -display_option {Layers/Metal5 false} \
+    -display_option {Layers/TopMetal1 false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(LAYOUT_IMAGE)
