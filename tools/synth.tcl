@@ -37,7 +37,12 @@ foreach line [split [read [set channel [open $listing]]] \n] {
     }
 }
 close $channel
-read_rtl -top $top {*}$sources
+# the sizing runs set the lane count; the build takes the RTL's default
+set parameters {}
+if {[info exists env(SYNTH_LANES)]} {
+    lappend parameters -parameter LANES=$env(SYNTH_LANES)
+}
+read_rtl -top $top {*}$parameters {*}$sources
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
