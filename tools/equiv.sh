@@ -10,9 +10,9 @@ filelist=$(realpath "$3")
 stages=$(realpath "$4")
 work=$(realpath -m "$5")
 top=${EQUIV_TOP:-hekla_erc}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+kit=$FLOW_HOME/platforms/ihp-sg13g2
+cells=$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram=$kit/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # sources, relative to the checkout or to the list
 sources=()

@@ -1,16 +1,16 @@
 # gatesyn tools/synth.tcl, run by make with SYNTH_* in the environment
 set top $env(SYNTH_TOP)
 set out $env(SYNTH_OUT)
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit $env(FLOW_HOME)/platforms/ihp-sg13g2
 file mkdir $out
 
 set_thread_count $env(THREADS)
 
 # slow corner, cells first so that they give the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $kit/lef/sg13g2_tech.lef
+read_lef -library $kit/lef/sg13g2_stdcell.lef
 
 # Scan flops are barred here because the flow swaps every flop for its twin after the floorplan.
 set_dont_use {sg13g2_dlygate4sd* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
