@@ -1,12 +1,17 @@
 # kit
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The layout takes the views that sign-off reads, from the flow's platform: its technology LEF names
+# the generated vias otherwise, and the DEF would not load there.
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/lef/sg13g2_tech.lef
+set cell_lef $kit/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set sram_lef $kit/lef/$sram_master.lef
 set slow_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+    $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_setup $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # run
@@ -16,7 +21,8 @@ set func_sdc constraints/hekla_erc_func.sdc
 set_thread_count $::env(THREADS)
 
 # cells that no step may add
-set dont_use_cells {sg13g2_dlygate4sd* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
+# Delay cells stay free for hold repair: the frozen design is signed off with the kit as installed.
+set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
     sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_buf_16 sg13g2_inv_16}
 
 # floorplan
@@ -56,10 +62,37 @@ set macro_strap_pitch 25.0
 # placement
 set place_density 0.62
 
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_fanout 8
+set clock_max_skew 0.15
+set sram_clock_lead 0.7
+set hold_margin 0.05
+
+# global and detailed routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
 proc load_design {stage} {
     global slow_libs rc_setup func_sdc build dont_use_cells
     foreach lib $slow_libs {
         read_liberty $lib
+    }
+    read_db $build/$stage.odb
+    read_sdc $func_sdc
+    source $rc_setup
+    set_dont_use $dont_use_cells
+}
+
+# Both corners are loaded from the clock tree on, so that repair sees hold at the fast corner.
+proc load_corners {stage} {
+    global slow_libs fast_libs rc_setup func_sdc build dont_use_cells
+    define_corners slow fast
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
     }
     read_db $build/$stage.odb
     read_sdc $func_sdc

@@ -5,8 +5,8 @@ import re
 import sys
 from collections import Counter
 
-kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
-liberty = os.path.join(kit, "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+kit = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
+liberty = os.path.join(kit, "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 area = {}
 cell = None
 for line in open(liberty):

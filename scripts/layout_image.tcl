@@ -1,7 +1,7 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $kit/lef/sg13g2_tech.lef
+read_lef $kit/lef/sg13g2_stdcell.lef
+read_lef $kit/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(LAYOUT_DEF)
 
 # cells, macros and pins, with only the top straps of the grid
