@@ -14,8 +14,9 @@ module hekla_reset_sync (
     .q     (released)
   );
 
-  // an and-or rather than a multiplexer, so the reset cannot glitch when test_mode and the pin change
-  // together. released is low whenever the pin is low, and test_mode passes the pin straight through
-  assign rst_n_out = rst_n_in && (released || test_mode);
+  // test bypass
+  // The pin reaches the registers only through the synchroniser outside test mode, so that
+  // functional mode has no path from the raw reset past it. test_mode is static in every mode.
+  assign rst_n_out = test_mode ? rst_n_in : released;
 
 endmodule
