@@ -1,10 +1,45 @@
 #!/bin/bash
-# synthesis and layout through placement, then the checks and the equivalence proof
-set -euo pipefail
+# every landing: model tests, sign-off of the sources, the flow through placement with its checks,
+# the equivalence proof and the early sign-off of the placed design
+set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
 
-make THREADS=$threads place
-make THREADS=$threads checks
-make THREADS=$threads check_floorplan
-make THREADS=$threads equiv
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED"
+    fi
+}
+
+signoff_only() {
+    local out=$1
+    shift
+    signoff run signoff/hekla_erc.toml -j "$threads" --out "$out" "$@" 2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
+}
+
+mkdir -p build
+step model python3 -m unittest tests/test_model.py
+step sources signoff_only build/ci_sources --only lock,design,bench,coverage,mutants
+step place make THREADS="$threads" place
+step checks make THREADS="$threads" checks
+step floorplan make THREADS="$threads" check_floorplan
+step equivalence make THREADS="$threads" equiv
+step early signoff_only build/ci_early --early build/4_place.def
+
+echo
+[ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
