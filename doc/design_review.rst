@@ -29,7 +29,7 @@ run that covers each fault. A test marked planned is not written yet.
        in the lanes stay within a credit limit ``C``. The hand-over point
        ``H`` follows from ``C``, records go only into a released buffer, and
        the prefetch depth follows from ``H``.
-     - ``dense_end`` (planned)
+     - ``dense_end``
    * - R2
      - The last beat of a pass holds five crossings and there are four
        lanes. The fifth run issues a cycle late and its record is written at
@@ -38,7 +38,7 @@ run that covers each fault. A test marked planned is not written yet.
      - The path of a single run is at most ``16 - ceil(8 / LANES)`` cycles.
        The divider forms only the 6-bit fraction, in three stages.
      - ``dense_end``, with eight crossings on the last beat and an assertion
-       on the 15 cycles (planned)
+       on the 15 cycles
    * - R3
      - Sixteen grating lines give 1,024 edges in 256 beats. At two records a
        cycle into the edge list, the pass takes about 1,260 cycles instead
@@ -48,7 +48,7 @@ run that covers each fault. A test marked planned is not written yet.
        any 16 consecutive beats) and the bound for a denser pass, which is
        processed exactly but more slowly.
      - ``workload`` with its pass cycles and matched edges, and
-       ``clustered`` (planned)
+       ``clustered``
    * - R4
      - The map hand-over has no idle cycle, so the next tile's row pass
        accumulates while the solver, with its single multiplier, still reads
@@ -58,7 +58,7 @@ run that covers each fault. A test marked planned is not written yet.
        cleared in the same cycle. A busy solver holds the copy, as completed
        by S2.
      - ``workload``, back-to-back tiles with different shifts and
-       magnifications (planned)
+       magnifications
    * - R5
      - Passes are paired by count alone. A spurious ``map_last`` at word
        511, or a core reset in mid-pass, shifts the map passes by one for
@@ -67,7 +67,7 @@ run that covers each fault. A test marked planned is not written yet.
      - Both streams carry a 2-bit pass tag, and passes pair by tag. A pass
        without a partner is dropped and counted, and the result is marked
        invalid, which S4 makes sticky.
-     - ``framing``, ``core_reset`` (planned)
+     - ``framing``, ``core_reset``
    * - R6
      - A core reset alone returns the core to the reset configuration
        (threshold 150) while the APB side still reads back the values
@@ -77,7 +77,7 @@ run that covers each fault. A test marked planned is not written yet.
      - After ``rst_n`` the core requests the whole image and holds
        ``pix_ready`` and ``map_ready`` low until it arrives. After
        ``presetn`` the APB side sends its reset image.
-     - ``core_reset``, ``apb_reset``, ``reset_cdc`` (planned)
+     - ``core_reset``, ``apb_reset``, ``reset_cdc``
    * - R7
      - The threshold changes from 150 to 100 between passes P and P+1. The
        last runs of P are selected at 150 but fitted with 100, an error of
@@ -87,7 +87,7 @@ run that covers each fault. A test marked planned is not written yet.
      - The core snapshots the configuration at the first beat of each pass.
        The threshold travels with each run, and the gate with the edge list
        to the matcher.
-     - ``config_change`` (planned)
+     - ``config_change``
    * - R8
      - With the counters in the ``pclk`` domain behind a handshake of about
        60 ns an event, a pass that drops 76 records past 1,024 shows about 4,
@@ -96,7 +96,7 @@ run that covers each fault. A test marked planned is not written yet.
      - The counters count in ``clk``, take several events a cycle and
        saturate. The APB side reads a snapshot, taken by request and
        acknowledge.
-     - ``drops``, ``apb`` (planned)
+     - ``drops``, ``apb``
    * - R9
      - The run 120, 120, 180, 120, 140, 120 at threshold 150 gives
        ``D = 0``, and a fit beyond its run wraps the 7.6-bit position to the
@@ -105,7 +105,7 @@ run that covers each fault. A test marked planned is not written yet.
      - A run with ``D = 0`` or a fit outside its run is dropped and counted
        as a fit drop. The first fix, which kept only the crossing pair, was
        replaced by S1.
-     - ``drops`` (planned)
+     - ``drops``
    * - R10
      - The A_DIN hold at the slow corner is 1.05 to 1.22 ns, not 0.85 ns. It
        would take about 0.44 ns of hold cells on each of 384 pins, and in
@@ -135,7 +135,7 @@ run that covers each fault. A test marked planned is not written yet.
      - Any crossing within its six-pixel run is kept. The integer part comes
        from comparing ``N`` with multiples of ``D`` and the fraction from the
        three-stage divider (the specification, Fitter).
-     - ``drops``, range cases (planned)
+     - ``drops``, range cases
    * - S2
      - The next tile's row sums could overwrite the solver's inputs while it
        was still solving. A sparse row pass after a dense column pass copies
@@ -145,7 +145,7 @@ run that covers each fault. A test marked planned is not written yet.
      - serious
      - Each pass-end copy waits while the solver holds that set. The solver
        releases both sets within 1,000 cycles of the column pass's copy.
-     - ``backpressure`` with the ``sparse_stall`` case (planned)
+     - ``backpressure`` with the ``sparse_stall`` case
    * - S3
      - Sparse and blank passes escaped the back-pressure, so an edge list
        could be handed over before it was written. With the map stalled
@@ -155,7 +155,7 @@ run that covers each fault. A test marked planned is not written yet.
      - serious
      - The last beat of a pass is not accepted until the matcher has
        released that pass's edge-list buffer.
-     - ``backpressure`` with the ``sparse_stall`` case (planned)
+     - ``backpressure`` with the ``sparse_stall`` case
    * - S4
      - After a tag mismatch the streams could realign on the wrong tiles and
        report valid results, for example after a core reset while the map
@@ -164,7 +164,7 @@ run that covers each fault. A test marked planned is not written yet.
      - Any synchronisation fault (framing, tag, unpaired pass, or a first
        tag other than 0) sets the sticky flag SYNC_LOST. Every later result
        is marked invalid until a core reset restarts both sources.
-     - ``framing`` (planned)
+     - ``framing``
 
 The reviewers found no fault in these items:
 

@@ -435,9 +435,8 @@ Sizing
 The block has ``LANES`` fitter lanes, three to six, set by a parameter of the
 top. The default is three, the value whose synthesized size comes nearest the
 planned 32,000 cells (31,778 logic cells and 34,136 cells in all, against
-35,327 and 37,923 at four lanes). Three lanes sustain the envelope, because
-no beat within it holds more than three runs on average over 16 beats and the
-credits absorb the rest. The counts for every value are kept in the run
+35,327 and 37,923 at four lanes). Three lanes sustain the envelope, which
+averages two runs a beat, and the credits absorb the short bursts within it. The counts for every value are kept in the run
 record of the lane count sizing.
 
 Pipeline and latency
