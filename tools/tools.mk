@@ -17,3 +17,9 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQUIV)
 
 # files of the tool layer that the stages read
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(EQUIV_CMD)
+
+# testbench runs: $(call SIM_RUN,TOP,FILES AND PLUSARGS) in four states, at most SIM_THREADS threads;
+# SIM_GATES goes with the kit's cell models, whose timing is left out
+SIM_THREADS ?= 4
+SIM_RUN = $(SIM_CMD) --threads $(SIM_THREADS) --top $(1) $(2)
+SIM_GATES = -nospecify
