@@ -1,0 +1,75 @@
+# project checks that sign-off does not make, on the stage in STAGE
+STAGE ?= final
+ifeq ($(STAGE),final)
+STAGE_NETLIST ?= $(BUILD)/final/$(TOP).v
+STAGE_DEF ?= $(BUILD)/final/$(TOP).def
+STAGE_LAYOUT ?= $(BUILD)/final/$(TOP).gds
+else
+STAGE_NETLIST ?= $(BUILD)/$(STAGE).v
+STAGE_DEF ?= $(BUILD)/$(STAGE).def
+STAGE_LAYOUT ?= $(STAGE_DEF)
+endif
+CHECK_DIR ?= $(BUILD)/checks/$(STAGE)
+PYTHON_EXE ?= python3
+
+# views
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF ?= $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEF ?= $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS ?= $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+# inputs fixed by their own stage
+UTILISATION_DEF ?= $(BUILD)/2_scan.def
+CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)/ir
+
+OWN_CHECKS := check_scan check_reset check_tm2_spacing check_current_density check_utilisation
+.PHONY: own_checks $(OWN_CHECKS) check_reset_rtl check_reset_netlist
+
+# Every check runs even when one fails, and the call fails if any did.
+own_checks:
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=final $(OWN_CHECKS)
+
+# scan shift through all eight chains
+check_scan:
+	@mkdir -p $(CHECK_DIR)
+	scripts/scan_chains.py $(STAGE_NETLIST) --plusargs $(CHECK_DIR)/scan.args | tee $(CHECK_DIR)/scan_chains.log
+	$(call SIM_RUN,hekla_scan_tb,$(SIM_GATES) $(CELL_MODELS) $(STAGE_NETLIST) tb/hekla_scan_tb.sv \
+	    $$(cat $(CHECK_DIR)/scan.args)) 2>&1 | tee $(CHECK_DIR)/scan.log
+	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan.log
+
+# four-state reset on the RTL and on the netlist
+check_reset: check_reset_rtl check_reset_netlist
+
+check_reset_rtl:
+	@mkdir -p $(CHECK_DIR)
+	$(call SIM_RUN,hekla_reset_xcheck_tb,$(SIM_GATES) $(CELL_MODELS) $(RTL_FILES) tb/hekla_reset_xcheck_tb.sv) \
+	    2>&1 | tee $(CHECK_DIR)/reset_rtl.log
+	@grep -q '^XCHECK PASS' $(CHECK_DIR)/reset_rtl.log
+
+check_reset_netlist:
+	@mkdir -p $(CHECK_DIR)
+	@test -r $(STAGE_NETLIST) || { echo "check_reset_netlist: cannot read $(STAGE_NETLIST)"; exit 1; }
+	$(call SIM_RUN,hekla_reset_xcheck_tb,$(SIM_GATES) $(CELL_MODELS) $(STAGE_NETLIST) tb/hekla_reset_xcheck_tb.sv) \
+	    2>&1 | tee $(CHECK_DIR)/reset_netlist.log
+	@grep -q '^XCHECK PASS' $(CHECK_DIR)/reset_netlist.log
+
+# layout rules and limits
+check_tm2_spacing:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(STAGE_LAYOUT) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    2>&1 | tee $(CHECK_DIR)/tm2_spacing.log
+
+check_current_density:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_current_density.py $(STAGE_DEF) $(CURRENT_DIR) \
+	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) 2>&1 | tee $(CHECK_DIR)/current_density.log
+
+check_utilisation:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LAYOUT_DEF=$(UTILISATION_DEF) \
+	    openroad -exit -no_splash scripts/check_utilisation.tcl 2>&1 | tee $(CHECK_DIR)/utilisation.log
