@@ -10,7 +10,7 @@ is asynchronous to ``clk``. Each clock has its own active-low reset. The
 function, the arithmetic and the internal formats are given in the
 specification.
 
-The parameter ``LANES`` (fitter lanes, default 4, legal 3 to 6) changes no
+The parameter ``LANES`` (fitter lanes, default 3, legal 3 to 6) changes no
 port. It changes only how long ``pix_ready`` stays low after a beat with
 many crossings.
 

@@ -1837,9 +1837,11 @@ Runs
        edges of any pass, which is printed only when every result matches.
      - R3, R4
    * - ``dense_end``
-     - dense_end
+     - dense_end, sparse_stall
      - Results and counters. The stall rule holds up to the grating at the
        end of the row pass and in the column pass after its first 64 beats.
+       Then sparse_stall at full rate, whose column passes hold beats of
+       exactly three runs, under the stall rule with its results and counters.
      - R1, R2
    * - ``clustered``
      - clustered
@@ -1859,14 +1861,19 @@ Runs
        drops.
      - R8, R9, S1
    * - ``framing``
-     - framing, workload
+     - framing, workload, made by the testbench
      - The four segments, with a core reset after each of the first three
        once the results given in ``info.txt`` have arrived. Results and the
        counters of each segment. Then a core reset in pass 3 of the
        workload while the map source carries on with its words and tags:
        at least one result must follow, and every result up to the next
        core reset must be invalid. Then both sources restart, and the whole
-       workload must give the model's results and counters.
+       workload must give the model's results and counters. Last, after a
+       core reset, a column pass and a row pass end at beat 7 behind a row
+       pass of 960 records. The second early end finds buffer 0 busy, so
+       the next pass must wait at least 500 cycles, and its seven records
+       must match under its own gate although the next gate is written
+       meanwhile (OUTLIERS 0).
      - R5, S4
    * - ``core_reset``
      - workload
