@@ -61,13 +61,14 @@ set_output_delay {*}$apb -max 9.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # resets
-# In test mode each reset drives its domain's clear pins straight from the port. The tester holds
-# it released through the whole shift, so it gets a bound of one clk period and no removal check.
+# In test mode each reset drives its domain's clear pins, and apb_pready, straight from the port.
+# The tester holds it released through the whole shift, so it gets a bound of one shift period and
+# no removal check.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # clk and pclk crossings
