@@ -10,7 +10,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place checks check_floorplan equiv image ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final signoff project_checks checks check_floorplan equiv image \
+    image_routed ci clean FORCE
 
 export PDK_ROOT FLOW_HOME THREADS
 export FLOW_BUILD := $(CURDIR)/$(BUILD)
@@ -76,10 +77,124 @@ $(STAMPS)/place.sum: $(BUILD)/3_pdn.odb FORCE
 $(BUILD)/4_place.odb: $(STAMPS)/place.sum
 	$(call timed,place,$(PNR_CMD) flow/place.tcl)
 
+$(STAMPS)/cts.sum: $(BUILD)/4_place.odb FORCE
+	$(call sum,cts,$(BUILD)/4_place.def flow/cts.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
+	$(call timed,cts,$(PNR_CMD) flow/cts.tcl)
+
+$(STAMPS)/route.sum: $(BUILD)/5_cts.odb $(BUILD)/reports/5_cts_clock.rpt FORCE
+	$(call sum,route,$(BUILD)/5_cts.def flow/route.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+
+$(BUILD)/6_route.odb: $(STAMPS)/route.sum
+	$(call timed,route,$(PNR_CMD) flow/route.tcl)
+
+# last hold, slew and load repairs on the extracted routing
+$(STAMPS)/eco.sum: $(BUILD)/6_route.odb FORCE
+	$(call sum,eco,$(BUILD)/6_route.def flow/eco.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+
+$(BUILD)/7_eco.odb: $(STAMPS)/eco.sum
+	$(call timed,eco,$(PNR_CMD) flow/eco.tcl)
+
+$(STAMPS)/final.sum: $(BUILD)/7_eco.odb FORCE
+	$(call sum,final,$(BUILD)/7_eco.def flow/final.tcl scripts/stream_gds.py $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+
+$(BUILD)/final/$(TOP).def: $(STAMPS)/final.sum
+	$(call timed,final,$(PNR_CMD) flow/final.tcl)
+
+# GDS of the routed layout with the cells' and the SRAM's own layouts
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
+	$(call timed,stream,python3 scripts/stream_gds.py $< $@ --top $(TOP) \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    --cells $(PLATFORM)/gds/sg13g2_stdcell.gds --cells $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    --allow-empty '$(GDS_EMPTY)')
+
+# clock tree figures; the call fails when the SRAMs leave their window or hold cells take 8% of the area
+$(BUILD)/reports/5_cts_clock.rpt: $(BUILD)/5_cts.odb
+	LAYOUT_DEF=$(BUILD)/5_cts.def $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+$(BUILD)/reports/final_clock.rpt: $(BUILD)/final/$(TOP).def
+	LAYOUT_DEF=$< $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
 floorplan: $(BUILD)/1_floorplan.odb
 scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb $(BUILD)/reports/5_cts_clock.rpt
+route: $(BUILD)/6_route.odb
+eco: $(BUILD)/7_eco.odb
+final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
+
+# sign-off, then the project's own checks, which read its power analysis
+-include scripts/checks.mk
+
+signoff: final
+	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=$$?; \
+	    $(MAKE) --no-print-directory project_checks || status=1; exit $$status
+
+ifneq ($(wildcard scripts/checks.mk),)
+project_checks: own_checks
+else
+project_checks:
+	@echo "project_checks: scripts/checks.mk is missing"; exit 1
+endif
+
+# kit update: the withdrawn cells and the raised capacitance, as an ECO on the frozen layout
+.PHONY: kit_update kit_eco eco_signoff
+FROZEN_ODB ?= $(BUILD)/final/$(TOP).odb
+FROZEN_DEF ?= $(BUILD)/final/$(TOP).def
+KIT := $(BUILD)/kit_update
+ECO := $(BUILD)/eco
+KIT_SOURCES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PLATFORM)/lib/sg13g2_stdcell_$(corner).lib) \
+    $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
+    $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/lib/sg13g2_stdcell_$(corner).lib) \
+    $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/setRC.tcl $(KIT)/IHP_rcx_patterns.rules
+
+$(STAMPS)/kit_update.sum: FORCE
+	$(call sum,kit_update,eco/kit_update.py $(KIT_SOURCES),python3 eco/kit_update.py)
+
+$(KIT_FILES) &: $(STAMPS)/kit_update.sum
+	@rm -rf $(KIT) && mkdir -p $(KIT)
+	python3 eco/kit_update.py --out $(KIT) | tee $(LOGS)/kit_update.log
+
+# The ECO takes the frozen layout as it stands, and never rebuilds it.
+$(STAMPS)/kit_eco.sum: $(KIT_FILES) FORCE
+	@test -f $(FROZEN_ODB) -a -f $(FROZEN_DEF) || { echo "kit_eco: no frozen layout at $(FROZEN_ODB)"; exit 1; }
+	$(call sum,kit_eco,$(FROZEN_DEF) $(BUILD)/synth/$(TOP).v $(KIT_FILES) eco/eco.tcl $(FLOW_FILES) $(SHIFT_SDC) \
+	    $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+
+# The frozen views are copied first, so that the flow can go on while the ECO runs. Sign-off reads the
+# synthesized netlist against the updated Liberty, so its copy gets the same one-for-one swaps.
+WITHDRAWN := sg13g2_(dlygate4sd[123]_1|buf_1|inv_1)
+$(ECO)/$(TOP).def: $(STAMPS)/kit_eco.sum
+	@rm -rf $(ECO) && mkdir -p $(ECO)
+	cp $(FROZEN_ODB) $(ECO)/frozen.odb
+	cp $(FROZEN_DEF) $(ECO)/frozen.def
+	sed -E 's/\bsg13g2_buf_1\b/sg13g2_buf_2/g; s/\bsg13g2_inv_1\b/sg13g2_inv_2/g' $(BUILD)/synth/$(TOP).v > $(ECO)/synth.v
+	@! grep -qE '\b$(WITHDRAWN)\b' $(ECO)/synth.v || { echo "kit_eco: withdrawn cells left in $(ECO)/synth.v"; exit 1; }
+	$(call timed,kit_eco,$(PNR_CMD) eco/eco.tcl)
+
+# The stream reads a relative LEF path from the DEF's folder, so the updated views go in by full path.
+$(ECO)/$(TOP).gds: $(ECO)/$(TOP).def
+	$(call timed,kit_stream,python3 scripts/stream_gds.py $< $@ --top $(TOP) \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    --lef $(abspath $(KIT))/lef/sg13g2_tech.lef --lef $(abspath $(KIT))/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    --cells $(PLATFORM)/gds/sg13g2_stdcell.gds --cells $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    --allow-empty '$(GDS_EMPTY)')
+
+kit_update: $(KIT_FILES)
+kit_eco: $(ECO)/$(TOP).gds
+
+eco_signoff: kit_eco
+	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) 2>&1 | tee $(LOGS)/eco_signoff.log
 
 # checks on the placed design
 checks: $(BUILD)/4_place.odb
@@ -97,6 +212,11 @@ image: $(BUILD)/4_place.odb
 	LAYOUT_DEF=$(BUILD)/4_place.def LAYOUT_IMAGE=$(BUILD)/placed.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_image.tcl
 	convert $(BUILD)/placed.png -colors 64 doc/images/placed.png
+
+image_routed: $(BUILD)/final/$(TOP).def
+	LAYOUT_DEF=$(BUILD)/final/$(TOP).def LAYOUT_IMAGE=$(BUILD)/routed.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_image.tcl
+	convert $(BUILD)/routed.png -colors 64 doc/images/routed.png
 
 ci:
 	scripts/ci_flow.sh

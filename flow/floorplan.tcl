@@ -113,7 +113,7 @@ proc stack_macros {x top places} {
 stack_macros $core_left $core_top [list \
     [lindex $map_macros 3] 0 R0 \
     [lindex $map_macros 2] $macro_channel MX \
-    [lindex $map_macros 1] 0 R0 \
+    [lindex $map_macros 1] $macro_well_gap R0 \
     [lindex $map_macros 0] $macro_channel MX]
 
 set edge_x [expr {$core_left + [snap_down [expr {$core_right - $sram_width - $core_left}] $site_width]}]

@@ -32,6 +32,9 @@ set site_width 0.48
 set row_height 3.78
 set macro_halo 10.0
 set macro_channel 60.0
+# The map pairs stand back to back, and each SRAM's n-well reaches its edge: rule NW.b1 wants 1.8 um of
+# p-well between them.
+set macro_well_gap 1.8
 set map_corridor 180.0
 set pin_pitch 4.8
 
@@ -66,11 +69,15 @@ set place_density 0.62
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_fanout 8
 set clock_max_skew 0.15
-set sram_clock_lead 0.7
+# The placement estimate puts the registers up to 0.1 ns further behind the SRAMs than extraction does,
+# so the branch aims above the middle of the 0.6 to 0.8 ns window.
+set sram_clock_lead 0.75
 set hold_margin 0.05
 
 # global and detailed routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The usual cuts of 0.65 on Metal2 and 0.5 on Metal3 overflowed the mouth of the lower map channel,
+# so global routing gets every track.
+set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 proc load_design {stage} {
@@ -98,6 +105,25 @@ proc load_corners {stage} {
     read_sdc $func_sdc
     source $rc_setup
     set_dont_use $dont_use_cells
+}
+
+# Extraction prices each cut by the database, which does not take the LEF's RESISTANCE: set it from there.
+proc extract_for_timing {} {
+    global tech_lef
+    set channel [open $tech_lef]
+    set layer ""
+    set cut 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^LAYER (\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    close $channel
+    extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 }
 
 proc save_design {stage} {

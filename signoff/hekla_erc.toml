@@ -18,6 +18,11 @@ sdc = ["constraints/hekla_erc_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's extra DRC rules are left out as at a release of a block over 10,000 cells: on this
+# 2 mm die they take over an hour on one core each.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 

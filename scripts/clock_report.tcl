@@ -1,0 +1,134 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set lead_range {0.6 0.8}
+set hold_share_limit 0.08
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+read_def $::env(LAYOUT_DEF)
+set ::clock_tree_built 1
+read_sdc constraints/hekla_erc_func.sdc
+source $platform/setRC.tcl
+
+# The extractor takes each cut's resistance from the database, where the LEF's RESISTANCE does not land.
+set channel [open $platform/lef/sg13g2_tech.lef]
+set layer ""
+set cut 0
+foreach line [split [read $channel] \n] {
+    if {[regexp {^LAYER (\S+)} $line -> layer]} {
+        set cut 0
+    } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+close $channel
+
+# extracted wires once routed, estimated before
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    close [file tempfile spef .spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+} else {
+    set_routing_layers -signal Metal1-Metal5
+    estimate_parasitics -placement
+}
+
+# rising arrival at a clock pin, midway between early and late
+proc arrival {pin clock} {
+    sta::redirect_string_begin
+    report_arrival -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "clock report: no rising $clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc is_gate {cell} {
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $out]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set faults {}
+foreach clock {clk pclk} {
+    set times {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell ref_name] eq $sram || [is_gate $cell]} continue
+        lappend times [list [arrival $pin $clock] [get_full_name $pin]]
+    }
+    set times [lsort -real -index 0 $times]
+    set values [lmap item $times { lindex $item 0 }]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lassign [lindex $times 0] low first
+    lassign [lindex $times end] high last
+    dict set means $clock $mean
+    puts [format "%-5s %d registers, insertion mean %.3f ns, spread %.3f (%.3f at %s to %.3f at %s)" \
+        $clock [llength $values] $mean [expr {$high - $low}] $low $first $high $last]
+}
+report_clock_skew -digits 3
+
+# SRAM clock pins against the registers' mean arrival
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram} {
+        lappend sram_pins [get_pins [$inst getName]/A_CLK]
+    }
+}
+if {[llength $sram_pins] != 6} {
+    lappend faults "[llength $sram_pins] SRAM clock pins, not 6"
+}
+foreach pin $sram_pins {
+    set lead [expr {[dict get $means clk] - [arrival $pin clk]}]
+    puts [format "sram  %-52s early by %.3f ns" [get_full_name $pin] $lead]
+    if {$lead < [lindex $lead_range 0] || $lead > [lindex $lead_range 1]} {
+        lappend faults [format "%s is early by %.3f ns, outside %.1f to %.1f" [get_full_name $pin] $lead {*}$lead_range]
+    }
+}
+
+# hold buffers against the cell area, fill and macros aside
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match sg13g2_fill* [$master getName]]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+set share [expr {$hold_area / $cell_area}]
+puts [format "hold  %d buffers, %.0f um2 of %.0f um2 cell area (%.2f%%)" $hold_count $hold_area $cell_area [expr {100 * $share}]]
+if {$share >= $hold_share_limit} {
+    lappend faults [format "hold buffers take %.2f%% of the cell area" [expr {100 * $share}]]
+}
+
+foreach fault $faults {
+    puts "FAULT $fault"
+}
+if {[llength $faults]} {
+    error "clock report: [llength $faults] faults in $::env(LAYOUT_DEF)"
+}
+puts "clock report: $::env(LAYOUT_DEF) passes"
