@@ -439,6 +439,16 @@ planned 32,000 cells (31,778 logic cells and 34,136 cells in all, against
 averages two runs a beat, and the credits absorb the short bursts within it. The counts for every value are kept in the run
 record of the lane count sizing.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 957d782, the last change to ``rtl/`` (the reset
+bypass as a multiplexer, which the crossing check asked for). At that commit
+every bench run passes, coverage and the mutant bars are met, and the placed
+and routed netlists are proved equal to it. A later change to the RTL needs a
+reason from a report, a review finding or a failing test. The outline given
+under Floorplan is fixed from the frozen RTL's synthesis.
+
 Pipeline and latency
 --------------------
 
@@ -1283,22 +1293,22 @@ counted.
 
    * - quantity
      - value
-   * - standard cells (35,731 cells, 6,359 scan flip-flops)
-     - 678,054 um2
+   * - standard cells (34,131 cells, 6,385 scan flip-flops)
+     - 662,002 um2
    * - macros (6 x 784.48 x 191.34 um)
      - 900,614 um2
    * - core needed at 52%
-     - 3,035,901 um2
+     - 3,005,032 um2
    * - die bounding box
-     - 2040.96 x 2041.20 um
+     - 2030.40 x 2033.64 um
    * - notch (northeast quarter)
-     - x above 1020.48, y above 1020.60
+     - x above 1015.20, y above 1016.82
    * - core margin (west and east, south and north, and on the notch edges)
      - 10.08 um, 11.34 um
    * - core area
-     - 3,037,523 um2
-   * - utilisation at the floorplan, after placement
-     - 52.0%, 52.9%
+     - 3,010,237 um2
+   * - utilisation at the floorplan
+     - 51.9%
 
 The core keeps the same margin from every die edge, the two inner edges of the
 notch included. For a square die of side ``D`` with margins ``mx`` and ``my``
@@ -1331,27 +1341,27 @@ the row grid.
      - orientation
      - pins face
    * - ``u_map_store.g_buffer[1].g_bank[1]``
-     - (10.08, 1837.08)
+     - (10.08, 1829.52)
      - R0
      - south
    * - ``u_map_store.g_buffer[1].g_bank[0]``
-     - (10.08, 1583.82)
+     - (10.08, 1576.26)
      - MX
      - north
    * - ``u_map_store.g_buffer[0].g_bank[1]``
-     - (10.08, 1391.04)
+     - (10.08, 1379.70)
      - R0
      - south
    * - ``u_map_store.g_buffer[0].g_bank[0]``
-     - (10.08, 1137.78)
+     - (10.08, 1126.44)
      - MX
      - north
    * - ``u_edge_list.g_buffer[1]``
-     - (1246.08, 816.48)
+     - (1235.52, 812.70)
      - R0
      - south
    * - ``u_edge_list.g_buffer[0]``
-     - (1246.08, 563.22)
+     - (1235.52, 559.44)
      - MX
      - north
 
@@ -1359,8 +1369,8 @@ The two banks of one map buffer are read together for every record, so each
 buffer is one facing pair. Its channel holds the input registers and the
 128-bit read capture of the pair, and opens east into the corridor between
 the macros and the notch's west edge, where the map port enters. The two
-pairs stand back to back, with no channel between them, because no pins face
-that gap. The map macros are flush with the west and north core edges, so no
+pairs stand back to back, 1.8 um apart for the n-well spacing rule (NW.b1),
+because no pins face that gap. The map macros are flush with the west and north core edges, so no
 narrow strip of rows is left beside them.
 
 The edge-list pair stands under the notch's south edge, flush with the east
@@ -1380,11 +1390,11 @@ fitter lanes take the southwest quadrant, next to the pixel port.
    * - halo around every macro, free of rows
      - 10 um
    * - corridor between the map macros and the notch's west edge (core)
-     - 215.84 um
+     - 210.56 um
    * - hub between the inner corner and the edge-list macros (core)
-     - 235.68 um
+     - 230.40 um
    * - from the lowest map macro to the inner corner's row
-     - 128.48 um
+     - 120.96 um
 
 With the halos, each channel holds 40 um (ten rows) of cells.
 
