@@ -54,6 +54,13 @@ set die_height [expr {max($die_height, $least_height)}]
 set die_width [snap $die_width [expr {2 * $site_width}]]
 set die_height [snap $die_height [expr {2 * $row_height}]]
 
+# outline fixed at RTL freeze
+if {[info exists frozen_die]} {
+    puts [format "floorplan: sized from the cells %.2f x %.2f um, frozen outline %.2f x %.2f um" \
+        $die_width $die_height {*}$frozen_die]
+    lassign $frozen_die die_width die_height
+}
+
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
 set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]

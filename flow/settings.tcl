@@ -27,6 +27,8 @@ set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
 
 # floorplan
 set target_utilisation 0.52
+# The outline was sized from the frozen RTL's synthesis at 52% and stays fixed from here on.
+set frozen_die {2030.40 2033.64}
 set core_margin 10.08
 set site_width 0.48
 set row_height 3.78
