@@ -2029,3 +2029,84 @@ The envelope and the dense pass are judged at the pixel port only. A
 simulator that does not take the random-start plusargs starts ``reset_cdc``
 from unknown values instead. The clock gate is simulated by a model of the
 kit cell, and the SRAM by the kit's functional model.
+
+Project checks
+--------------
+
+The block is checked beyond sign-off for its scan chains, its reset, two
+limits of the power grid and its utilisation. Each check is a make target
+and reads the stage named by ``STAGE``, which is ``final`` by default
+(``build/final/hekla_erc.v``, ``.def`` and ``.gds``). Any other stage is
+read as ``build/STAGE.v`` and ``build/STAGE.def``, for example ``make
+check_scan STAGE=4_place``. ``make own_checks`` runs all checks on the final
+design, goes on past a failure and fails if any check failed. A check also
+fails when its input is missing or cannot be read. The logs are written to
+``build/checks/STAGE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - script
+     - target
+     - input
+     - pass rule
+   * - scan shift
+     - ``scripts/scan_chains.py``, ``tb/hekla_scan_tb.sv``
+     - ``check_scan``
+     - netlist of the stage, with the cell models of the PDK
+     - each scan flip-flop lies in one of the eight chains, and with
+       ``test_mode`` and ``scan_en`` at 1 each chain returns a 128-bit
+       pattern at ``scan_out[i]`` after exactly as many clocks as it has
+       flip-flops
+   * - four-state reset
+     - ``tb/hekla_reset_xcheck_tb.sv``
+     - ``check_reset`` (``check_reset_rtl``, ``check_reset_netlist``)
+     - RTL file list, and netlist of the stage with the cell models
+     - no control output (``pix_ready``, ``map_ready``, ``res_valid``,
+       ``apb_pready``, ``apb_pslverr``) is unknown during
+       reset or in the 450 cycles after it, and a read of STATUS returns
+       known data
+   * - TopMetal2 spacing (TM2.bR)
+     - ``scripts/check_tm2_spacing.py``
+     - ``check_tm2_spacing``
+     - GDS of the final design, or DEF of an earlier stage
+     - lines wider than 5 um keep 5 um from any TopMetal2 where the two run
+       side by side for more than 50 um
+   * - current density
+     - ``scripts/check_current_density.py``
+     - ``check_current_density``
+     - DEF of the stage and ``NET.current.csv`` of the sign-off ir check
+     - no wire above the DC limit of its layer in the technology LEF (mA per
+       um of width) and no via above the limit of its cut layer (mA per cut)
+   * - utilisation
+     - ``scripts/check_utilisation.tcl``
+     - ``check_utilisation``
+     - ``build/2_scan.def``, whatever the stage
+     - standard cells and macros fill 51% to 53% of the L-shaped core
+
+The scan testbench drives ``clk`` and ``pclk`` from one 25 MHz clock, so all
+eight chains shift together. The chain lengths and any inversion along a
+chain are traced in the netlist from ``scan_in[i]`` through the buffers and
+inverters that repair may add, and are passed to the testbench. Before the
+pattern the chains are flushed with zeros, so a chain that is shorter or
+longer than its trace shows up as a mismatch.
+
+The netlist runs of both testbenches use the cell and SRAM models of the PDK
+without their timing. Utilisation is measured on the floorplan after the
+flip-flops have been replaced by their scan twins, with fill and decap cells
+left out. Cells that placement, the clock tree and repair add are not
+counted. The share of hold buffers (under 8% of the cell area) is checked by
+the clock report of the flow, which ``make final`` writes.
+
+The current density check needs the ir check of sign-off to have run on the
+same layout, so ``make signoff`` runs the project checks after sign-off.
+A straight wire segment is taken at the width of the supply shape that holds
+it, and a via at the number of cuts where its two metals overlap. The solver also joins
+rail nodes to the supply pins of the cells with slanted segments, which are taken at the rail width.
+
+``scan_out`` is left out of the reset check because the last flip-flop of a
+chain carries data and may have no reset.
+
+No clock-slew check is made, because neither the functional nor the shift
+constraints limit the transition on clock paths.

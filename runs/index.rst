@@ -1,0 +1,66 @@
+Runs
+====
+
+One row a run that decided something. Slack is the worst of the functional
+mode at the slow corner for setup and at the fast corner for hold, in ns;
+placement rows use ideal clocks and estimated wires, routed rows extracted
+parasitics. Overflow is global-route overflow in tracks, DRC the KLayout
+deck's markers (main rules), area the standard-cell area after the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first placement, RTL revision A, four lanes
+     - placement
+     - 0 (+0.976)
+     - 0
+     - -0.70 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
+     - ``placement-first.rst``
+   * - first placement, RTL revision B, four lanes
+     - placement
+     - 0 (+0.862)
+     - 0
+     - -0.70 (ideal clocks)
+     - not run
+     - not run
+     - 750,697
+     - ``placement-first.rst``
+   * - lane count sizing, three to six lanes
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 569,905 (three lanes)
+     - ``sizing.rst``
+   * - layout A, three lanes
+     - whole sign-off, drc extra rules stopped
+     - 0 (shift: -2.210)
+     - 0 (shift: -2.210)
+     - -0.026 before repair
+     - 2,131 with the usual cuts, 0 after
+     - 776 (NW.b1)
+     - not recorded
+     - ``route-first.rst``
+   * - layout B, three lanes, frozen RTL
+     - whole sign-off, 29 of 30 checks
+     - 0 (+1.052)
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 714,500
+     - ``route-first.rst``
