@@ -131,12 +131,13 @@ route: $(BUILD)/6_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
 
-# sign-off, then the project's own checks, which read its power analysis
+# sign-off, then the project's own checks, which read its power analysis, then the kit update ECO and its sign-off
 -include scripts/checks.mk
 
 signoff: final
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=$$?; \
-	    $(MAKE) --no-print-directory project_checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory project_checks || status=1; \
+	    $(MAKE) --no-print-directory eco_signoff || status=1; exit $$status
 
 ifneq ($(wildcard scripts/checks.mk),)
 project_checks: own_checks

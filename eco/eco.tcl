@@ -370,11 +370,14 @@ report_scenes before
 # the wires of untouched nets stay valid.
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves
     -skip_placing_again}
+# Sign-off reads the fast corner with 12% less capacitance than these rules, which took 0.055 ns of
+# hold off the first ECO, so hold repair aims higher than the flow's margin.
+set eco_hold_margin 0.08
 repair_design -cap_margin 20 -slew_margin 15
 if {[llength [lsearch -all -index 1 [misses] max]]} {
     repair_timing -setup {*}$repair_options
 }
-repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 legalise
 save_step 2_repair
 
@@ -387,10 +390,10 @@ extract_raised
 set routed [snapshot]
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin 15
-if {[llength [misses]]} {
+if {[llength [lsearch -all -index 1 [misses] max]]} {
     repair_timing -setup {*}$repair_options
-    repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 }
+repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 legalise
 reroute $routed
 save_step 4_reroute

@@ -64,3 +64,12 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0
      - 714,500
      - ``route-first.rst``
+   * - kit update ECO on layout B
+     - whole sign-off, 29 of 30 checks (record open)
+     - 0 (+0.958)
+     - 0
+     - +0.001
+     - not run
+     - 0
+     - 749,500
+     - ``eco-kit-update.rst``
