@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route eco final signoff project_checks checks check_floorplan equiv image \
+.PHONY: all synth floorplan scan pdn place cts route eco final handoff signoff project_checks checks check_floorplan equiv image \
     image_routed ci clean FORCE
 
 export PDK_ROOT FLOW_HOME THREADS
@@ -130,6 +130,31 @@ cts: $(BUILD)/5_cts.odb $(BUILD)/reports/5_cts_clock.rpt
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
+
+# hand-off views of the block, one layout session a corner
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+
+$(STAMPS)/handoff.sum: $(BUILD)/final/$(TOP).gds FORCE
+	$(call sum,handoff,$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds flow/handoff.tcl scripts/pin_order.py \
+	    $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+
+# The timing model takes the drivers of the top, so the block's own guesses of them are left out.
+$(HANDOFF)/$(TOP)_func.sdc: $(STAMPS)/handoff.sum
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v '^[[:space:]]*set_driving_cell' $(FUNC_SDC) > $@
+
+$(HANDOFF_LIBS): $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_func.sdc
+	$(call timed,handoff_$*,HANDOFF_CORNER=$* $(PNR_CMD) flow/handoff.tcl)
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF)/$(TOP)_func.sdc
+	cp $(BUILD)/final/$(TOP).gds $@
+
+$(HANDOFF)/pin_order.csv: $(HANDOFF)/$(TOP)_func.sdc
+	python3 scripts/pin_order.py $(BUILD)/final/$(TOP).def $@
+
+handoff: final $(HANDOFF_LIBS) $(HANDOFF)/$(TOP).gds $(HANDOFF)/pin_order.csv
 
 # sign-off, then the project's own checks, which read its power analysis, then the kit update ECO and its sign-off
 -include scripts/checks.mk
