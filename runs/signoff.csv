@@ -1,0 +1,17 @@
+name,figure,value
+hekla_erc,bench_dense_pass_cycles,1264
+hekla_erc,bench_matched_edges,1024
+hekla_erc,bench_pass_cycles,1024
+hekla_erc,cell_area_um2,714502
+hekla_erc,core_area_um2,4.04251e+06
+hekla_erc,die_area_um2,4.1291e+06
+hekla_erc,excepted_endpoints,2338
+hekla_erc,exceptions,20
+hekla_erc,hold_slack_ns,0.01759
+hekla_erc,max_delays_ns,68.695
+hekla_erc,period_ns,8.695
+hekla_erc,power_mw,60.8175
+hekla_erc,setup_slack_ns,1.05237
+hekla_erc,synth_cells,34131
+hekla_erc,timed_endpoints,28232
+hekla_erc,wire_length_um,2.245e+06
