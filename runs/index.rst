@@ -56,20 +56,20 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - not recorded
      - ``route-first.rst``
    * - layout B, three lanes, frozen RTL
-     - whole sign-off, 29 of 30 checks
+     - whole sign-off, SIGNOFF PASS
      - 0 (+1.052)
      - 0
      - +0.018
      - 0
      - 0
      - 714,500
-     - ``route-first.rst``
+     - ``route-first.rst``, ``signoff-frozen.rst``
    * - kit update ECO on layout B
-     - whole sign-off, 29 of 30 checks (record open)
+     - whole sign-off with --record, 29 checks pass, frozen open (tool)
      - 0 (+0.958)
      - 0
      - +0.001
      - not run
      - 0
      - 749,500
-     - ``eco-kit-update.rst``
+     - ``eco-kit-update.rst``, ``signoff-frozen.rst``
