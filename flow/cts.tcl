@@ -39,8 +39,8 @@ set hub_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $root]
 
 # register trees
 # Clock gates are not copied, so that the netlist keeps the gates that synthesis made.
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
-    -no_gate_clones
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout \
+    {*}[clock_tree_limits $clock_max_skew]
 
 # SRAM branch
 # The map pairs hang on a splitter in the corridor and the edge-list pair on a relay at its channel's

@@ -10,12 +10,9 @@ extract_for_timing
 set_max_capacitance 0.25 [current_design]
 set_max_transition 2.2 [current_design]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-repair_routed_timing -rounds 3 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -design_args {-cap_margin 20 -slew_margin 15} \
-    -route_args {-droute_time_limit 1200}
+repair_routed $hold_margin $rules
 check_antennas -report_file $build/reports/7_eco_antenna.rpt
-detailed_route -check_only -output_drc $build/reports/7_eco_drc.rpt
+check_routing $build/reports/7_eco_drc.rpt
 
 filler_placement $fill_cells
 global_connect

@@ -27,7 +27,7 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 > $build/reports/4_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $build/reports/4_place_hold.rpt
-report_failing_paths -format tsv -file $build/reports/4_place_failing.tsv
+report_failing $build/reports/4_place_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_place_electrical.rpt
 
 write_verilog $build/4_place.v

@@ -19,6 +19,7 @@ set top hekla_erc
 set build $::env(FLOW_BUILD)
 set func_sdc constraints/hekla_erc_func.sdc
 set_thread_count $::env(THREADS)
+source $::env(PNR_HOOKS)
 
 # cells that no step may add
 # Delay cells stay free for hold repair: the frozen design is signed off with the kit as installed.
@@ -125,7 +126,7 @@ proc extract_for_timing {} {
         }
     }
     close $channel
-    extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    timing_extraction $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 }
 
 proc save_design {stage} {
