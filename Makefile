@@ -159,10 +159,16 @@ handoff: final $(HANDOFF_LIBS) $(HANDOFF)/$(TOP).gds $(HANDOFF)/pin_order.csv
 # sign-off, then the project's own checks, which read its power analysis, then the kit update ECO and its sign-off
 -include scripts/checks.mk
 
+# SIGNOFF OPEN also ends with status 0, so only the verdict line SIGNOFF PASS counts. Each step runs
+# even when one before it failed, and the call fails if any did.
+SIGNOFF_FLAGS ?=
 signoff: final
-	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=$$?; \
+	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	    grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || status=1; \
 	    $(MAKE) --no-print-directory project_checks || status=1; \
-	    $(MAKE) --no-print-directory eco_signoff || status=1; exit $$status
+	    $(MAKE) --no-print-directory eco_signoff || status=1; \
+	    $(MAKE) --no-print-directory eco_checks || status=1; \
+	    echo "signoff: $$( ((status)) && echo FAILED || echo every step passed)"; exit $$status
 
 ifneq ($(wildcard scripts/checks.mk),)
 project_checks: own_checks
@@ -180,7 +186,8 @@ ECO := $(BUILD)/eco
 KIT_SOURCES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PLATFORM)/lib/sg13g2_stdcell_$(corner).lib) \
     $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-KIT_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/lib/sg13g2_stdcell_$(corner).lib) \
+KIT_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/lib/sg13g2_stdcell_$(corner).lib \
+        $(KIT)/lib/sg13g2_stdcell_withdrawn_$(corner).lib) \
     $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/setRC.tcl $(KIT)/IHP_rcx_patterns.rules
 
 $(STAMPS)/kit_update.sum: FORCE
@@ -193,7 +200,7 @@ $(KIT_FILES) &: $(STAMPS)/kit_update.sum
 # The ECO takes the frozen layout as it stands, and never rebuilds it.
 $(STAMPS)/kit_eco.sum: $(KIT_FILES) FORCE
 	@test -f $(FROZEN_ODB) -a -f $(FROZEN_DEF) || { echo "kit_eco: no frozen layout at $(FROZEN_ODB)"; exit 1; }
-	$(call sum,kit_eco,$(FROZEN_DEF) $(BUILD)/synth/$(TOP).v $(KIT_FILES) eco/eco.tcl $(FLOW_FILES) $(SHIFT_SDC) \
+	$(call sum,kit_eco,$(FROZEN_DEF) $(BUILD)/synth/$(TOP).v $(KIT_FILES) eco/eco.tcl scripts/frozen_start.tcl $(FLOW_FILES) $(SHIFT_SDC) \
 	    $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
 
 # The frozen views are copied first, so that the flow can go on while the ECO runs. Sign-off reads the
@@ -203,6 +210,9 @@ $(ECO)/$(TOP).def: $(STAMPS)/kit_eco.sum
 	@rm -rf $(ECO) && mkdir -p $(ECO)
 	cp $(FROZEN_ODB) $(ECO)/frozen.odb
 	cp $(FROZEN_DEF) $(ECO)/frozen.def
+	FROZEN_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+	    LAYOUT_DEF=$(ECO)/frozen.def LAYOUT_ODB=$(ECO)/start.odb openroad -exit -no_splash scripts/frozen_start.tcl \
+	    > $(LOGS)/frozen_start.log
 	sed -E 's/\bsg13g2_buf_1\b/sg13g2_buf_2/g; s/\bsg13g2_inv_1\b/sg13g2_inv_2/g' $(BUILD)/synth/$(TOP).v > $(ECO)/synth.v
 	@! grep -qE '\b$(WITHDRAWN)\b' $(ECO)/synth.v || { echo "kit_eco: withdrawn cells left in $(ECO)/synth.v"; exit 1; }
 	$(call timed,kit_eco,$(PNR_CMD) eco/eco.tcl)
@@ -220,7 +230,8 @@ kit_update: $(KIT_FILES)
 kit_eco: $(ECO)/$(TOP).gds
 
 eco_signoff: kit_eco
-	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) 2>&1 | tee $(LOGS)/eco_signoff.log
+	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/eco_signoff.log
+	@grep -q '^SIGNOFF PASS' $(LOGS)/eco_signoff.log
 
 # checks on the placed design
 checks: $(BUILD)/4_place.odb

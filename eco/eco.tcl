@@ -59,7 +59,7 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 proc extract_raised {} {
-    global tech_lef rules
+    global tech_lef rules eco func_sdc shift_sdc
     set channel [open $tech_lef]
     set layer ""
     set cut 0
@@ -73,7 +73,45 @@ proc extract_raised {} {
         }
     }
     close $channel
-    extract_parasitics -for_timing -ext_model_file $rules
+    timing_extraction $rules
+    write_spef $eco/nominal.spef
+
+    # Sign-off reads the slow corner with 12% more capacitance than the rules give and the fast one with
+    # 12% less, so each corner gets its own copy with the unit scaled.
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set source [open $eco/nominal.spef]
+        set copy [open $eco/$corner.spef w]
+        set scaled 0
+        while {!$scaled && [gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT 1 PF} $line]} {
+                set line "*C_UNIT $scale PF"
+                set scaled 1
+            }
+            puts $copy $line
+        }
+        fcopy $source $copy
+        close $source
+        close $copy
+        if {!$scaled} {
+            error "no *C_UNIT 1 PF line in $eco/nominal.spef"
+        }
+    }
+    read_corner_parasitics
+
+    # The port budgets count from the registers' mean clock arrival, which the constraints find only
+    # once the parasitics are in, and their loads hold only once the parasitics are read again.
+    read_sdc -mode func $func_sdc
+    read_sdc -mode shift $shift_sdc
+    read_corner_parasitics
+}
+
+proc read_corner_parasitics {} {
+    global eco
+    foreach mode {func shift} {
+        foreach corner {slow fast} {
+            read_spef -corner ${mode}_$corner $eco/$corner.spef
+        }
+    }
 }
 
 proc misses {} {
@@ -368,11 +406,10 @@ report_scenes before
 # repair
 # Repair may size and buffer, but clones, pin swaps, removals and moves of cells are barred, so that
 # the wires of untouched nets stay valid.
-set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves
-    -skip_placing_again}
-# Sign-off reads the fast corner with 12% less capacitance than these rules, which took 0.055 ns of
-# hold off the first ECO, so hold repair aims higher than the flow's margin.
-set eco_hold_margin 0.08
+set repair_options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}[fixed_placement_repair]]
+# The repair sees each corner as sign-off does, within a few picoseconds, and keeps a little more
+# than the frozen layout's hold slack.
+set eco_hold_margin 0.04
 repair_design -cap_margin 20 -slew_margin 15
 if {[llength [lsearch -all -index 1 [misses] max]]} {
     repair_timing -setup {*}$repair_options
@@ -410,6 +447,7 @@ report_scenes after
 set census [dict create added 0 removed 0 resized 0 moved 0 swapped_moved 0 swapped_shifted 0]
 set macros_moved {}
 set farthest 0.0
+set far_moves {}
 foreach inst [$block getInsts] {
     if {[is_fill $inst]} {
         continue
@@ -436,6 +474,7 @@ foreach inst [$block getInsts] {
         if {$y != $new_y || $orient ne $new_orient || !($covers || $inside)} {
             dict incr census swapped_moved
             set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
+            lappend far_moves [list $distance $name $x $y $new_x $new_y]
             set farthest [expr {max($farthest, $distance)}]
         } elseif {$new_x != $x} {
             dict incr census swapped_shifted
@@ -489,6 +528,56 @@ foreach channel [list stdout $summary] {
     puts $channel "outline changed                   [expr {$outline_changed ? "yes" : "no"}]"
 }
 close $summary
+
+# swapped cells that legalisation moved, and the ten longest moves
+# A row stretch counts as full when the frozen cells, fill aside, left no room for the wider cell.
+proc row_fill {y low high} {
+    global frozen db
+    set used 0
+    dict for {name entry} $frozen {
+        lassign $entry master x row_y
+        if {$row_y != $y} {
+            continue
+        }
+        set width [[$db findMaster $master] getWidth]
+        set overlap [expr {min($x + $width, $high) - max($x, $low)}]
+        if {$overlap > 0} {
+            incr used $overlap
+        }
+    }
+    expr {double($used) / ($high - $low)}
+}
+proc worst_through {name scene kind} {
+    set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set paths [find_timing_paths -through $pins -scenes $scene -path_delay $kind -group_path_count 1]
+    if {![llength $paths]} {
+        return "-"
+    }
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+set far_moves [lsort -real -decreasing -index 0 $far_moves]
+set moves [open $reports/moves.rpt w]
+foreach limit {5 20 50} {
+    set count 0
+    foreach move $far_moves {
+        if {[lindex $move 0] > $limit} {
+            incr count
+        }
+    }
+    puts $moves [format "moved more than %2d um                 %d" $limit $count]
+}
+puts $moves [format "moved at all                          %d" [llength $far_moves]]
+puts $moves ""
+puts $moves "instance, master, from and to (um), distance (um), frozen row fill within 20 um, setup slack at slow and hold slack at fast through its output (ns)"
+foreach move [lrange $far_moves 0 9] {
+    lassign $move distance name x y new_x new_y
+    set inst [$block findInst $name]
+    set fill [row_fill $y [expr {$x - 20000}] [expr {$x + 20000}]]
+    puts $moves [format "%-40s %-16s (%.2f %.2f) to (%.2f %.2f) %6.2f %5.1f%% %s %s" $name [[$inst getMaster] getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$new_x / 1000.0}] [expr {$new_y / 1000.0}] $distance \
+        [expr {100 * $fill}] [worst_through $name func_slow max] [worst_through $name func_fast min]]
+}
+close $moves
 
 write_def $eco/$top.def
 write_verilog $eco/$top.v

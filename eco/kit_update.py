@@ -68,6 +68,26 @@ def strip_liberty(text, path):
     return text
 
 
+# The frozen database still holds the withdrawn cells, and sign-off reads their functions from a library
+# of their own when it compares the ECO with it.
+def withdrawn_liberty(text, path):
+    first = re.search(r'^[ \t]*cell\s*\(', text, re.M)
+    if not first:
+        raise Missing(f"{path}: no cells")
+    header = text[:first.start()]
+    header, count = re.subn(r'^(\s*library\s*\(\s*"?)([\w$]+)', r'\1\2_withdrawn', header, count=1, flags=re.M)
+    if count != 1:
+        raise Missing(f"{path}: no library name")
+    cells = []
+    for cell in WITHDRAWN:
+        match = re.search(r'^[ \t]*cell\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(cell), text, re.M)
+        if not match:
+            raise Missing(f"{path}: no cell {cell}")
+        end = closing_brace(text, match.end() - 1)
+        cells.append(text[match.start():end + 1] + "\n")
+    return header + "".join(cells) + "}\n"
+
+
 # cell and technology LEF
 def strip_cell_lef(text, path):
     for cell in WITHDRAWN:
@@ -184,6 +204,10 @@ def main():
                 raise Missing(f"{source}: {len(before)} cells became {len(after)}")
             write(out / "lib" / source.name, text)
             print(f"  {corner}: {len(before)} cells, {len(after)} left")
+            withdrawn = withdrawn_liberty(source.read_text(), source)
+            if sorted(liberty_cells(withdrawn)) != sorted(WITHDRAWN):
+                raise Missing(f"{source}: the withdrawn cells' library holds {liberty_cells(withdrawn)}")
+            write(out / "lib" / f"sg13g2_stdcell_withdrawn_{corner}.lib", withdrawn)
 
         source = platform / "lef" / "sg13g2_stdcell.lef"
         text = source.read_text()

@@ -9,6 +9,7 @@ def = "build/eco/hekla_erc.def"
 gds = "build/eco/hekla_erc.gds"
 
 # kit update: the cells without the withdrawn ones, Metal1 to Metal5 with 12% more capacitance
+# The withdrawn cells come in a library of their own, only so that the frozen database can be read.
 [platform]
 lef = ["build/kit_update/lef/sg13g2_tech.lef", "build/kit_update/lef/sg13g2_stdcell.lef"]
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds"]
@@ -18,24 +19,27 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.sp
 name = "slow_1p08V_125C"
 role = "slow"
 lib = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+extra_lib = ["build/kit_update/lib/sg13g2_stdcell_withdrawn_slow_1p08V_125C.lib"]
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
 lib = "build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+extra_lib = ["build/kit_update/lib/sg13g2_stdcell_withdrawn_typ_1p20V_25C.lib"]
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
 lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+extra_lib = ["build/kit_update/lib/sg13g2_stdcell_withdrawn_fast_1p32V_m40C.lib"]
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 # the signed-off layout, of which only sizes and buffers may change
 [frozen]
-start = "build/eco/frozen.def"
-keep = ["logic", "pins", "outline"]
+start = "build/eco/start.odb"
+keep = ["logic", "pins", "pin_order", "outline"]
 reason = "the withdrawn cells are swapped for the next larger ones, delay cells for chains of buffers, and repair adds buffers"
 
 [[mode]]
