@@ -1,6 +1,16 @@
 # project checks that sign-off does not make, on the stage in STAGE
 STAGE ?= final
-ifeq ($(STAGE),final)
+KIT_VIEWS := $(BUILD)/kit_update
+ifeq ($(STAGE),eco)
+STAGE_NETLIST ?= $(BUILD)/eco/$(TOP).v
+STAGE_DEF ?= $(BUILD)/eco/$(TOP).def
+STAGE_LAYOUT ?= $(BUILD)/eco/$(TOP).gds
+TECH_LEF ?= $(KIT_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(KIT_VIEWS)/lef/sg13g2_stdcell.lef
+CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-eco/ir
+CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) \
+    CLOCK_CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(KIT_VIEWS)/IHP_rcx_patterns.rules
+else ifeq ($(STAGE),final)
 STAGE_NETLIST ?= $(BUILD)/final/$(TOP).v
 STAGE_DEF ?= $(BUILD)/final/$(TOP).def
 STAGE_LAYOUT ?= $(BUILD)/final/$(TOP).gds
@@ -28,11 +38,16 @@ UTILISATION_DEF ?= $(BUILD)/2_scan.def
 CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)/ir
 
 OWN_CHECKS := check_scan check_reset check_tm2_spacing check_current_density check_utilisation
-.PHONY: own_checks $(OWN_CHECKS) check_reset_rtl check_reset_netlist
+# The ECO leaves the RTL and the floorplan as they were, and changes cells, wires and the clock's loads.
+ECO_CHECKS := check_scan check_reset_netlist check_tm2_spacing check_current_density check_clock
+.PHONY: own_checks eco_checks $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock
 
 # Every check runs even when one fails, and the call fails if any did.
 own_checks:
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=final $(OWN_CHECKS)
+
+eco_checks:
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=eco $(ECO_CHECKS)
 
 # scan shift through all eight chains
 check_scan:
@@ -73,3 +88,9 @@ check_utilisation:
 	@mkdir -p $(CHECK_DIR)
 	CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LAYOUT_DEF=$(UTILISATION_DEF) \
 	    openroad -exit -no_splash scripts/check_utilisation.tcl 2>&1 | tee $(CHECK_DIR)/utilisation.log
+
+# clock tree figures: SRAM lead and hold-buffer share
+check_clock:
+	@mkdir -p $(CHECK_DIR)
+	$(CLOCK_VIEWS) LAYOUT_DEF=$(STAGE_DEF) $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock.log
+	@grep -q '^clock report: .* passes' $(CHECK_DIR)/clock.log

@@ -3,10 +3,20 @@ set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set lead_range {0.6 0.8}
 set hold_share_limit 0.08
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
+# views of the installed kit, or of the kit update for the ECO layout
+proc view {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set tech_lef [view CLOCK_TECH_LEF $platform/lef/sg13g2_tech.lef]
+set rules [view CLOCK_RULES $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]
+
+read_lef $tech_lef
+read_lef [view CLOCK_CELL_LEF $platform/lef/sg13g2_stdcell.lef]
 read_lef $platform/lef/$sram.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [view CLOCK_CELL_LIB $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
 read_def $::env(LAYOUT_DEF)
 set ::clock_tree_built 1
@@ -14,7 +24,7 @@ read_sdc constraints/hekla_erc_func.sdc
 source $platform/setRC.tcl
 
 # The extractor takes each cut's resistance from the database, where the LEF's RESISTANCE does not land.
-set channel [open $platform/lef/sg13g2_tech.lef]
+set channel [open $tech_lef]
 set layer ""
 set cut 0
 foreach line [split [read $channel] \n] {
@@ -38,7 +48,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    extract_parasitics -ext_model_file $rules
     close [file tempfile spef .spef]
     write_spef $spef
     read_spef $spef
