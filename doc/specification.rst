@@ -2043,6 +2043,13 @@ design, goes on past a failure and fails if any check failed. A check also
 fails when its input is missing or cannot be read. The logs are written to
 ``build/checks/STAGE``.
 
+``STAGE=eco`` reads the kit-update ECO instead (``build/eco/hekla_erc.v``,
+``.def`` and ``.gds``) with the updated technology and cell LEF, and the
+current of the ECO's own sign-off. ``make eco_checks`` runs scan shift,
+the four-state reset of the netlist, TopMetal2 spacing, current density and
+the clock report there. The RTL and the floorplan are those of the frozen
+design, so the RTL reset run and utilisation are not repeated.
+
 .. list-table::
    :header-rows: 1
 
@@ -2110,3 +2117,59 @@ chain carries data and may have no reset.
 
 No clock-slew check is made, because neither the functional nor the shift
 constraints limit the transition on clock paths.
+
+Kit update
+----------
+
+The kit update withdraws ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1`` and ``sg13g2_inv_1``, and raises
+the capacitance per unit length of Metal1 to Metal5 by 12%. ``make
+kit_update`` writes the updated views from the installed ones by removing
+cells and raising capacitance only. It also writes a library that holds the
+withdrawn cells alone, which is read only where the frozen database must be
+read.
+
+The update is taken as an ECO on the frozen database (``make kit_eco``).
+Every instance of a withdrawn cell is swapped: ``sg13g2_buf_1`` for
+``sg13g2_buf_2``, ``sg13g2_inv_1`` for ``sg13g2_inv_2``, and each delay cell
+for a chain of ``sg13g2_buf_2`` of 3, 4 or 8 stages, the shortest chain that
+is no faster than the cell at either corner. A wider cell keeps its origin
+where the sites to its right are free, or widens to the left. Otherwise
+legalisation moves it, with every other cell locked. Repair then sizes and
+buffers at the raised capacitance, with sign-off's parasitics for each
+corner (12% more capacitance at slow and 12% less at fast), and only nets
+whose pins changed or moved are routed again.
+
+The ECO must leave no withdrawn cell in any mode, meet every target at the
+raised capacitance, move no macro or pin, and change at most 6% of the
+frozen database's instances beyond the swaps. The changed instances are
+counted against the frozen database without fill (40,730 instances) as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - counted as
+   * - withdrawn cell swapped on its own footprint, or widened to the left
+       so that it covers the old one
+     - swap
+   * - buffer added behind a swapped delay cell to form its chain
+     - swap
+   * - swapped cell that legalisation moved off its footprint
+     - swap, and counted apart in the strict count
+   * - cell added by repair (buffer, hold buffer, antenna diode)
+     - change
+   * - cell resized by repair
+     - change
+   * - cell that is not swapped and has moved
+     - change
+   * - cell removed
+     - change
+
+A swap replaces one withdrawn instance by the cell that the table above
+names, wherever legalisation must put it, so a swap moved by legalisation
+stays a swap. The strict count adds those moved swaps to the changes and is
+reported beside the share. ``build/eco/reports/changes.rpt`` gives both, and
+``build/eco/reports/moves.rpt`` the distribution of the moves and the ten
+longest with the slack through each.
