@@ -131,31 +131,6 @@ route: $(BUILD)/6_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
 
-# hand-off views of the block, one layout session a corner
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-
-$(STAMPS)/handoff.sum: $(BUILD)/final/$(TOP).gds FORCE
-	$(call sum,handoff,$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds flow/handoff.tcl scripts/pin_order.py \
-	    $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
-
-# The timing model takes the drivers of the top, so the block's own guesses of them are left out.
-$(HANDOFF)/$(TOP)_func.sdc: $(STAMPS)/handoff.sum
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	grep -v '^[[:space:]]*set_driving_cell' $(FUNC_SDC) > $@
-
-$(HANDOFF_LIBS): $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_func.sdc
-	$(call timed,handoff_$*,HANDOFF_CORNER=$* $(PNR_CMD) flow/handoff.tcl)
-
-$(HANDOFF)/$(TOP).gds: $(HANDOFF)/$(TOP)_func.sdc
-	cp $(BUILD)/final/$(TOP).gds $@
-
-$(HANDOFF)/pin_order.csv: $(HANDOFF)/$(TOP)_func.sdc
-	python3 scripts/pin_order.py $(BUILD)/final/$(TOP).def $@
-
-handoff: final $(HANDOFF_LIBS) $(HANDOFF)/$(TOP).gds $(HANDOFF)/pin_order.csv
-
 # sign-off, then the project's own checks, which read its power analysis, then the kit update ECO and its sign-off
 -include scripts/checks.mk
 
@@ -232,6 +207,60 @@ kit_eco: $(ECO)/$(TOP).gds
 eco_signoff: kit_eco
 	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/eco_signoff.log
 	@grep -q '^SIGNOFF PASS' $(LOGS)/eco_signoff.log
+
+# hand-off views of the released layout, the kit-update ECO, with the updated kit's views
+# The frozen layout is only read, for the pin comparison, and like the ECO the hand-off never rebuilds it.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
+    $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc \
+    $(HANDOFF)/pin_order.csv
+
+$(STAMPS)/handoff.sum: $(ECO)/$(TOP).gds FORCE
+	@test -f $(FROZEN_DEF) || { echo "handoff: no frozen layout at $(FROZEN_DEF) to compare the pins with"; exit 1; }
+	$(call sum,handoff,$(ECO)/$(TOP).def $(ECO)/$(TOP).gds $(FROZEN_DEF) $(KIT_FILES) flow/handoff.tcl scripts/pin_order.py \
+	    $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+
+# The timing model takes the drivers of the top, so the block's own guesses of them are left out.
+$(HANDOFF_WORK)/$(TOP)_func.sdc $(HANDOFF_WORK)/$(TOP)_shift.sdc &: $(STAMPS)/handoff.sum
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	grep -v '^[[:space:]]*set_driving_cell' $(FUNC_SDC) > $(HANDOFF_WORK)/$(TOP)_func.sdc
+	grep -v '^[[:space:]]*set_driving_cell' $(SHIFT_SDC) > $(HANDOFF_WORK)/$(TOP)_shift.sdc
+
+# parasitics: one nominal extraction, and sign-off's slow and fast capacitance as a scaled unit
+# The open extractor runs here, as in sign-off, because the router's own gives a few percent more capacitance.
+$(HANDOFF)/$(TOP)_typ.spef: $(HANDOFF_WORK)/$(TOP)_func.sdc
+	$(call timed,handoff_extract,HANDOFF_CORNER=nominal openroad -exit -no_splash -threads $(THREADS) flow/handoff.tcl)
+
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_fast := 0.88
+$(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP)_typ.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	@grep -qx '\*C_UNIT $(SPEF_SCALE_$*) PF' $@ || { echo "handoff: no *C_UNIT 1 PF line in $<"; exit 1; }
+
+# timing models, one session a corner, the slow one with the views that no corner changes
+$(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(HANDOFF)/$(TOP)_slow.spef
+	$(call timed,handoff_slow,HANDOFF_CORNER=slow $(PNR_CMD) flow/handoff.tcl)
+
+$(HANDOFF)/$(TOP)_typ.lib $(HANDOFF)/$(TOP)_fast.lib: $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef
+	$(call timed,handoff_$*,HANDOFF_CORNER=$* $(PNR_CMD) flow/handoff.tcl)
+
+$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow.spef
+	$(call timed,handoff_shift,HANDOFF_CORNER=slow HANDOFF_MODE=shift $(PNR_CMD) flow/handoff.tcl)
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_WORK)/$(TOP)_func.sdc
+	cp $(ECO)/$(TOP).gds $@
+
+# The ECO may move no pin, so the pin order must equal the frozen layout's.
+$(HANDOFF)/pin_order.csv: $(HANDOFF_WORK)/$(TOP)_func.sdc
+	python3 scripts/pin_order.py $(ECO)/$(TOP).def $@ --frozen $(FROZEN_DEF)
+
+# the models against the block's own timing, at the slow and fast corners
+$(HANDOFF_WORK)/model_check_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_func.sdc scripts/model_check.tcl
+	$(call timed,model_check_$*,HANDOFF_CORNER=$* $(PNR_CMD) scripts/model_check.tcl)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/model_check_slow.rpt $(HANDOFF_WORK)/model_check_fast.rpt
 
 # checks on the placed design
 checks: $(BUILD)/4_place.odb
