@@ -55,7 +55,8 @@ for line in open(layer_map):
 layout = db.Layout()
 options = db.LoadLayoutOptions()
 options.lefdef_config.map_file = layer_map
-options.lefdef_config.lef_files = [arguments.tech_lef] + arguments.lef
+# The reader takes relative LEF paths from the DEF's folder.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in [arguments.tech_lef] + arguments.lef]
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_routing = False
