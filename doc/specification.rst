@@ -213,6 +213,12 @@ more after each pass. These events are synchronisation faults:
   tag, or a tag that changes within a pass;
 - an unpaired pass.
 
+A ``pix_last`` or ``map_last`` on the first beat of a pass ends a pass of one
+beat. It counts as a framing error, moves the expected tag on by one and is
+handed over, paired and matched like any other pass. A one-beat pixel pass
+judges only the pairs ``p`` = 0 to 4 of its line, so it holds at most three
+runs.
+
 A synchronisation fault sets the sticky status flag ``SYNC_LOST`` and marks
 every later result invalid, until a core reset. A stream cannot be
 realigned from its tags alone, because a skipped tile moves the tags by two
@@ -628,7 +634,9 @@ the previous pass, 16 runs, that can still wait in the detector when the
 first beat arrives. The last record follows within ``H`` - 1 cycles. For
 example, a row pass with 16 lines of a grating of four runs a beat
 (256 beats) and 48 quiet lines has ``E`` = 512 and takes at most 1,288
-cycles.
+cycles. The ``clustered`` run of the testbench judges each pass of its case
+against this bound, with ``n_b`` counted from the pixels and the pass's
+threshold by the rule under Crossing detection.
 
 Pixel input rules
 ~~~~~~~~~~~~~~~~~
@@ -1201,12 +1209,13 @@ Timing exceptions
        that holds it stable, so one ``clk`` period bounds the skew between
        its bits.
    * - from ``rst_n``
-     - ``set_max_delay 8.695 -ignore_clock_latency`` and ``set_false_path -hold``
+     - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``,
+       bounded at 8.695 ns in func and at the shift period of 40 ns in shift
      - The reset is asserted asynchronously. In func it reaches only its
        synchroniser. In shift it reaches every ``clk`` flop and is held
        released while the chains shift.
    * - from ``presetn``
-     - the same, bounded at 20 ns in func and 8.695 ns in shift
+     - the same, bounded at 20 ns in func and 40 ns in shift
      - as for ``rst_n``, in the ``pclk`` domain
    * - ``scan_en``, ``test_mode``
      - ``set_case_analysis``
@@ -1419,7 +1428,7 @@ and on Metal2 on the south edge and the notch's south edge, at a pitch of
    * - ``map_*``
      - 69
      - notch, inner edges
-     - 35 on the west edge going north and 34 on the south edge going east,
+     - 34 on the west edge going north and 35 on the south edge going east,
        each from 9.6 um off the inner corner
    * - ``res_*``
      - 66
@@ -1525,7 +1534,9 @@ the cases to pass.
   ``(sx, sy)`` and magnified by ``1 + m`` about the tile centre returns about
   ``-sx / (1 + m)``, ``-sy / (1 + m)`` and ``-m / (1 + m)``.
 
-The third, fourth and fifth readings are not exercised by the cases.
+The fifth reading is not exercised by the cases. The third is exercised by
+``late_tag`` (a pass with a wrong first tag and a change on its last beat),
+and the fourth by ``one_beat``.
 
 A result is invalid in the model when a synchronisation fault lies in a
 pixel pass up to the tile's column pass, in a map pass up to the one paired
@@ -1677,6 +1688,20 @@ Cases
        (threshold 255) and a column pass with four edges. The last result is
        degenerate.
      - S2, S3
+   * - ``one_beat``
+     - 6
+     - Twelve passes on each stream, of which pixel passes 1, 2, 3, 6 and 9
+       and map passes 2, 3, 6, 9 and 10 hold one beat (one word on the map
+       side). Tile 1 is made of one-beat passes only and is degenerate. Every
+       result is invalid, because the first fault lies in tile 0.
+     - S3, S4
+   * - ``late_tag``
+     - 3
+     - Three segments. In the first, pixel tags change late in passes that
+       are already faulty, and the fourth pass starts with a wrong tag on
+       both streams. The second does the same on the map stream, and the
+       third is a clean tile.
+     - R5, S4
 
 .. list-table:: Painted runs of the ``drops`` case
    :header-rows: 1
@@ -1855,9 +1880,9 @@ Runs
      - R1, R2
    * - ``clustered``
      - clustered
-     - Results and counters. The cycles from the first to the last beat of
-       the dense row pass stay within the dense-pass bound, and
-       ``FIGURE dense_pass_cycles`` gives the longest pass.
+     - Results and counters. In each pass the last beat is accepted within
+       the bound under Dense passes, counted from the cycle of the first
+       beat, and ``FIGURE dense_pass_cycles`` gives the longest pass.
      - R3
    * - ``config_change``
      - config_change
@@ -1884,6 +1909,27 @@ Runs
        the next pass must wait at least 500 cycles, and its seven records
        must match under its own gate although the next gate is written
        meanwhile (OUTLIERS 0).
+     - R5, S4
+   * - ``one_beat``
+     - one_beat
+     - Passes of one beat on both streams, alone, back to back and between
+       whole passes, as row and as column passes. A one-beat pixel pass
+       meets a whole map pass, a whole pixel pass meets a one-word map
+       pass, and one tile is made of one-beat passes only. Results and
+       counters, first at full rate and then with gaps on 20% of the beats
+       of both sources and ``res_ready`` high in 50% of the cycles.
+     - S3, S4
+   * - ``late_tag``
+     - late_tag
+     - Three segments, with a core reset after each of the first two. In
+       segment 0 the pixel tag changes two beats before the end of a pass
+       that ends early at beat 1,003, on the last beat of one that ends at
+       beat 1,010, on beat 1,023 of a pass without ``pix_last``, and on the
+       last beat of a pass whose first tag is wrong on both streams.
+       Segment 1 does the same on the map stream, and segment 2 is a clean
+       tile with a valid result. Results, counters and STATUS.SYNC_LOST of
+       each segment, and the whole run again with the gaps and
+       ``res_ready`` of ``one_beat``.
      - R5, S4
    * - ``core_reset``
      - workload
@@ -1937,8 +1983,8 @@ R10 is covered by the layout runs, not by the testbench. The 15-cycle
 latency of R2 is not visible at the ports and is checked by an assertion in
 the RTL.
 
-Stall rule and dense-pass bound
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Stall rule
+~~~~~~~~~~
 
 With the pixel source never idle, a pass whose 16-beat windows all hold at
 most 32 runs may hold a beat back only for the extra detector cycles of the
@@ -1948,12 +1994,6 @@ pass's threshold by the rule under Crossing detection. The rule stops at the
 first window with more than 32 runs, and leaves out the last beat of each
 pass, which waits for its edge-list buffer, and the first 64 beats after a
 denser pass, while the writer drains its backlog.
-
-Until Pipeline and latency gives the bound of a dense pass, the testbench
-uses its own. A beat takes ``ceil(n / LANES)`` detector cycles and the writer
-drains two records a cycle, so a pass of ``R`` runs takes at most the sum of
-``max(1, ceil(n / LANES))`` over its beats, plus ``ceil(R / 2)``, plus 64
-cycles for the credits and the pipeline.
 
 Saturating case
 ~~~~~~~~~~~~~~~

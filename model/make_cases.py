@@ -453,6 +453,115 @@ def sparse_stall(rng):
     return [segment], []
 
 
+# single beats at the start of line 0, with the map word that matches their records
+SHORT_BEATS = {
+    "pair": ([30, 30, 30, 220, 220, 30, 30, 30], [(2, 50, 0), (4, 20, 1)]),
+    "rise": ([30, 30, 30, 30, 220, 220, 220, 30], [(3, 50, 1)]),
+    "drop": ([220, 220, 30, 30, 220, 220, 220, 30], [(2, 20, 1)]),
+    "edge": ([220, 30, 30, 220, 220, 220, 30, 30], [(1, 0, 1)]),
+}
+
+
+def short_words(name):
+    pixels, edges = SHORT_BEATS[name]
+    data = sum(value << (8 * k) for k, value in enumerate(pixels))
+    word = sum((0x80 | (polarity << 6) | offset) << (8 * pixel) for pixel, offset, polarity in edges)
+    return data, word
+
+
+def directed_tile(rng, transform, background, region):
+    tile = Tile(transform, background)
+    scatter_rectangles(tile, rng, region, 6)
+    tile.render(rng, [128])
+    return tile
+
+
+def one_beat(rng):
+    config = (128, DEFAULT_GATE)
+    region = (10, 118, 10, 54)
+    tiles = [directed_tile(rng, Transform(0.1 * k - 0.2, 0.15 - 0.08 * k, 0.0004 * k - 0.0008), 26 + 2 * k, region)
+             for k in range(5)]
+    segment = Segment()
+
+    def full(tile, column, tag):
+        segment.pixel.extend(pass_beats(tile.pixel_words(column), tag))
+        segment.maps.extend(pass_beats(tile.map_words(column), tag))
+        segment.configs.append(config)
+
+    def short(name, tag, map_beats=None):
+        data, word = short_words(name)
+        segment.pixel.append((tag, 1, data))
+        segment.maps.extend(map_beats or [(tag, 1, word)])
+        segment.configs.append(config)
+
+    # a column pass of one beat against a whole map pass, after a whole row pass
+    full(tiles[0], 0, 0)
+    short("pair", 1, pass_beats([short_words("pair")[1]] + tiles[0].map_words(1)[1:], 1))
+
+    # a tile of one-beat passes on both streams
+    short("rise", 2)
+    short("drop", 3)
+
+    full(tiles[1], 0, 0)
+    full(tiles[1], 1, 1)
+
+    # one-beat passes between whole passes
+    short("edge", 2)
+    full(tiles[2], 1, 3)
+    full(tiles[3], 0, 0)
+    short("rise", 1)
+
+    # a whole row pass whose only record lies in word 0 of a one-word map pass
+    lines = [[30] * WIDTH for _ in range(HEIGHT)]
+    lines[0] = [30] * 4 + [220] * (WIDTH - 4)
+    segment.pixel.extend(pass_beats(pack_lines(lines), 2))
+    segment.maps.append((2, 1, short_words("rise")[1]))
+    segment.configs.append(config)
+    full(tiles[4], 1, 3)
+    return [segment], ["pixel passes 1, 2, 3, 6 and 9 and map passes 2, 3, 6, 9 and 10 are one beat long"]
+
+
+def retag(beats, first, tag):
+    return beats[:first] + [(tag, last, data) for _, last, data in beats[first:]]
+
+
+def late_tag(rng):
+    config = (128, DEFAULT_GATE)
+    # Features stay clear of the last lines, because a map pass that ends early leaves their words unwritten.
+    region = (8, 112, 8, 52)
+    segments = []
+    notes = []
+
+    # Each variant is (end, first tag, changed tag, first changed beat), with end None for a pass whose
+    # beat 1023 has no last flag.
+    variants = [(1003, 0, 1, 1001), (1010, 1, 2, 1010), (None, 2, 3, 1023), (1023, 1, 2, 1023)]
+    for faulty in ("pixel", "map"):
+        segment = Segment()
+        for number, (end, tag, changed, change) in enumerate(variants):
+            column = number % 2
+            if not column:
+                tile = directed_tile(rng, Transform(0.12 - 0.05 * number, 0.07 * number - 0.1, 0.0006),
+                                     27 + number, region)
+            stop = 1024 if end is None else end + 1
+            bad = pass_beats(tile.pixel_words(column) if faulty == "pixel" else tile.map_words(column),
+                             tag, () if end is None else (end,))
+            bad = retag(bad[:stop], change, changed)
+            good = pass_beats(tile.map_words(column) if faulty == "pixel" else tile.pixel_words(column), tag)
+            segment.pixel.extend(bad if faulty == "pixel" else good)
+            segment.maps.extend(good if faulty == "pixel" else bad)
+            segment.configs.append(config)
+        segments.append(segment)
+    notes.append("segments 0 and 1 change the pixel and the map tag late in faulty passes: early last flags at "
+                 "beats 1003 and 1010, a missing last flag, and a wrong first tag (1 on both streams for pass 3)")
+
+    clean = Segment()
+    tile = directed_tile(rng, Transform(0.08, -0.13, 0.0009), 28, region)
+    clean.add_tile(tile, configs=[config] * 2)
+    segments.append(clean)
+    notes.append("segment 2 is a clean tile that must give a valid result after the reset")
+    return segments, notes
+
+
 CASE_BUILDERS = {
     "workload": (workload, 1),
     "dense_end": (dense_end, 2),
@@ -461,6 +570,8 @@ CASE_BUILDERS = {
     "drops": (drops, 5),
     "framing": (framing, 6),
     "sparse_stall": (sparse_stall, 7),
+    "one_beat": (one_beat, 8),
+    "late_tag": (late_tag, 9),
 }
 
 
@@ -525,6 +636,25 @@ def check_drops(segment):
             raise ValueError("drops: two line-end drops in one beat are missing")
 
 
+def check_one_beat(segment):
+    pixel_passes = model.split_passes(segment.pixel)[0]
+    map_passes = model.split_passes(segment.maps)[0]
+    short = [r for p, r in zip(pixel_passes, segment.outcome.passes) if len(p.beats) == 1]
+    if (len(short) != 5 or sum(len(p.beats) == 1 for p in map_passes) != 5
+            or any(r.records == 0 or r.matched != r.records for r in short)):
+        raise ValueError(f"one_beat: one-beat passes with records {[r.records for r in short]}, "
+                         f"matched {[r.matched for r in short]}")
+    if all(model.unpack_result(word)["degenerate"] for word in segment.outcome.results):
+        raise ValueError("one_beat: every result is degenerate")
+
+
+def check_late_tag(segment):
+    counters = segment.outcome.counters
+    faults = (counters[model.FRAMING_ERRORS], counters[model.TAG_ERRORS], counters[model.UNPAIRED])
+    if faults != (3, 5, 0) or not all(model.unpack_result(w)["invalid"] for w in segment.outcome.results):
+        raise ValueError(f"late_tag: framing, tag and unpaired counts {faults}")
+
+
 def check_sparse_stall(segment):
     records = [report.records for report in segment.outcome.passes]
     if records[1] != 1024 or records[2] != 3 or records[4] != 0 or records[5] != 4:
@@ -537,6 +667,8 @@ CHECKS = {
     "config_change": check_config_change,
     "drops": check_drops,
     "sparse_stall": check_sparse_stall,
+    "one_beat": check_one_beat,
+    "late_tag": check_late_tag,
 }
 
 

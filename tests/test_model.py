@@ -211,7 +211,7 @@ def read_info(path):
 class CaseFilesTest(unittest.TestCase):
     def test_cases_reproduce(self):
         folders = sorted(p for p in CASES.iterdir() if p.is_dir())
-        self.assertEqual(len(folders), 7)
+        self.assertEqual(len(folders), 9)
         for folder in folders:
             with self.subTest(case=folder.name):
                 pixel = read_beats(folder / "pix.hex")
