@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place cts route eco final handoff signoff project_checks checks check_floorplan equiv image \
-    image_routed ci clean FORCE
+    image_routed image_released ci clean FORCE
 
 export PDK_ROOT FLOW_HOME THREADS
 export FLOW_BUILD := $(CURDIR)/$(BUILD)
@@ -283,6 +283,11 @@ image_routed: $(BUILD)/final/$(TOP).def
 	LAYOUT_DEF=$(BUILD)/final/$(TOP).def LAYOUT_IMAGE=$(BUILD)/routed.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_image.tcl
 	convert $(BUILD)/routed.png -colors 64 doc/images/routed.png
+
+image_released: $(ECO)/$(TOP).def
+	LAYOUT_DEF=$(ECO)/$(TOP).def LAYOUT_IMAGE=$(BUILD)/released.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_image.tcl
+	convert $(BUILD)/released.png -colors 64 doc/images/released.png
 
 ci:
 	scripts/ci_flow.sh
