@@ -67,7 +67,6 @@
       "+test=drops",
       "+test=framing",
       "+test=one_beat",
-      "+test=late_tag",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_cdc +verilator+rand+reset+2 +verilator+seed+7",

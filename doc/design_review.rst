@@ -67,7 +67,7 @@ run that covers each fault.
      - Both streams carry a 2-bit pass tag, and passes pair by tag. A pass
        without a partner is dropped and counted, and the result is marked
        invalid, which S4 makes sticky.
-     - ``framing``, ``core_reset``, ``late_tag``
+     - ``framing`` with the ``late_tag`` case, ``core_reset``
    * - R6
      - A core reset alone returns the core to the reset configuration
        (threshold 150) while the APB side still reads back the values
@@ -165,7 +165,7 @@ run that covers each fault.
      - Any synchronisation fault (framing, tag, unpaired pass, or a first
        tag other than 0) sets the sticky flag SYNC_LOST. Every later result
        is marked invalid until a core reset restarts both sources.
-     - ``framing``, ``late_tag``, ``one_beat``
+     - ``framing`` with the ``late_tag`` case, ``one_beat``
 
 The reviewers found no fault in these items:
 

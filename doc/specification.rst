@@ -1896,7 +1896,7 @@ Runs
        drops.
      - R8, R9, S1
    * - ``framing``
-     - framing, workload, made by the testbench
+     - framing, workload, made by the testbench, late_tag
      - The four segments, with a core reset after each of the first three
        once the results given in ``info.txt`` have arrived. Results and the
        counters of each segment. Then a core reset in pass 3 of the
@@ -1908,7 +1908,7 @@ Runs
        pass of 960 records. The second early end finds buffer 0 busy, so
        the next pass must wait at least 500 cycles, and its seven records
        must match under its own gate although the next gate is written
-       meanwhile (OUTLIERS 0).
+       meanwhile (OUTLIERS 0). Last, the late tag changes below.
      - R5, S4
    * - ``one_beat``
      - one_beat
@@ -1919,7 +1919,7 @@ Runs
        counters, first at full rate and then with gaps on 20% of the beats
        of both sources and ``res_ready`` high in 50% of the cycles.
      - S3, S4
-   * - ``late_tag``
+   * - ``framing`` (late tag changes)
      - late_tag
      - Three segments, with a core reset after each of the first two. In
        segment 0 the pixel tag changes two beats before the end of a pass
