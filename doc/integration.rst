@@ -8,8 +8,9 @@ is L-shaped. Release 1.0 is the layout of the kit-update ECO, which was
 taken on the signed-off frozen layout, and every view of the release is made
 with the updated kit. The function and the ports are described in
 "Hekla-ERC interface", and the kit update and the ECO in "Hekla-ERC
-specification", section "Kit update". The ECO's sign-off is recorded in
-"Kit update as an ECO on the frozen layout", section "Sign-off".
+specification", section "Kit update". The ECO is recorded in "Kit update
+as an ECO on the frozen layout", and the sign-off of both layouts in
+"Release sign-off".
 
 Unless a section names another run, figures in this manual come from one
 run of ``make handoff`` on the ECO layout that ``make kit_eco`` built, with
@@ -596,11 +597,11 @@ Known limitations
   "Routing"). There is little routing headroom there, and a later ECO that
   touches those nets may detour. When the kit-update ECO rerouted the map
   inputs, they broke the antenna rule and needed a repeated antenna repair
-  ("Kit update as an ECO on the frozen layout", section "Timing at the
-  raised capacitance").
+  ("Kit update as an ECO on the frozen layout", section "Routing").
 - Every detailed route of the block reports 138 markers where the map pins
   meet the notch's obstruction, the frozen layout's ("First routing of the
-  full RTL", section "Routing") and the ECO's (``build/logs/kit_eco.log``).
+  full RTL", section "Routing") and the ECO's ("Kit update as an ECO on the
+  frozen layout", section "Routing").
   Sign-off's checker finds none. A later ECO starts from these 138, not
   from zero.
 - A placer that ignores ``OVERLAP`` sees the block as a rectangle of

@@ -307,6 +307,23 @@ legalisation takes it to the nearest gap, up to 56 um along the channel.
 by the cells that were pushed past it. Every path through the moved cells
 keeps at least +0.058 ns of hold and +1.8 ns of setup.
 
+Routing
+-------
+
+The first round routed 16,551 nets again. Rerouting the map inputs broke the
+antenna rule on 55 nets (56 pins), and the repeated antenna repair added 8
+diodes and routed them clean. The second round routed 129 nets. Each
+detailed route ends with 138 markers of the router::
+
+    [WARNING DRT-9950] 69 violations lie between ports or fixed metal and a notch of the die,
+      which counts as an obstruction (first: map_data[0]). No wire mends them.
+    [INFO DRT-0199]   Number of violations = 138.
+
+They lie where the map pins meet the notch, which the router takes as an
+obstruction, and the frozen layout's route ends with the same. Sign-off's
+routing check and the kit's DRC deck find none (``router_violations`` 0,
+``drc_violations`` 0).
+
 Project checks on the ECO layout
 --------------------------------
 
