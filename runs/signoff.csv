@@ -18,16 +18,16 @@ hekla_erc,wire_length_um,2.245e+06
 hekla_erc-eco,bench_dense_pass_cycles,1264
 hekla_erc-eco,bench_matched_edges,1024
 hekla_erc-eco,bench_pass_cycles,1024
-hekla_erc-eco,cell_area_um2,749498
+hekla_erc-eco,cell_area_um2,742841
 hekla_erc-eco,core_area_um2,4.04251e+06
 hekla_erc-eco,die_area_um2,4.1291e+06
 hekla_erc-eco,excepted_endpoints,2338
 hekla_erc-eco,exceptions,20
-hekla_erc-eco,hold_slack_ns,0.001393
+hekla_erc-eco,hold_slack_ns,0.04598
 hekla_erc-eco,max_delays_ns,68.695
 hekla_erc-eco,period_ns,8.695
-hekla_erc-eco,power_mw,62.2411
-hekla_erc-eco,setup_slack_ns,0.547552
+hekla_erc-eco,power_mw,62.1576
+hekla_erc-eco,setup_slack_ns,0.685144
 hekla_erc-eco,synth_cells,34131
 hekla_erc-eco,timed_endpoints,28232
-hekla_erc-eco,wire_length_um,2.28835e+06
+hekla_erc-eco,wire_length_um,2.27371e+06

@@ -40,7 +40,7 @@ rcx = "build/kit_update/IHP_rcx_patterns.rules"
 [frozen]
 start = "build/eco/start.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
-reason = "the withdrawn cells are swapped for the next larger ones, delay cells for chains of buffers, and repair adds buffers"
+reason = "the withdrawn cells are swapped for the next larger ones, delay cells for chains of buffers, and repair adds buffers; logic, pins, pin order and outline are the ECO conditions of the specification, and placement is not kept because a wider cell may have to move"
 
 [[mode]]
 name = "func"
