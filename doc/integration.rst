@@ -12,9 +12,9 @@ specification", section "Kit update". The ECO is recorded in "Kit update
 as an ECO on the frozen layout", and the sign-off of both layouts in
 "Release sign-off".
 
-Unless a section names another run, figures in this manual come from one
-run of ``make handoff`` on the ECO layout that ``make kit_eco`` built, with
-``THREADS=4``. The comparison of
+Unless a section names another run, figures in this manual come from
+``make handoff`` with ``THREADS=4`` at commit b547073, on the ECO layout of
+the release build ("Release sign-off"). The comparison of
 the models with the block is in ``build/handoff_work/model_check_slow.rpt``
 and ``build/handoff_work/model_check_fast.rpt``.
 

@@ -64,7 +64,7 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0
      - 714,500
      - ``route-first.rst``, ``signoff-frozen.rst``
-   * - kit update ECO on layout B
+   * - kit update ECO on layout B, first
      - whole sign-off with --record, 29 checks pass, frozen open (tool)
      - 0 (+0.958)
      - 0
@@ -73,3 +73,30 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0
      - 749,500
      - ``eco-kit-update.rst``, ``signoff-frozen.rst``
+   * - kit update ECO, sign-off's corner RC in the repair
+     - whole sign-off, SIGNOFF PASS (31 checks), frozen passes
+     - 0 (+0.685)
+     - 0
+     - +0.046
+     - 13 edges over the adjusted capacity after the incremental route, all with free tracks (GRT-9010)
+     - 0
+     - 742,841
+     - ``eco-kit-update.rst``
+   * - release, frozen layout rebuilt from a clean checkout
+     - whole sign-off --release, SIGNOFF PASS
+     - 0 (+1.052)
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 714,502
+     - ``signoff-release.rst``
+   * - release, kit update ECO
+     - whole sign-off --release, SIGNOFF PASS
+     - 0 (+0.685)
+     - 0
+     - +0.046
+     - as above
+     - 0
+     - 742,841
+     - ``signoff-release.rst``

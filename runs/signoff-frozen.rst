@@ -46,12 +46,10 @@ Report excerpt::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS hekla_erc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The kit-update ECO on this layout ran its whole sign-off with ``--record``
-(41 minutes, 4 threads). Every check passed but ``frozen``, which stands open
-as a fault of the sign-off command (see ``signoff/pending``), and
-``record``, which failed only on its own pending row, since removed with the
-baseline committed. The next whole ECO run is therefore expected to end in
-``SIGNOFF OPEN``; it was not run again in this session::
+The first kit-update ECO on this layout ran its whole sign-off with
+``--record`` (41 minutes, 4 threads). Every check passed but ``frozen``,
+which could not read its start then, and ``record``, which failed only on
+its own pending row::
 
     OPEN  frozen       0 of 1 items passed, 293 s
     PASS  lvs          10 of 10 items passed, 1630 s
@@ -60,3 +58,7 @@ baseline committed. The next whole ECO run is therefore expected to end in
     PASS  drc          3 of 3 items passed, 2043 s
     FAIL  record       0 of 1 items passed, 0 s
     SIGNOFF FAIL hekla_erc-eco (not signed off): 29 passed; failed: record; open: frozen; not applicable: rebuilt, levels, faults
+
+The ``frozen`` check and the ECO's thin hold were mended afterwards
+("Kit update as an ECO on the frozen layout"), and both layouts were signed
+off again from a clean checkout ("Release sign-off").
