@@ -178,3 +178,100 @@ The reviewers found no fault in these items:
 - static IR drop and current density
 - the widths of the 36-bit sums
 - the scan plan
+
+Release 1.1: minimum matched edges
+----------------------------------
+
+The change of release 1.1 was reviewed in the same way by one reader, who
+had the requirements and the whole plan with the change, and worked it
+through the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - C1
+     - At the sustained rate, row pass P takes MIN_EDGES = 100 and ends with
+       ``n`` = 150, and 200 is written before column pass P+1 starts. P+1
+       starts in the matcher one cycle after the end item of P issues, and
+       that item reaches the accumulator about eight stages later, when the
+       matcher's copy already holds 200. The compare 150 < 200 makes a good
+       tile degenerate. Two empty passes back to back put their end items
+       one cycle apart.
+     - serious
+     - The value rides with the items of the pass through the matcher
+       stages. The accumulator compares when the end item arrives and keeps
+       only the sparse bit until the copy. The sequencer's two copies are
+       part of the path.
+     - the min_edges bench runs: a write between the passes of a tile at the
+       sustained rate with ``n`` between the two values, and two empty
+       passes back to back with different values, against the model
+   * - C2
+     - The plan counted about 80 flip-flops and 300 cells. Along the gate's
+       path at 11 bits a copy there are at least 156 flip-flops and about
+       390 cells. Synthesising the cones again would also replace the APB
+       read mux and the solver's step control, about 1,100 to 1,450 changed
+       instances against a bound of about 1,255.
+     - serious
+     - The size is restated as 160 to 250 flip-flops and 400 to 500 cells.
+       The netlist patch at the read mux, the decode and the step control
+       is made by hand, beside the existing gates.
+     - the ECO change report by class against release 1.0, with sign-off's
+       frozen figures beside it
+   * - C3
+     - A write of 0x800 stores 0 in the 11-bit field and turns the bound
+       off, where a value over 1,024 was meant.
+     - minor
+     - Bits 31:11 of a write are ignored, as for every register, and the
+       specification says so.
+     - the min_edges bench runs, with writes of 0x800, 1,025 and 2,047 in
+       the register run
+   * - C4
+     - Release 1.0's register run expects ``apb_pslverr`` at 0x014 and
+       writes all ones there, which sets MIN_EDGES to 2,047 in release 1.1.
+     - minor
+     - The testbench patch takes 0x014 out of the unmapped addresses. The
+       comparison with release 1.0 allows for that change only.
+     - the min_edges bench runs, with release 1.0's cases on the patched
+       design at MIN_EDGES = 1
+   * - C5
+     - At MIN_EDGES = 1 the sparse bit equals ``n`` = 0, so mutants of the
+       compare and its carry survive.
+     - minor
+     - Cases at 0, ``n``, ``n`` + 1, 1,024, 1,025 and 2,047, and a write
+       between passes.
+     - the min_edges bench runs, and sign-off's mutant check on the patched
+       design
+   * - C6
+     - With MIN_EDGES in the low bits of the image, every launch register
+       bit of release 1.0 and its loads would move.
+     - minor
+     - MIN_EDGES takes image bits 28:18.
+     - the ECO change report, in which no launch register bit of release
+       1.0 changes
+   * - C7
+     - The crossing entries name only ``cfg_enable``, ``cfg_gate`` and
+       ``cfg_threshold``, and the frozen check of the kit-update ECO keeps
+       the logic.
+     - minor
+     - The sign-off configuration of release 1.1 adds the new image bits to
+       its crossing entries and keeps pins, pin order and outline, with any
+       placement or clock tree exception listed.
+     - sign-off's crossings and frozen checks on ``hekla_erc-min-edges``
+   * - C8
+     - About 134 new ``clk`` flip-flops stitched into the nearest chains
+       leave the chains unequal.
+     - minor
+     - The new chain lengths are stated, and the longest bounds the shift.
+     - scan shift on the release 1.1 layout, through every chain
+
+The reviewer found no fault in the image width, MIN_EDGES at 0, 1, 1,024,
+1,025 and 2,047, the equality with release 1.0 at the reset value, a write
+in mid-pass or during a transfer, either reset alone in mid-traffic,
+framing faults, pairing drops, one-beat passes, result back-pressure, or
+the timing of the compare at 115 MHz.

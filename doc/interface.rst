@@ -484,6 +484,15 @@ Registers
      - \-
      - a write of any value requests a counter snapshot, ignored while
        SNAPSHOT_BUSY is set, reads 0
+   * - 0x014
+     - MIN_EDGES
+     - 10:0
+     - MIN_EDGES
+     - rw
+     - 1
+     - least matched edges of a pass for a valid result (release 1.1). In
+       release 1.0 the address is unmapped and answers with
+       ``apb_pslverr``.
    * - 0x020 + 4i
      - COUNTER i (i = 0 to 8)
      - 15:0
@@ -491,6 +500,18 @@ Registers
      - ro
      - 0
      - counter ``i`` from the last snapshot
+
+MIN_EDGES reads back as written. Bits 31:11 of a write are ignored, as for
+every register, so a write of 0x800 stores 0. A write to MIN_EDGES starts an
+image transfer or marks one pending, as a write to CTRL, THRESHOLD or GATE
+does. Each pixel pass takes the value at its first beat, as it takes the
+gate, and a pass with fewer matched edges than the value makes its tile
+degenerate (result bit 60). Each pass is judged by its own value, so a value
+that reaches the core between the two passes of a tile applies only to the
+column pass. A value of 0 turns the bound off, values from 1,025 to 2,047
+make every tile degenerate, and at the reset value 1 every result equals
+that of release 1.0. The rule is given in the specification (Release 1.1:
+minimum matched edges).
 
 Reads have no side effect. The counters are:
 
@@ -544,12 +565,13 @@ Configuration transfer
 
 CTRL, THRESHOLD and GATE read back the values written. The core works from
 its own copy, the configuration image, which holds ENABLE, THRESHOLD and GATE
-and is always copied whole from the APB side by a handshake between the
-clocks. A write to any of the three registers starts a transfer, or marks one
-pending if a transfer is in flight. The pending transfer starts when the one
-in flight ends and carries the registers as they are at that moment, so
-several writes made during one transfer reach the core together. CONFIG_BUSY
-is set while a transfer is in flight or pending.
+(and MIN_EDGES in release 1.1) and is always copied whole from the APB side
+by a handshake between the clocks. A write to any of these registers starts
+a transfer, or marks one pending if a transfer is in flight. The pending
+transfer starts when the one in flight ends and carries the registers as
+they are at that moment, so several writes made during one transfer reach
+the core together. CONFIG_BUSY is set while a transfer is in flight or
+pending.
 
 The core snapshots its image when the first beat of each pixel pass is
 accepted, and the whole pass uses that snapshot. The threshold selects and
@@ -684,8 +706,8 @@ counter.
    * - The result queue is full.
      - The solver stalls and the stall backs up to both ready signals. No
        result is lost.
-   * - CTRL, THRESHOLD or GATE is written while an image transfer is in
-       flight.
+   * - CTRL, THRESHOLD or GATE (or MIN_EDGES in release 1.1) is written
+       while an image transfer is in flight.
      - A transfer is marked pending and starts when the one in flight ends,
        with the register values of that moment. Each pass uses the image
        that the core holds when its first beat is accepted.

@@ -13,7 +13,9 @@ The fitter arithmetic follows "Design Space Exploration for High-Accuracy
 1-Dimensional Edge Detection", section III-A (equations 2 and 3) and figure 7.
 Ports and registers are specified in the interface manual, Hekla-ERC
 interface. This document gives the function, the formats, the pipeline and
-the physical plan.
+the physical plan of release 1.0, which is the frozen design and its ECO
+under Kit update. Release 1.1 adds a lower bound on the matched edges of a
+pass (Release 1.1: minimum matched edges).
 
 Tiles and passes
 ----------------
@@ -297,7 +299,8 @@ Divisions truncate toward zero; ``sat20`` clamps to -524,288 to 524,287.
    * - den
      - A (Suu_x + Suu_y) - n_y Su_x Su_x - n_x Su_y Su_y
    * - degenerate
-     - n_x = 0, n_y = 0 or den <= 0
+     - n_x = 0, n_y = 0 or den <= 0 in release 1.0, to which release 1.1
+       adds sparse passes (Release 1.1: minimum matched edges)
    * - m
      - sat20(num 2^24 / den), magnification error in 2^-24
    * - sx
@@ -345,7 +348,9 @@ domain and is copied whole to the ``clk`` domain by a four-phase handshake.
 The core snapshots it at the first beat of each pass, and the snapshot
 travels with the pass: the threshold with each run, the gate with the edge
 list to the matcher. A pass starts only while the enable is set; a pass in
-progress always completes.
+progress always completes. This is the image of release 1.0. Release 1.1 adds
+MIN_EDGES, which travels with the pass as the gate does (Release 1.1: minimum
+matched edges).
 
 Counters count in the ``clk`` domain and saturate at 65,535. A snapshot
 request from the APB side copies all of them and the status flags in one
@@ -843,7 +848,8 @@ A result is offered 286 cycles after the column copy and taken in that cycle
 unless the result queue is full. The solver releases both input sets when
 the result is taken. A tile with ``n_x = 0`` or ``n_y = 0`` goes to step 24
 at step 0, and one with ``den <= 0`` at step 7, with zero for ``sx``, ``sy``
-and ``m``.
+and ``m``. In release 1.1 a tile with a sparse pass also goes to step 24 at
+step 0 (Release 1.1: minimum matched edges).
 
 Buffer states
 ~~~~~~~~~~~~~
@@ -945,7 +951,7 @@ it. No other path crosses.
      - ``clk`` to ``pclk``
      - two-stage synchroniser
      - a level, read only as a request for an image
-   * - configuration image (18 bits)
+   * - configuration image (18 bits in release 1.0, 29 in release 1.1)
      - ``pclk`` to ``clk``
      - held data, qualified by the request
      - loaded only while the handshake is idle, stable while the request is
@@ -974,7 +980,10 @@ stage drives only the second.
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The configuration image is ``{ENABLE, THRESHOLD[7:0], GATE[8:0]}``. It is
+In release 1.0 the configuration image is
+``{ENABLE, THRESHOLD[7:0], GATE[8:0]}``. Release 1.1 adds MIN_EDGES in bits
+28:18, and a write to it acts in the steps below as a write to CTRL,
+THRESHOLD or GATE does (Release 1.1: minimum matched edges). The image is
 copied whole by a four-phase handshake:
 
 1. A write to CTRL, THRESHOLD or GATE marks a transfer as pending.
@@ -1272,12 +1281,14 @@ over horizontal bands of 40 um.
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-The ``clk`` flip-flops are shared equally between chains 0 to 6. No chain
-crosses a clock domain, so no lockup latch is needed. No chain ends on the
-first stage of a synchroniser, and none on a flip-flop that drives an output
-port. The RTL ties ``scan_out`` low, and the stitching replaces those ties.
-In ``test_mode`` the reset synchronisers are bypassed, so ``rst_n`` and
-``presetn`` reach the clear pins of their domains directly.
+In release 1.0 the ``clk`` flip-flops are shared equally between chains 0
+to 6, and release 1.1 adds flip-flops that leave them unequal (Release 1.1:
+minimum matched edges). No chain crosses a clock domain, so no lockup latch
+is needed. No chain ends on the first stage of a synchroniser, and none on a
+flip-flop that drives an output port. The RTL ties ``scan_out`` low, and the
+stitching replaces those ties. In ``test_mode`` the reset synchronisers are
+bypassed, so ``rst_n`` and ``presetn`` reach the clear pins of their domains
+directly.
 
 Floorplan
 ---------
@@ -1983,6 +1994,105 @@ R10 is covered by the layout runs, not by the testbench. The 15-cycle
 latency of R2 is not visible at the ports and is checked by an assertion in
 the RTL.
 
+Runs of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps the twelve runs of release 1.0 and every case of them. The
+runs below gain the MIN_EDGES cases, and ``apb`` no longer counts 0x014 among
+the unmapped addresses. The other runs are unchanged and play their cases at
+MIN_EDGES = 1, where every result must equal release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 14 55 18
+
+   * - run
+     - case
+     - what it checks
+     - review finding
+   * - ``config_change``
+     - config_change, min_edges
+     - After the cases of release 1.0, both segments of min_edges with each
+       pass's MIN_EDGES from ``min.hex``, written 0, 150, 24, 60, 700 or 60
+       beats before the pass by the pass's number. Results and counters of
+       each segment. At least two column passes must take a MIN_EDGES other
+       than their row pass's and still follow it without an idle cycle, and
+       at least one MIN_EDGES write must come within 100 ns of a THRESHOLD or
+       GATE write, while that write's transfer is in flight.
+     - C1, C5
+   * - ``core_reset``
+     - workload, min_edges
+     - The run of release 1.0, then segment 0 of min_edges, in which pass 0's
+       MIN_EDGES (94) is written back during pass 5 and ``rst_n`` alone
+       follows. MIN_EDGES is read in the first ``pclk`` cycle after the reset
+       and must read 94, and no register is written. Tile 0 is degenerate at
+       94 and not at 1, so the results equal the model only if the core takes
+       the register's value with the image it fetches.
+     - C5, R6
+   * - ``apb_reset``
+     - workload, min_edges
+     - The run of release 1.0, then segment 0 of min_edges with ``presetn``
+       alone 500 beats into pass 13, which runs at MIN_EDGES 1,025. MIN_EDGES
+       reads 1 in the first ``pclk`` cycle after the reset. Pass 13 completes
+       at 1,025 (its tile is degenerate), and pass 14 waits for ENABLE and
+       runs at 1 from the reset image (its tile is not degenerate).
+     - C5, R6
+   * - ``apb``
+     - made by the testbench
+     - As in release 1.0, with MIN_EDGES among the registers: reset value 1,
+       bits 1:0 of the address ignored, the four patterns, and writes of
+       0x800, 1,025, 2,047, 1 and all ones, which read back 0, 1,025,
+       2,047, 1 and 0x7FF. CONFIG_BUSY is set right after each of these
+       writes. ``apb_pslverr`` is checked on eight unmapped addresses, 0x014
+       no longer among them.
+     - C3, C4, R8
+
+Case min_edges
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 59 20
+
+   * - case
+     - tiles
+     - content
+     - design review
+   * - ``min_edges``
+     - 13
+     - Segment 0 has ten tiles. Limits sit at a pass's matched count ``n``,
+       at ``n + 1``, at 0, 1, 1,024, 1,025 and 2,047, on the row alone and on
+       the column alone. In tiles 2 and 3 the row pass holds 1,024 records,
+       of which a narrow gate leaves 745 and 923 matched, and the column
+       limit lies on the other side of that count than the row limit (745
+       and 746, 924 and 923). Tile 4 is blank in both passes, at 700 and 300.
+       Segment 1 starts with a tile whose row pass lacks ``pix_last``, then
+       two one-beat empty passes at 2,047 and 1,500, then a tile at its own
+       counts. Its three results are invalid.
+     - C1, C5
+
+The generator refuses the case unless each of these readings changes at
+least one result: the rule of release 1.0, ``n <= MIN_EDGES``,
+``n + 1 < MIN_EDGES``, MIN_EDGES cut to 10 bits or taken as signed, ``n`` cut
+to 10 bits, either sparse bit left out, the row pass judged by its column's
+limit or the other way round, and each pass judged by the limit of the pass
+before or after it.
+
+The case file ``min.hex`` holds one line a pixel pass, three hex digits of
+MIN_EDGES. A case without it runs every pass at 1.
+
+One fault of release 1.0 was found while the cases of release 1.1 were
+written, and no run plays it. When one-word map passes arrive on
+consecutive cycles while both map buffers are free, as one-beat passes
+right after a core reset can, ``map_ready`` for the third pass is decided
+from the buffer states of the cycle before (Map store and hand-over). The
+third pass is then written into map buffer 0 while it still holds the first,
+the sequencer's assertion on writes into a free buffer fires, two map passes
+are dropped as unpaired and no result is given where the model gives two.
+Release 1.1 keeps the fault, because the change leaves the map store as it
+is. The release 1.1 case therefore plays its two one-beat empty passes
+behind a whole tile, where the buffers are not both free.
+
 Stall rule
 ~~~~~~~~~~
 
@@ -2213,3 +2323,116 @@ stays a swap. The strict count adds those moved swaps to the changes and is
 reported beside the share. ``build/eco/reports/changes.rpt`` gives both, and
 ``build/eco/reports/moves.rpt`` the distribution of the moves and the ten
 longest with the slack through each.
+
+Release 1.1: minimum matched edges
+----------------------------------
+
+A tile fitted from a handful of edges gives a shift and a magnification that
+the inspector must not use. Release 1.1 therefore lets software set the
+least number of matched edges that a pass must have, and a tile with a pass
+below it is reported degenerate. Everything not stated here is as in
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x014
+     - MIN_EDGES
+     - 10:0
+     - rw
+     - 1
+     - least matched edges of a pass for a valid result
+
+Bits 31:11 of a write are ignored, as for every register, so a write of
+0x800 stores 0. A value of 0 leaves only the rule of release 1.0, and 1,025
+to 2,047 make every tile degenerate, because a pass has at most 1,024
+matched edges. In release 1.0 the address lies outside the register map and
+answers with ``apb_pslverr``.
+
+MIN_EDGES takes bits 28:18 of the configuration image,
+``{MIN_EDGES[10:0], ENABLE, THRESHOLD[7:0], GATE[8:0]}`` (29 bits), so the
+18 bits of release 1.0 keep their places in the launch register. A write to
+MIN_EDGES starts a transfer or marks one pending, as a write to CTRL,
+THRESHOLD or GATE does, and the crossing entry of the image covers the new
+bits.
+
+Each pixel pass takes MIN_EDGES from the image at its first beat, with the
+gate, and the value follows the gate's path with the pass. It is held in the
+pixel input, in the edge writer (one copy for each edge-list buffer and the
+hand-over copy sent with ``pass_done``), in the sequencer (one copy for each
+buffer) and in the matcher. The matcher overwrites its copy when the next
+pass starts, one cycle after the end item of the pass issues, but the end
+item reaches the sums about eight cycles later (Matcher pipeline). The value
+therefore rides with the items of the pass through the matcher stages, as
+the column flag does, and into the accumulator's product register. When the
+end item arrives, the accumulator compares the final count ``n`` of the pass
+with that value and keeps one bit, sparse (``n < MIN_EDGES``), beside the
+pending flag. The bit is copied with the sums into the solver's input set,
+as ``sparse_x`` with the row set and ``sparse_y`` with the column set, and
+is kept as long as the sums are.
+
+A tile is degenerate when ``n_x = 0``, ``n_y = 0``, ``sparse_x``,
+``sparse_y`` or ``den <= 0``. A sparse tile goes to step 24 at step 0, as a
+tile with ``n = 0`` does. The row pass's value judges ``n_x`` and the column
+pass's value judges ``n_y``, so a value that reaches the core between the
+two passes of a tile applies to the column pass only. At the reset value 1 a
+pass is sparse only when ``n = 0``, which is degenerate already, so every
+result equals that of release 1.0.
+
+Release 1.1 is a functional ECO on the release 1.0 database with the updated
+kit. The frozen design's RTL, scripts and database stay as they are, and
+release 1.0 is still built by make. The changes to the RTL and the
+testbench are patches that make applies to a copy. The reference model
+takes MIN_EDGES for each pass and serves both releases, since at the reset
+value it gives the results of release 1.0. The new
+logic is about 160 to 250 flip-flops, at 11 bits a copy, and 400 to 500
+cells (about 11,000 um2). Its cells are placed in free sites next to their
+cones, and every unchanged cell stays where it is. The patch of the APB read
+mux, the APB decode and the solver's step control is made by hand, with
+gates added beside the existing ones, because synthesising those cones again
+would replace several hundred unchanged cells. The new flip-flops are scan
+flip-flops, stitched into the chains of their own clock. The chains are then
+no longer equal, and the longest sets the number of shift cycles. The scan
+check traces the length of each chain from the netlist and shifts through
+every chain of the release 1.1 layout.
+
+The sign-off configuration ``hekla_erc-min-edges`` takes the same locked
+limits. Its frozen check starts from release 1.0 and keeps the pins, the pin
+order and the outline but not the logic, which the change must alter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - locked limits
+     - every one, at the raised capacitance with the updated kit
+   * - withdrawn cells
+     - none
+   * - macros, pins, pin order, outline
+     - unchanged against release 1.0
+   * - instances changed against release 1.0
+     - at most 3% of its 41,861 (1,255), reported by class
+   * - equivalence
+     - the ECO netlist equal to the patched RTL
+   * - results at MIN_EDGES = 1
+     - equal to those of release 1.0 on every case of the testbench, with
+       0x014 taken out of the unmapped addresses of the ``apb`` run
+
+The changed instances are counted in the way given under Kit update, against
+the instances of release 1.0 without fill. These are the 40,730 of the
+frozen database, the 518 buffers of the delay-cell chains and the 613 cells
+added by repair. Each changed instance counts in one class: added, removed,
+resized or moved. Release 1.0 holds no withdrawn cell, so there is no swap,
+and every cell of the patch, the new flip-flops included, counts as added. A
+cell that keeps its master and its place and only has a pin connected anew,
+as in the scan stitching, is not counted. The ECO's change report gives each
+class, their sum and its share, is read beside the figures of sign-off's
+frozen check, and shows that no bit of the launch register of release 1.0
+changes.

@@ -91,6 +91,42 @@ The one surviving mutant of the frozen run holds the edge-list read enable
 whose data no register captures, and the ECO run's draw set it aside by
 sign-off's rule for unused reads.
 
+The mutant draw is not the same from run to run. Sign-off draws again when a
+mutant is replaced or set aside, and its analysis of whether a survivor may
+be set aside can end differently, so the survivor is a property of a draw,
+not of the design. Each run drew 30 mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - caught
+     - survivor
+   * - clean ``make signoff``, 80445c1
+     - ``hekla_erc``
+     - 29 of 30
+     - ``u_edge_list.ren[0]`` at 1
+   * - clean ``make signoff``, 80445c1
+     - ``hekla_erc-eco``
+     - 30 of 30
+     - none, ``u_edge_list.ren[0]`` at 1 set aside by rule
+   * - release run, b547073
+     - ``hekla_erc``
+     - 29 of 30
+     - ``u_edge_list.ren[0]`` at 1
+   * - release run, b547073
+     - ``hekla_erc-eco``
+     - 29 of 30
+     - ``u_edge_list.ren[0]`` at 1
+   * - clean rebuild, b162cc2, 8 threads
+     - ``hekla_erc``
+     - 30 of 30
+     - none, one set aside by rule
+
+The control mutants were caught 20 of 20 in the first four runs, with one
+set aside each time.
+
 Release runs
 ------------
 
@@ -98,7 +134,8 @@ Release runs
 each with ``--out build/release/NAME`` and 6 threads, both at once.
 
 Both passed with nothing open, and their figures equal those of the clean
-rebuild. The frozen run took 24 minutes and the ECO's 25::
+rebuild except the ECO's mutant draw, which kept the survivor (29 of 30,
+above). The frozen run took 24 minutes and the ECO's 25::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  slack        39 of 39 items passed, 328 s
