@@ -296,3 +296,40 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# The kit's extra DRC rules, which both configurations leave out, once on each signed-off GDS. The
+# configuration is copied into the build with only its name changed and the extra rules turned on.
+.PHONY: drc_extra drc_extra_frozen drc_extra_eco
+DRC_EXTRA := $(BUILD)/drc_extra
+DRC_JOBS ?= 4
+drc_extra: drc_extra_frozen drc_extra_eco
+
+drc_extra_frozen: CONFIG_NAME = $(TOP)
+drc_extra_frozen: final
+drc_extra_eco: CONFIG_NAME = $(TOP)-eco
+drc_extra_eco: kit_eco
+drc_extra_frozen drc_extra_eco:
+	@mkdir -p $(DRC_EXTRA)
+	sed -e '/^extra_rules *= *false/d' -e '/^name = "$(CONFIG_NAME)"$$/d' -e '/^include *=/a name = "$(CONFIG_NAME)-extra"' \
+	    signoff/$(CONFIG_NAME).toml > $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml
+	@! grep -q 'extra_rules' $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml
+	start=$$(date +%s); signoff run $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml --only drc -j $(DRC_JOBS) \
+	    --out $(DRC_EXTRA)/$(CONFIG_NAME) 2>&1 | tee $(DRC_EXTRA)/$(CONFIG_NAME).log; \
+	    echo "drc with the extra rules: $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/$(CONFIG_NAME).log
+	@grep -q '^SIGNOFF PARTIAL' $(DRC_EXTRA)/$(CONFIG_NAME).log && ! grep -qE '^\s*(FAIL|ERROR)\b' $(DRC_EXTRA)/$(CONFIG_NAME).log
+
+# release 1.1: the MIN_EDGES change, as patches on copies of the RTL and the testbench
+.PHONY: min_edges_src
+MIN_EDGES_SRC := $(BUILD)/min_edges/src
+MIN_EDGES_PATCHES := eco/min_edges/rtl.patch eco/min_edges/tb.patch
+
+$(STAMPS)/min_edges_src.sum: FORCE
+	$(call sum,min_edges_src,$(MIN_EDGES_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv),patch -p1)
+
+$(MIN_EDGES_SRC)/files.f: $(STAMPS)/min_edges_src.sum
+	@rm -rf $(MIN_EDGES_SRC) && mkdir -p $(MIN_EDGES_SRC)
+	cp -r rtl tb $(MIN_EDGES_SRC)/
+	for patch in $(MIN_EDGES_PATCHES); do patch -d $(MIN_EDGES_SRC) -p1 --no-backup-if-mismatch --batch < $$patch; done
+	sed -e 's|#.*||' -e 's|//.*||' -e '/^ *$$/d' -e 's|^ *rtl/|$(MIN_EDGES_SRC)/rtl/|' $(RTL_FILELIST) > $@
+
+min_edges_src: $(MIN_EDGES_SRC)/files.f

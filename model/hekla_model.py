@@ -5,6 +5,8 @@ RECORD_LIMIT = 1024
 SEARCH_LIMIT = 256
 SUM_BITS = 36
 COUNTER_MAX = 0xFFFF
+MIN_EDGES_RESET = 1
+MIN_EDGES_MAX = 0x7FF
 
 COUNTER_NAMES = (
     "tiles",
@@ -216,6 +218,7 @@ class Sums:
     suu: int = 0
     sr: int = 0
     sur: int = 0
+    sparse: bool = False
 
     def add(self, u, r):
         self.n = wrap(self.n + 1, SUM_BITS)
@@ -243,7 +246,7 @@ def solve(rows, columns):
     denominator = (product * (rows.suu + columns.suu)
                    - columns.n * rows.su * rows.su
                    - rows.n * columns.su * columns.su)
-    if rows.n == 0 or columns.n == 0 or denominator <= 0:
+    if rows.n == 0 or columns.n == 0 or rows.sparse or columns.sparse or denominator <= 0:
         return Solution(0, 0, 0, True)
 
     m = sat20(truncate_divide(numerator << 24, denominator))
@@ -314,6 +317,7 @@ class PassReport:
     tag: int
     threshold: int
     gate: int
+    min_edges: int = MIN_EDGES_RESET
     crossings: int = 0
     runs: int = 0
     records: int = 0
@@ -342,6 +346,16 @@ class Outcome:
     pending_map_beats: int = 0
 
 
+# A configuration is (threshold, gate) or (threshold, gate, min_edges), with MIN_EDGES at its reset value
+# when it is left out.
+def pass_config(config):
+    threshold, gate, *rest = config
+    min_edges = rest[0] if rest else MIN_EDGES_RESET
+    if not 0 <= min_edges <= MIN_EDGES_MAX:
+        raise ModelError(f"MIN_EDGES {min_edges} does not fit in 11 bits")
+    return threshold, gate, min_edges
+
+
 def run_segment(pixel_beats, map_beats, configs):
     counters = [0] * 9
 
@@ -356,8 +370,8 @@ def run_segment(pixel_beats, map_beats, configs):
     faults = []
     reports = []
     for stream_pass in pixel_passes:
-        threshold, gate = configs[stream_pass.index]
-        report = PassReport(stream_pass.tag, threshold, gate,
+        threshold, gate, min_edges = pass_config(configs[stream_pass.index])
+        report = PassReport(stream_pass.tag, threshold, gate, min_edges,
                             framing_error=stream_pass.framing_error,
                             tag_error=stream_pass.tag_error)
         for crossing in detect_pass(stream_pass.beats, stream_pass.tag, threshold):
@@ -425,6 +439,7 @@ def run_segment(pixel_beats, map_beats, configs):
             else:
                 report.matched += 1
                 sums.add(record_fields(word)[0] - map_pass.shape.centre, match.distance)
+        sums.sparse = sums.n < report.min_edges
         report.sums = sums
         count(UNMATCHED, report.unmatched)
         count(OUTLIERS, report.outliers)

@@ -562,6 +562,89 @@ def late_tag(rng):
     return segments, notes
 
 
+def gate_for_share(tile, threshold, share):
+    # The least gate at which the row pass keeps the given share of its matches.
+    segment = Segment()
+    segment.add_tile(tile, configs=[(threshold, model.SEARCH_LIMIT)] * 2)
+    row = model.run_segment(segment.pixel, segment.maps, segment.configs).passes[0]
+    map_pass = model.MapPass(0, tile.map_words(0))
+    distances = sorted(abs(m.distance) for m in (model.match_record(w, map_pass, model.SEARCH_LIMIT)
+                                                 for w in row.record_words) if m.outcome == "matched")
+    return distances[int(share * len(distances))]
+
+
+def min_edges(rng):
+    region = (10, 118, 10, 54)
+    threshold = 128
+
+    def directed(number):
+        transform = Transform(0.15 - 0.04 * number, 0.05 * number - 0.2, 0.0007 - 0.0003 * number)
+        return directed_tile(rng, transform, 25 + number, region)
+
+    def checker():
+        transform = Transform(round(rng.uniform(-0.2, 0.2), 3), round(rng.uniform(-0.2, 0.2), 3),
+                              round(rng.uniform(-0.0015, 0.0015), 5))
+        return checker_tile(rng, transform)
+
+    # Limits are set once the matched counts are known. Each entry is the tile, its two configurations
+    # and the rule for the row and the column limit, where "n", "n+1" and "row n" and "row n+1" refer to
+    # the pass's own matched count or to the row pass's.
+    plan = []
+    plan.append((directed(0), (threshold, DEFAULT_GATE), (threshold, DEFAULT_GATE), ("n+1", 0)))
+    plan.append((directed(1), (threshold, DEFAULT_GATE), (threshold, DEFAULT_GATE), ("n", "n")))
+
+    # row passes of 1,024 records with a narrow gate keep the matcher busy up to the column pass
+    for share, rule in ((0.7, ("n", "row n+1")), (0.85, ("n+1", "row n"))):
+        tile, level = checker()
+        gate = gate_for_share(tile, level, share)
+        plan.append((tile, (level, gate), (level, DEFAULT_GATE), rule))
+
+    blank = Tile(Transform(), 30)
+    blank.render(rng, [threshold])
+    plan.append((blank, (threshold, DEFAULT_GATE), (threshold, DEFAULT_GATE), (700, 300)))
+
+    for rule in ((1024, 1024), (1024, 1025), (1, 1024), (2047, 1)):
+        tile, level = checker()
+        plan.append((tile, (level, DEFAULT_GATE), (level, DEFAULT_GATE), rule))
+    plan.append((directed(2), (threshold, DEFAULT_GATE), (threshold, DEFAULT_GATE), (0, "n")))
+
+    segment = Segment()
+    for number, (tile, row, column, _) in enumerate(plan):
+        segment.add_tile(tile, tag=2 * number, configs=[row, column])
+    matched = [r.matched for r in model.run_segment(segment.pixel, segment.maps, segment.configs).passes]
+
+    def limit(rule, own, row):
+        return {"n": own, "n+1": own + 1, "row n": row, "row n+1": row + 1}.get(rule, rule)
+
+    configs = []
+    for number, (_, row, column, (row_rule, column_rule)) in enumerate(plan):
+        row_n, column_n = matched[2 * number:2 * number + 2]
+        configs.append(row + (limit(row_rule, row_n, row_n),))
+        configs.append(column + (limit(column_rule, column_n, row_n),))
+    segment.configs = configs
+
+    # Two one-beat empty passes hand their end items to the matcher a cycle apart. Their framing errors
+    # mark the later tiles invalid, so they stand in a segment of their own, behind a tile whose row pass
+    # lacks pix_last and is invalid already. The tile after them depends on its own limits.
+    empty = Segment()
+    empty.add_tile(directed(3), configs=[(threshold, DEFAULT_GATE, 40), (threshold, DEFAULT_GATE, 900)],
+                   pixel_last={0: ()})
+    for tag, value in ((2, 2047), (3, 1500)):
+        empty.pixel.append((tag, 1, sum(30 << (8 * k) for k in range(8))))
+        empty.maps.append((tag, 1, 0))
+        empty.configs.append((threshold, DEFAULT_GATE, value))
+    empty.add_tile(directed(4), configs=[(threshold, DEFAULT_GATE)] * 2)
+    reports = model.run_segment(empty.pixel, empty.maps, empty.configs).passes
+    empty.configs[4:] = [(threshold, DEFAULT_GATE, reports[4].matched), (threshold, DEFAULT_GATE, reports[5].matched)]
+    return [segment, empty], [
+        "min.hex gives MIN_EDGES of each pixel pass",
+        "tiles 2 and 3 have row passes of 1,024 records with a narrow gate, and a column limit on the other "
+        "side of the row's matched count than the row limit",
+        "tile 4 is blank in both passes",
+        "segment 1 has no pix_last on beat 1023 of its first pass, then two one-beat empty passes",
+    ]
+
+
 CASE_BUILDERS = {
     "workload": (workload, 1),
     "dense_end": (dense_end, 2),
@@ -572,6 +655,7 @@ CASE_BUILDERS = {
     "sparse_stall": (sparse_stall, 7),
     "one_beat": (one_beat, 8),
     "late_tag": (late_tag, 9),
+    "min_edges": (min_edges, 10),
 }
 
 
@@ -661,6 +745,99 @@ def check_sparse_stall(segment):
         raise ValueError(f"sparse_stall: records {records}")
 
 
+def limits_of(segment):
+    return [model.pass_config(config)[2] for config in segment.configs]
+
+
+def results_with(segments, limits):
+    results = []
+    for segment, values in zip(segments, limits):
+        configs = [model.pass_config(c)[:2] + (v,) for c, v in zip(segment.configs, values)]
+        results += model.run_segment(segment.pixel, segment.maps, configs).results
+    return results
+
+
+def check_min_edges(segments):
+    results = [w for s in segments for w in s.outcome.results]
+    limits = [limits_of(s) for s in segments]
+    matched = [[r.matched for r in s.outcome.passes] for s in segments]
+    columns = [[r.tag & 1 for r in s.outcome.passes] for s in segments]
+
+    def each(rule):
+        return [[rule(k, values, counts, column) for k, (counts, column) in enumerate(zip(n, c))]
+                for values, n, c in zip(limits, matched, columns)]
+
+    def partner(k, values, column):
+        return values[k - 1] if column else values[k + 1]
+
+    # every wrong reading of the limit must change at least one result
+    wrong = {
+        "the rule of release 1.0": each(lambda k, v, n, c: 0),
+        "n <= MIN_EDGES": each(lambda k, v, n, c: min(v[k] + 1, model.MIN_EDGES_MAX)),
+        "n + 1 < MIN_EDGES": each(lambda k, v, n, c: max(v[k] - 1, 0)),
+        "MIN_EDGES cut to 10 bits": each(lambda k, v, n, c: v[k] & 0x3FF),
+        "MIN_EDGES taken as signed": each(lambda k, v, n, c: 0 if v[k] >= 1024 else v[k]),
+        "n cut to 10 bits": each(lambda k, v, n, c: (1025 if v[k] else 0) if n == 1024 else v[k]),
+        "no sparse_x": each(lambda k, v, n, c: v[k] if c else 0),
+        "no sparse_y": each(lambda k, v, n, c: 0 if c else v[k]),
+        "the row pass judged by the column's limit": each(lambda k, v, n, c: partner(k, v, c) if not c else v[k]),
+        "the column pass judged by the row's limit": each(lambda k, v, n, c: partner(k, v, c) if c else v[k]),
+        "the limit of the pass before": each(lambda k, v, n, c: v[k - 1] if k else model.MIN_EDGES_RESET),
+        "the limit of the pass after": each(lambda k, v, n, c: v[k + 1] if k + 1 < len(v) else v[k]),
+    }
+    for name, values in wrong.items():
+        if results_with(segments, values) == results:
+            raise ValueError(f"min_edges: no result changes under {name}")
+
+    first = segments[0]
+    values = limits[0]
+    if results_with([first], [[model.MIN_EDGES_RESET] + values[1:]])[0] == first.outcome.results[0]:
+        raise ValueError("min_edges: the first tile does not depend on the limit of pass 0")
+
+    # a column pass above 1,024 followed by a row pass at the reset value, for the apb reset
+    held = [k + 1 for k in range(1, len(values) - 1)
+            if columns[0][k] and values[k] > 1024 and values[k + 1] == model.MIN_EDGES_RESET]
+    if not held:
+        raise ValueError("min_edges: no column pass above 1,024 before a row pass at the reset value")
+    k = held[0]
+    for changed in ({k - 1: model.MIN_EDGES_RESET}, {k: values[k - 1]}):
+        trial = [changed.get(i, v) for i, v in enumerate(values)]
+        if results_with([first], [trial]) == first.outcome.results:
+            raise ValueError(f"min_edges: pass {list(changed)[0]} does not depend on its limit")
+
+    # a new limit written behind a threshold or gate write, for a write during a transfer
+    behind = [k for k in range(1, len(values))
+              if model.pass_config(first.configs[k])[:2] != model.pass_config(first.configs[k - 1])[:2]
+              and values[k] != values[k - 1]
+              and results_with([first], [values[:k] + [values[k - 1]] + values[k + 1:]]) != first.outcome.results]
+    if not behind:
+        raise ValueError("min_edges: no limit that follows a threshold or gate change decides a result")
+
+    # the serious case in both directions: the row count between the two limits of its tile, where the
+    # column's limit would change the tile's result
+    records = [r.records for r in first.outcome.passes]
+    between = set()
+    for k in range(0, len(values), 2):
+        row_limit, column_limit, n = values[k], values[k + 1], matched[0][k]
+        if records[k] == model.RECORD_LIMIT and min(row_limit, column_limit) <= n < max(row_limit, column_limit):
+            swapped = results_with([first], [values[:k] + [column_limit] + values[k + 1:]])
+            if swapped[k // 2] != first.outcome.results[k // 2]:
+                between.add(row_limit < column_limit)
+    if between != {True, False}:
+        raise ValueError("min_edges: the row count must lie between the two limits of a tile, both ways round")
+    for index, report in enumerate(first.outcome.passes):
+        if model.RECORD_LIMIT == report.records and report.gate == DEFAULT_GATE:
+            beats = [d for _, _, d in first.pixel[1024 * index:1024 * index + 1024]]
+            busiest, window = peak_crossings(beats, report.tag, report.threshold)
+            if busiest > 3 or window > 32:
+                raise ValueError(f"min_edges: pass {index} lies outside the envelope")
+
+
+SEGMENT_CHECKS = {
+    "min_edges": check_min_edges,
+}
+
+
 CHECKS = {
     "workload": check_workload,
     "dense_end": check_dense_end,
@@ -692,7 +869,9 @@ def write_case(name, segments, notes):
 
     write("pix.hex", hex_lines(pixel))
     write("map.hex", hex_lines(maps))
-    write("cfg.hex", [f"{threshold:02x}{gate:03x}" for threshold, gate in configs])
+    write("cfg.hex", [f"{threshold:02x}{gate:03x}" for threshold, gate, _ in map(model.pass_config, configs)])
+    if any(len(config) > 2 for config in configs):
+        write("min.hex", [f"{model.pass_config(config)[2]:03x}" for config in configs])
     write("res.hex", [f"{word:016x}" for word in results])
     write("cnt.hex", [f"{value:04x}" for value in segments[-1].outcome.counters])
 
@@ -732,6 +911,8 @@ def build(name):
         segment.outcome = run(segment)
     if name in CHECKS:
         CHECKS[name](segments[0])
+    if name in SEGMENT_CHECKS:
+        SEGMENT_CHECKS[name](segments)
     return segments, notes
 
 

@@ -21,6 +21,40 @@ def blank_tiles(count, first_tag=0):
     return beats
 
 
+# A pass whose first lines each hold one sharp rising edge, with the database edge exactly where the
+# fitter puts it, so that every record is a matched edge with r = 0. The edge moves along the line from
+# line to line, which keeps den above zero.
+def matched_pass(tag, edges, threshold=128):
+    shape = model.geometry(tag)
+    pixels = []
+    entries = []
+    for line in range(shape.lines):
+        values = [30] * shape.length
+        if line < edges:
+            pair = 10 + 4 * (line % 10)
+            values[pair + 1:] = [220] * (shape.length - pair - 1)
+            fit = model.fit_run(values[pair - 2:pair + 4], threshold)
+            position = 64 * (pair - 2) + fit.offset
+            entries.append((line, position >> 6, position & 63))
+        pixels += values
+    bytes_of_map = [0] * len(pixels)
+    for line, pixel, offset in entries:
+        bytes_of_map[line * shape.length + pixel] = 0xC0 | offset
+    pack = lambda values: [sum(values[8 * w + k] << (8 * k) for k in range(8)) for w in range(len(values) // 8)]
+    return ([(tag, int(k == 1023), word) for k, word in enumerate(pack(pixels))],
+            [(tag, int(k == 1023), word) for k, word in enumerate(pack(bytes_of_map))])
+
+
+def matched_tiles(counts):
+    pixels = []
+    maps = []
+    for number, edges in enumerate(counts):
+        pixel_pass, map_pass = matched_pass(number & 3, edges)
+        pixels += pixel_pass
+        maps += map_pass
+    return pixels, maps
+
+
 def row_line(pixels, threshold):
     words = [sum(pixels[8 * j + k] << (8 * k) for k in range(8)) for j in range(16)]
     return model.detect_pass(words, 0, threshold)
@@ -145,6 +179,12 @@ class SolverTest(unittest.TestCase):
         self.assertEqual(solution, model.Solution(0, 0, 0, True))
         self.assertEqual(model.result_word(solution, True, 3), 0xF000000000000000)
 
+    def test_sparse_pass_is_degenerate(self):
+        rows = model.Sums(**{**vars(self.rows), "sparse": True})
+        columns = model.Sums(**{**vars(self.columns), "sparse": True})
+        self.assertEqual(model.solve(rows, self.columns), model.Solution(0, 0, 0, True))
+        self.assertEqual(model.solve(self.rows, columns), model.Solution(0, 0, 0, True))
+
     def test_shift_uses_saturated_m(self):
         # m = 24576 / 57344 = 0.43 clamps, so sx = (2^30 - 524287 * 64) / 2^21 = 496.00003
         rows = model.Sums(n=2, su=64, suu=8192, sr=64, sur=8192)
@@ -196,6 +236,58 @@ class StreamTest(unittest.TestCase):
         self.assertEqual([word >> 61 & 1 for word in outcome.results], [0, 1])
 
 
+class MinEdgesTest(unittest.TestCase):
+    # two tiles: 5 and 9 matched edges, then 12 and 7
+    pixels, maps = matched_tiles([5, 9, 12, 7])
+
+    def results(self, *limits):
+        configs = [(128, 128) if limit is None else (128, 128, limit) for limit in limits]
+        outcome = model.run_segment(self.pixels, self.maps, configs)
+        self.assertEqual([r.matched for r in outcome.passes], [5, 9, 12, 7])
+        return outcome.results
+
+    def degenerate(self, *limits):
+        return [word >> 60 & 1 for word in self.results(*limits)]
+
+    def test_reset_value_gives_release_1_0(self):
+        release_1_0 = self.results(None, None, None, None)
+        self.assertEqual([word >> 60 & 1 for word in release_1_0], [0, 0])
+        self.assertEqual(self.results(1, 1, 1, 1), release_1_0)
+        self.assertEqual(self.results(0, 0, 0, 0), release_1_0)
+
+    def test_count_at_and_below_limit(self):
+        self.assertEqual(self.degenerate(5, 9, 12, 7), [0, 0])
+        self.assertEqual(self.degenerate(6, 9, 12, 7), [1, 0])
+        self.assertEqual(self.degenerate(5, 10, 12, 8), [1, 1])
+        self.assertEqual(self.degenerate(5, 9, 13, 7), [0, 1])
+
+    def test_each_pass_judged_by_its_own_limit(self):
+        # n_x = 5 lies between the row's 5 and the column's 9, and n_y = 7 between 12 and 7
+        self.assertEqual(self.degenerate(5, 9, 7, 12), [0, 1])
+        self.assertEqual(self.degenerate(9, 5, 12, 7), [1, 0])
+
+    def test_limits_beyond_any_pass(self):
+        self.assertEqual(self.degenerate(1024, 1, 1, 1024), [1, 1])
+        self.assertEqual(self.degenerate(1025, 1, 1, 2047), [1, 1])
+
+    def test_degenerate_word_as_release_1_0(self):
+        self.assertEqual(self.results(1, 2047, 1, 1)[0], 0x1000000000000000)
+
+    def test_limit_fits_eleven_bits(self):
+        with self.assertRaises(model.ModelError):
+            self.results(2048, 1, 1, 1)
+
+    def test_row_set_keeps_its_sparse_bit(self):
+        # The third pass carries tag 3 instead of 2, so tile 1 is solved with the row sums of pass 0.
+        pixels, maps = matched_tiles([5, 9, 0, 7])
+        pixels = pixels[:2048] + [(3, last, data) for _, last, data in pixels[3072:]]
+        maps = maps[:2048] + [(3, last, data) for _, last, data in maps[3072:]]
+        sparse = model.run_segment(pixels, maps, [(128, 128, 6), (128, 128, 1), (128, 128, 1)]).results
+        full = model.run_segment(pixels, maps, [(128, 128, 5), (128, 128, 1), (128, 128, 1)]).results
+        self.assertEqual([word >> 60 & 3 for word in sparse], [1, 3])
+        self.assertEqual([word >> 60 & 3 for word in full], [0, 2])
+
+
 def read_beats(path):
     beats = []
     for line in path.read_text().split():
@@ -211,12 +303,16 @@ def read_info(path):
 class CaseFilesTest(unittest.TestCase):
     def test_cases_reproduce(self):
         folders = sorted(p for p in CASES.iterdir() if p.is_dir())
-        self.assertEqual(len(folders), 9)
+        self.assertEqual(len(folders), 10)
         for folder in folders:
             with self.subTest(case=folder.name):
                 pixel = read_beats(folder / "pix.hex")
                 maps = read_beats(folder / "map.hex")
                 configs = [(int(line[:2], 16), int(line[2:], 16)) for line in (folder / "cfg.hex").read_text().split()]
+                if (folder / "min.hex").exists():
+                    limits = [int(line, 16) for line in (folder / "min.hex").read_text().split()]
+                    self.assertEqual(len(limits), len(configs))
+                    configs = [config + (limit,) for config, limit in zip(configs, limits)]
                 expected = [int(line, 16) for line in (folder / "res.hex").read_text().split()]
                 counters = [int(line, 16) for line in (folder / "cnt.hex").read_text().split()]
                 info = read_info(folder / "info.txt")
