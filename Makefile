@@ -131,7 +131,8 @@ route: $(BUILD)/6_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
 
-# sign-off, then the project's own checks, which read its power analysis, then the kit update ECO and its sign-off
+# sign-off, then the project's own checks, which read its power analysis, then the kit update ECO (release 1.0)
+# and release 1.1, each with its sign-off and checks
 -include scripts/checks.mk
 
 # SIGNOFF OPEN also ends with status 0, so only the verdict line SIGNOFF PASS counts. Each step runs
@@ -143,6 +144,8 @@ signoff: final
 	    $(MAKE) --no-print-directory project_checks || status=1; \
 	    $(MAKE) --no-print-directory eco_signoff || status=1; \
 	    $(MAKE) --no-print-directory eco_checks || status=1; \
+	    $(MAKE) --no-print-directory min_edges_signoff || status=1; \
+	    $(MAKE) --no-print-directory min_edges_checks || status=1; \
 	    echo "signoff: $$( ((status)) && echo FAILED || echo every step passed)"; exit $$status
 
 ifneq ($(wildcard scripts/checks.mk),)
@@ -158,6 +161,7 @@ FROZEN_ODB ?= $(BUILD)/final/$(TOP).odb
 FROZEN_DEF ?= $(BUILD)/final/$(TOP).def
 KIT := $(BUILD)/kit_update
 ECO := $(BUILD)/eco
+MIN_EDGES := $(BUILD)/min_edges
 KIT_SOURCES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PLATFORM)/lib/sg13g2_stdcell_$(corner).lib) \
     $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -208,19 +212,21 @@ eco_signoff: kit_eco
 	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/eco_signoff.log
 	@grep -q '^SIGNOFF PASS' $(LOGS)/eco_signoff.log
 
-# hand-off views of the released layout, the kit-update ECO, with the updated kit's views
-# The frozen layout is only read, for the pin comparison, and like the ECO the hand-off never rebuilds it.
+# hand-off views of the released layout, release 1.1, with the updated kit's views
+# Release 1.0 is only read, for the pin comparison, and like the ECOs the hand-off never rebuilds it.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+export HANDOFF_SOURCE := $(MIN_EDGES)/eco
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner)_shift.lib \
+        $(HANDOFF)/$(TOP)_$(corner).spef) \
     $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc \
     $(HANDOFF)/pin_order.csv
 
-$(STAMPS)/handoff.sum: $(ECO)/$(TOP).gds FORCE
-	@test -f $(FROZEN_DEF) || { echo "handoff: no frozen layout at $(FROZEN_DEF) to compare the pins with"; exit 1; }
-	$(call sum,handoff,$(ECO)/$(TOP).def $(ECO)/$(TOP).gds $(FROZEN_DEF) $(KIT_FILES) flow/handoff.tcl scripts/pin_order.py \
-	    $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+$(STAMPS)/handoff.sum: $(HANDOFF_SOURCE)/$(TOP).gds FORCE
+	@test -f $(ECO)/$(TOP).def || { echo "handoff: no release 1.0 layout at $(ECO)/$(TOP).def to compare the pins with"; exit 1; }
+	$(call sum,handoff,$(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_SOURCE)/$(TOP).gds $(ECO)/$(TOP).def $(KIT_FILES) flow/handoff.tcl \
+	    scripts/pin_order.py $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
 
 # The timing model takes the drivers of the top, so the block's own guesses of them are left out.
 $(HANDOFF_WORK)/$(TOP)_func.sdc $(HANDOFF_WORK)/$(TOP)_shift.sdc &: $(STAMPS)/handoff.sum
@@ -239,28 +245,34 @@ $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_%.spe
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
 	@grep -qx '\*C_UNIT $(SPEF_SCALE_$*) PF' $@ || { echo "handoff: no *C_UNIT 1 PF line in $<"; exit 1; }
 
-# timing models, one session a corner, the slow one with the views that no corner changes
+# timing models, one session a corner and mode, the slow one with the views that no corner changes
 $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(HANDOFF)/$(TOP)_slow.spef
 	$(call timed,handoff_slow,HANDOFF_CORNER=slow $(PNR_CMD) flow/handoff.tcl)
 
 $(HANDOFF)/$(TOP)_typ.lib $(HANDOFF)/$(TOP)_fast.lib: $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef
 	$(call timed,handoff_$*,HANDOFF_CORNER=$* $(PNR_CMD) flow/handoff.tcl)
 
-$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow.spef
-	$(call timed,handoff_shift,HANDOFF_CORNER=slow HANDOFF_MODE=shift $(PNR_CMD) flow/handoff.tcl)
+$(HANDOFF)/$(TOP)_slow_shift.lib $(HANDOFF)/$(TOP)_shift.sdc &: $(HANDOFF)/$(TOP)_slow.spef
+	$(call timed,handoff_slow_shift,HANDOFF_CORNER=slow HANDOFF_MODE=shift $(PNR_CMD) flow/handoff.tcl)
+
+$(HANDOFF)/$(TOP)_typ_shift.lib $(HANDOFF)/$(TOP)_fast_shift.lib: $(HANDOFF)/$(TOP)_%_shift.lib: $(HANDOFF)/$(TOP)_%.spef
+	$(call timed,handoff_$*_shift,HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_CMD) flow/handoff.tcl)
 
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_WORK)/$(TOP)_func.sdc
-	cp $(ECO)/$(TOP).gds $@
+	cp $(HANDOFF_SOURCE)/$(TOP).gds $@
 
-# The ECO may move no pin, so the pin order must equal the frozen layout's.
+# An ECO may move no pin, so the pin order must equal release 1.0's.
 $(HANDOFF)/pin_order.csv: $(HANDOFF_WORK)/$(TOP)_func.sdc
-	python3 scripts/pin_order.py $(ECO)/$(TOP).def $@ --frozen $(FROZEN_DEF)
+	python3 scripts/pin_order.py $(HANDOFF_SOURCE)/$(TOP).def $@ --frozen $(ECO)/$(TOP).def
 
-# the models against the block's own timing, at the slow and fast corners
+# the models against the block's own timing, at the slow and fast corners, in both modes
 $(HANDOFF_WORK)/model_check_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_func.sdc scripts/model_check.tcl
 	$(call timed,model_check_$*,HANDOFF_CORNER=$* $(PNR_CMD) scripts/model_check.tcl)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/model_check_slow.rpt $(HANDOFF_WORK)/model_check_fast.rpt
+$(HANDOFF_WORK)/model_check_%_shift.rpt: $(HANDOFF)/$(TOP)_%_shift.lib $(HANDOFF)/$(TOP)_shift.sdc scripts/model_check.tcl
+	$(call timed,model_check_$*_shift,HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_CMD) scripts/model_check.tcl)
+
+handoff: $(HANDOFF_VIEWS) $(foreach corner,slow fast,$(HANDOFF_WORK)/model_check_$(corner).rpt $(HANDOFF_WORK)/model_check_$(corner)_shift.rpt)
 
 # checks on the placed design
 checks: $(BUILD)/4_place.odb
@@ -320,7 +332,7 @@ drc_extra_frozen drc_extra_eco:
 
 # release 1.1: the MIN_EDGES change, as patches on copies of the RTL and the testbench
 .PHONY: min_edges_src
-MIN_EDGES_SRC := $(BUILD)/min_edges/src
+MIN_EDGES_SRC := $(MIN_EDGES)/src
 MIN_EDGES_PATCHES := eco/min_edges/rtl.patch eco/min_edges/tb.patch
 
 $(STAMPS)/min_edges_src.sum: FORCE
@@ -333,3 +345,71 @@ $(MIN_EDGES_SRC)/files.f: $(STAMPS)/min_edges_src.sum
 	sed -e 's|#.*||' -e 's|//.*||' -e '/^ *$$/d' -e 's|^ *rtl/|$(MIN_EDGES_SRC)/rtl/|' $(RTL_FILELIST) > $@
 
 min_edges_src: $(MIN_EDGES_SRC)/files.f
+
+# synthesis of the patched RTL: the reference of the equivalence proofs, and sign-off's files.synth with
+# the kit update's one-for-one swaps
+$(STAMPS)/min_edges_synth.sum: $(MIN_EDGES_SRC)/files.f FORCE
+	$(call sum,min_edges_synth,eco/min_edges/rtl.patch $(RTL_FILES) $(RTL_FILELIST) $(FUNC_SDC) $(TOOL_FILES),$(SYNTH_CMD) $(TOOL_VERSIONS))
+
+$(MIN_EDGES)/synth/$(TOP).v: $(STAMPS)/min_edges_synth.sum
+	@rm -rf $(MIN_EDGES)/synth
+	$(call timed,min_edges_synth,SYNTH_TOP=$(TOP) SYNTH_OUT=$(MIN_EDGES)/synth SYNTH_FILELIST=$(MIN_EDGES_SRC)/files.f \
+	    SYNTH_SDC=$(FUNC_SDC) $(SYNTH_CMD))
+	@scripts/cell_counts.py $@ | tee $(MIN_EDGES)/synth/counts.txt
+
+$(MIN_EDGES)/synth.v: $(MIN_EDGES)/synth/$(TOP).v
+	sed -E 's/\bsg13g2_buf_1\b/sg13g2_buf_2/g; s/\bsg13g2_inv_1\b/sg13g2_inv_2/g' $< > $@
+	@! grep -qE '\b$(WITHDRAWN)\b' $@ || { echo "min_edges: withdrawn cells left in $@"; exit 1; }
+
+# the netlist patch, written from release 1.0's netlist
+MIN_EDGES_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+$(STAMPS)/min_edges_patch.sum: $(ECO)/$(TOP).def FORCE
+	$(call sum,min_edges_patch,$(ECO)/$(TOP).v eco/min_edges/make_patch.py eco/min_edges/netlist.py $(MIN_EDGES_LIBS),python3)
+
+$(MIN_EDGES)/patch.tcl $(MIN_EDGES)/patched.v &: $(STAMPS)/min_edges_patch.sum
+	@mkdir -p $(MIN_EDGES)
+	python3 eco/min_edges/make_patch.py $(ECO)/$(TOP).v $(addprefix --lib ,$(MIN_EDGES_LIBS)) \
+	    --tcl $(MIN_EDGES)/patch.tcl --verilog $(MIN_EDGES)/patched.v --report $(MIN_EDGES)/patch.rpt
+
+# the functional ECO on release 1.0's layout, which it only reads
+$(STAMPS)/min_edges_eco.sum: $(MIN_EDGES)/patch.tcl FORCE
+	$(call sum,min_edges_eco,$(ECO)/$(TOP).def $(MIN_EDGES)/patch.tcl eco/min_edges/eco.tcl $(KIT_FILES) $(FLOW_FILES) \
+	    $(SHIFT_SDC) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+
+$(MIN_EDGES)/eco/$(TOP).def: $(STAMPS)/min_edges_eco.sum
+	@rm -rf $(MIN_EDGES)/eco && mkdir -p $(MIN_EDGES)/eco
+	$(call timed,min_edges_eco,$(PNR_CMD) eco/min_edges/eco.tcl)
+
+$(MIN_EDGES)/eco/$(TOP).gds: $(MIN_EDGES)/eco/$(TOP).def
+	$(call timed,min_edges_stream,python3 scripts/stream_gds.py $< $@ --top $(TOP) \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    --lef $(abspath $(KIT))/lef/sg13g2_tech.lef --lef $(abspath $(KIT))/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    --cells $(PLATFORM)/gds/sg13g2_stdcell.gds --cells $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    --allow-empty '$(GDS_EMPTY)')
+
+# sign-off's start of the frozen-layout check: release 1.0 read by OpenROAD with the updated views
+$(MIN_EDGES)/start.odb: $(ECO)/$(TOP).def scripts/frozen_start.tcl
+	@mkdir -p $(MIN_EDGES)
+	FROZEN_LEFS="$(abspath $(KIT))/lef/sg13g2_tech.lef $(abspath $(KIT))/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+	    LAYOUT_DEF=$(ECO)/$(TOP).def LAYOUT_ODB=$@ openroad -exit -no_splash scripts/frozen_start.tcl > $(LOGS)/min_edges_start.log
+
+.PHONY: min_edges min_edges_equiv min_edges_equiv_patch min_edges_signoff min_edges_checks
+min_edges: $(MIN_EDGES)/eco/$(TOP).gds $(MIN_EDGES)/synth.v $(MIN_EDGES)/start.odb
+
+# equivalence of the patched RTL with its synthesis, and of that with the patch alone and with the layout
+min_edges_equiv_patch: $(MIN_EDGES)/patched.v $(MIN_EDGES)/synth/$(TOP).v
+	$(call timed,min_edges_equiv_patch,$(EQUIV_CMD) $(MIN_EDGES)/patched.v $(MIN_EDGES)/synth/$(TOP).v \
+	    $(MIN_EDGES_SRC)/files.f $(MIN_EDGES)/synth/stages $(MIN_EDGES)/equiv_patch)
+
+min_edges_equiv: $(MIN_EDGES)/eco/$(TOP).def $(MIN_EDGES)/synth/$(TOP).v
+	$(call timed,min_edges_equiv,$(EQUIV_CMD) $(MIN_EDGES)/eco/$(TOP).v $(MIN_EDGES)/synth/$(TOP).v \
+	    $(MIN_EDGES_SRC)/files.f $(MIN_EDGES)/synth/stages $(MIN_EDGES)/equiv)
+
+min_edges_signoff: min_edges
+	signoff run signoff/$(TOP)-min-edges.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/min_edges_signoff.log
+	@grep -q '^SIGNOFF PASS' $(LOGS)/min_edges_signoff.log
+
+min_edges_checks: min_edges
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=min_edges RTL_FILELIST=$(MIN_EDGES_SRC)/files.f \
+	    TB_DIR=$(MIN_EDGES_SRC)/tb min_edges_stage_checks

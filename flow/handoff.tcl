@@ -2,7 +2,9 @@ source flow/settings.tcl
 set corner $::env(HANDOFF_CORNER)
 set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 set updated $build/kit_update
-set released $build/eco/$top.odb
+# the released layout: release 1.1 unless the caller names another
+set layout [expr {[info exists ::env(HANDOFF_SOURCE)] ? $::env(HANDOFF_SOURCE) : "$build/eco"}]
+set released $layout/$top.odb
 set handoff $build/handoff
 set constraints $build/handoff_work
 
@@ -14,7 +16,7 @@ if {$corner eq "nominal"} {
     read_lef $updated/lef/sg13g2_tech.lef
     read_lef $updated/lef/sg13g2_stdcell.lef
     read_lef $sram_lef
-    read_def $build/eco/$top.def
+    read_def $layout/$top.def
     set channel [open $updated/lef/sg13g2_tech.lef]
     set layer ""
     set cut 0
@@ -56,6 +58,8 @@ if {$corner eq "nominal"} {
     # views
     if {$mode eq "func"} {
         write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
+    } else {
+        write_timing_model -library_name ${top}_${corner}_$mode $handoff/${top}_${corner}_$mode.lib
     }
     if {$corner eq "slow"} {
         write_sdc -no_timestamp -digits 6 $handoff/${top}_$mode.sdc

@@ -10,6 +10,15 @@ CELL_LEF ?= $(KIT_VIEWS)/lef/sg13g2_stdcell.lef
 CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-eco/ir
 CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) \
     CLOCK_CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(KIT_VIEWS)/IHP_rcx_patterns.rules
+else ifeq ($(STAGE),min_edges)
+STAGE_NETLIST ?= $(BUILD)/min_edges/eco/$(TOP).v
+STAGE_DEF ?= $(BUILD)/min_edges/eco/$(TOP).def
+STAGE_LAYOUT ?= $(BUILD)/min_edges/eco/$(TOP).gds
+TECH_LEF ?= $(KIT_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(KIT_VIEWS)/lef/sg13g2_stdcell.lef
+CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-min-edges/ir
+CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) \
+    CLOCK_CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(KIT_VIEWS)/IHP_rcx_patterns.rules
 else ifeq ($(STAGE),final)
 STAGE_NETLIST ?= $(BUILD)/final/$(TOP).v
 STAGE_DEF ?= $(BUILD)/final/$(TOP).def
@@ -20,6 +29,7 @@ STAGE_DEF ?= $(BUILD)/$(STAGE).def
 STAGE_LAYOUT ?= $(STAGE_DEF)
 endif
 CHECK_DIR ?= $(BUILD)/checks/$(STAGE)
+TB_DIR ?= tb
 PYTHON_EXE ?= python3
 
 # views
@@ -40,7 +50,9 @@ CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)/ir
 OWN_CHECKS := check_scan check_reset check_tm2_spacing check_current_density check_utilisation
 # The ECO leaves the RTL and the floorplan as they were, and changes cells, wires and the clock's loads.
 ECO_CHECKS := check_scan check_reset_netlist check_tm2_spacing check_current_density check_clock
-.PHONY: own_checks eco_checks $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock
+# Release 1.1 changes the RTL and the testbench as well, so the reset check runs on both.
+MIN_EDGES_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spacing check_current_density check_clock
+.PHONY: own_checks eco_checks min_edges_stage_checks $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock
 
 # Every check runs even when one fails, and the call fails if any did.
 own_checks:
@@ -49,11 +61,13 @@ own_checks:
 eco_checks:
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=eco $(ECO_CHECKS)
 
+min_edges_stage_checks: $(MIN_EDGES_CHECKS)
+
 # scan shift through all eight chains
 check_scan:
 	@mkdir -p $(CHECK_DIR)
 	scripts/scan_chains.py $(STAGE_NETLIST) --plusargs $(CHECK_DIR)/scan.args | tee $(CHECK_DIR)/scan_chains.log
-	$(call SIM_RUN,hekla_scan_tb,$(SIM_GATES) $(CELL_MODELS) $(STAGE_NETLIST) tb/hekla_scan_tb.sv \
+	$(call SIM_RUN,hekla_scan_tb,$(SIM_GATES) $(CELL_MODELS) $(STAGE_NETLIST) $(TB_DIR)/hekla_scan_tb.sv \
 	    $$(cat $(CHECK_DIR)/scan.args)) 2>&1 | tee $(CHECK_DIR)/scan.log
 	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan.log
 
@@ -62,14 +76,14 @@ check_reset: check_reset_rtl check_reset_netlist
 
 check_reset_rtl:
 	@mkdir -p $(CHECK_DIR)
-	$(call SIM_RUN,hekla_reset_xcheck_tb,$(SIM_GATES) $(CELL_MODELS) $(RTL_FILES) tb/hekla_reset_xcheck_tb.sv) \
+	$(call SIM_RUN,hekla_reset_xcheck_tb,$(SIM_GATES) $(CELL_MODELS) $(RTL_FILES) $(TB_DIR)/hekla_reset_xcheck_tb.sv) \
 	    2>&1 | tee $(CHECK_DIR)/reset_rtl.log
 	@grep -q '^XCHECK PASS' $(CHECK_DIR)/reset_rtl.log
 
 check_reset_netlist:
 	@mkdir -p $(CHECK_DIR)
 	@test -r $(STAGE_NETLIST) || { echo "check_reset_netlist: cannot read $(STAGE_NETLIST)"; exit 1; }
-	$(call SIM_RUN,hekla_reset_xcheck_tb,$(SIM_GATES) $(CELL_MODELS) $(STAGE_NETLIST) tb/hekla_reset_xcheck_tb.sv) \
+	$(call SIM_RUN,hekla_reset_xcheck_tb,$(SIM_GATES) $(CELL_MODELS) $(STAGE_NETLIST) $(TB_DIR)/hekla_reset_xcheck_tb.sv) \
 	    2>&1 | tee $(CHECK_DIR)/reset_netlist.log
 	@grep -q '^XCHECK PASS' $(CHECK_DIR)/reset_netlist.log
 

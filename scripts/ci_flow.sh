@@ -30,9 +30,20 @@ signoff_only() {
     [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
+# release 1.1's sources: the patched RTL and testbench, made by make from release 1.0's
+min_edges_sources() {
+    local out=$1
+    make min_edges_src || return 1
+    signoff run signoff/hekla_erc-min-edges.toml -j "$threads" --out "$out" --only lock,design,bench,coverage,mutants \
+        2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
+}
+
 mkdir -p build
 step model python3 -m unittest tests/test_model.py
 step sources signoff_only build/ci_sources --only lock,design,bench,coverage,mutants
+step min_edges_sources min_edges_sources build/ci_min_edges
 step place make THREADS="$threads" place
 step checks make THREADS="$threads" checks
 step floorplan make THREADS="$threads" check_floorplan

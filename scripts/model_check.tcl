@@ -1,8 +1,11 @@
 source flow/settings.tcl
 set corner $::env(HANDOFF_CORNER)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set view [expr {$mode eq "func" ? "${corner}" : "${corner}_$mode"}]
+set layout [expr {[info exists ::env(HANDOFF_SOURCE)] ? $::env(HANDOFF_SOURCE) : "$build/eco"}]
 set updated $build/kit_update
 set handoff $build/handoff
-set report [open $build/handoff_work/model_check_$corner.rpt w]
+set report [open $build/handoff_work/model_check_$view.rpt w]
 set limit 0.010
 
 set ports {
@@ -17,15 +20,15 @@ set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 read_liberty $updated/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 read_liberty $kit/lib/${sram_master}_[dict get $sram_corners $corner].lib
-read_db $build/eco/$top.odb
+read_db $layout/$top.odb
 set ::clock_tree_built 1
 set spef $handoff/${top}_$corner.spef
 read_spef $spef
-read_sdc $build/handoff_work/${top}_func.sdc
+read_sdc $build/handoff_work/${top}_$mode.sdc
 read_spef $spef
 
 # model tables
-set channel [open $handoff/${top}_$corner.lib]
+set channel [open $handoff/${top}_$view.lib]
 set model [read $channel]
 close $channel
 set templates {}
@@ -136,7 +139,7 @@ proc block_values {port} {
     return $found
 }
 
-set channel [open $handoff/${top}_func.sdc]
+set channel [open $handoff/${top}_$mode.sdc]
 set written [read $channel]
 close $channel
 proc port_load {port} {
@@ -184,7 +187,7 @@ foreach port $outputs {
 set over 0
 set line [format "%-8s %-14s %-6s %9s %9s %9s" interface port kind model block "diff ps"]
 foreach channel [list stdout $report] {
-    puts $channel "model against block at the $corner corner (ns)"
+    puts $channel "model against block at the $corner corner in $mode mode (ns)"
     puts $channel $line
 }
 dict for {interface names} $ports {
