@@ -14,6 +14,11 @@ set ports {
     result {res_ready res_valid res_data[0] res_data[63]}
     APB {apb_psel apb_penable apb_paddr[2] apb_pwdata[0] apb_prdata[0] apb_pready apb_pslverr}
 }
+# In shift mode test_mode bypasses the reset synchronisers, so apb_pready follows presetn through
+# gates alone and the model gives it an arc from presetn, not from a clock: it is left out there.
+if {$mode eq "shift"} {
+    dict set ports APB {apb_psel apb_penable apb_paddr[2] apb_pwdata[0] apb_prdata[0] apb_pslverr}
+}
 
 # block as the model was written from it
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
