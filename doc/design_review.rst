@@ -182,9 +182,8 @@ The reviewers found no fault in these items:
 Release 1.1: minimum matched edges
 ----------------------------------
 
-The change of release 1.1 was reviewed in the same way by one reader, who
-had the requirements and the whole plan with the change, and worked it
-through the design as built.
+The rows below concern the change of release 1.1, with the test or run of
+release 1.1 that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +207,10 @@ through the design as built.
        stages. The accumulator compares when the end item arrives and keeps
        only the sparse bit until the copy. The sequencer's two copies are
        part of the path.
-     - the min_edges bench runs: a write between the passes of a tile at the
-       sustained rate with ``n`` between the two values, and two empty
-       passes back to back with different values, against the model
+     - the ``config_change`` run of release 1.1, which plays the min_edges
+       case: writes between the passes of tiles at the sustained rate with
+       ``n`` between the two values (tiles 2 and 3), and two one-beat empty
+       passes back to back at 2,047 and 1,500, against the model
    * - C2
      - The plan counted about 80 flip-flops and 300 cells. Along the gate's
        path at 11 bits a copy there are at least 156 flip-flops and about
@@ -221,39 +221,41 @@ through the design as built.
      - The size is restated as 160 to 250 flip-flops and 400 to 500 cells.
        The netlist patch at the read mux, the decode and the step control
        is made by hand, beside the existing gates.
-     - the ECO change report by class against release 1.0, with sign-off's
-       frozen figures beside it
+     - the ECO change report by class against release 1.0 (859 added, 2.05%),
+       with sign-off's frozen figures beside it ("Release 1.1: MIN_EDGES as
+       a functional ECO on release 1.0")
    * - C3
      - A write of 0x800 stores 0 in the 11-bit field and turns the bound
        off, where a value over 1,024 was meant.
      - minor
      - Bits 31:11 of a write are ignored, as for every register, and the
        specification says so.
-     - the min_edges bench runs, with writes of 0x800, 1,025 and 2,047 in
-       the register run
+     - the ``apb`` run of release 1.1: writes of 0x800, 1,025, 2,047, 1 and
+       all ones read back 0, 1,025, 2,047, 1 and 0x7FF
    * - C4
      - Release 1.0's register run expects ``apb_pslverr`` at 0x014 and
        writes all ones there, which sets MIN_EDGES to 2,047 in release 1.1.
      - minor
      - The testbench patch takes 0x014 out of the unmapped addresses. The
        comparison with release 1.0 allows for that change only.
-     - the min_edges bench runs, with release 1.0's cases on the patched
-       design at MIN_EDGES = 1
+     - every run of release 1.1, whose release 1.0 cases play at
+       MIN_EDGES = 1 and give release 1.0's results, and the ``apb`` run
+       without 0x014 among its unmapped addresses
    * - C5
      - At MIN_EDGES = 1 the sparse bit equals ``n`` = 0, so mutants of the
        compare and its carry survive.
      - minor
      - Cases at 0, ``n``, ``n`` + 1, 1,024, 1,025 and 2,047, and a write
        between passes.
-     - the min_edges bench runs, and sign-off's mutant check on the patched
-       design
+     - the min_edges case in ``config_change``, ``core_reset`` and
+       ``apb_reset``, and sign-off's mutant check on ``hekla_erc-min-edges``
    * - C6
      - With MIN_EDGES in the low bits of the image, every launch register
        bit of release 1.0 and its loads would move.
      - minor
      - MIN_EDGES takes image bits 28:18.
-     - the ECO change report, in which no launch register bit of release
-       1.0 changes
+     - the ECO change report: no cell of release 1.0 is resized or moved,
+       and no pin of ``image_held[17:0]`` changes net
    * - C7
      - The crossing entries name only ``cfg_enable``, ``cfg_gate`` and
        ``cfg_threshold``, and the frozen check of the kit-update ECO keeps
@@ -268,9 +270,10 @@ through the design as built.
        leave the chains unequal.
      - minor
      - The new chain lengths are stated, and the longest bounds the shift.
-     - scan shift on the release 1.1 layout, through every chain
+     - the scan check of ``make min_edges_checks``, which shifts every chain
+       of the release 1.1 netlist (longest 992)
 
-The reviewer found no fault in the image width, MIN_EDGES at 0, 1, 1,024,
+The review found no fault in the image width, MIN_EDGES at 0, 1, 1,024,
 1,025 and 2,047, the equality with release 1.0 at the reset value, a write
 in mid-pass or during a transfer, either reset alone in mid-traffic,
 framing faults, pairing drops, one-beat passes, result back-pressure, or

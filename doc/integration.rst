@@ -4,19 +4,28 @@ Hekla-ERC integration
 The block ``hekla_erc`` is a flat, routed hard macro on IHP SG13G2 with six
 512 x 64 SRAMs. Its outline is 2030.40 x 2033.64 um with the northeast
 quarter cut out, so the notch starts at (1015.20, 1016.82) um and the block
-is L-shaped. Release 1.0 is the layout of the kit-update ECO, which was
-taken on the signed-off frozen layout, and every view of the release is made
-with the updated kit. The function and the ports are described in
-"Hekla-ERC interface", and the kit update and the ECO in "Hekla-ERC
-specification", section "Kit update". The ECO is recorded in "Kit update
-as an ECO on the frozen layout", and the sign-off of both layouts in
-"Release sign-off".
+is L-shaped. This manual describes release 1.1, which adds the MIN_EDGES
+register to release 1.0 as a functional ECO on release 1.0's layout. Release
+1.0 is the layout of the kit-update ECO, which was taken on the signed-off
+frozen layout, and every view of both releases is made with the updated kit.
+Release 1.1 keeps release 1.0's outline, pins, pin order, macros and supply.
+Its ECO moved no macro and no pin and left the outline as it was
+(``build/min_edges/eco/reports/changes.rpt``), and the hand-off's pin
+comparison against release 1.0 passed.
+
+The function and the ports are described in "Hekla-ERC interface", the kit
+update in "Hekla-ERC specification", section "Kit update", and the new
+register in section "Release 1.1: minimum matched edges" of the same
+document. The ECOs are recorded in "Kit update as an ECO on the frozen
+layout" and "Release 1.1: MIN_EDGES as a functional ECO on release 1.0", and
+the sign-off of release 1.0 in "Release sign-off".
 
 Unless a section names another run, figures in this manual come from
-``make handoff`` with ``THREADS=4`` at commit b547073, on the ECO layout of
-the release build ("Release sign-off"). The comparison of
-the models with the block is in ``build/handoff_work/model_check_slow.rpt``
-and ``build/handoff_work/model_check_fast.rpt``.
+``make handoff`` with ``THREADS=8`` at commit a40cef9, on release 1.1's
+layout in ``build/min_edges/eco/``. The comparison of the models with the
+block is in ``model_check_slow.rpt``, ``model_check_fast.rpt``,
+``model_check_slow_shift.rpt`` and ``model_check_fast_shift.rpt`` in
+``build/handoff_work/``.
 
 Hand-off views
 --------------
@@ -30,13 +39,13 @@ Hand-off views
    * - file
      - contents
    * - ``hekla_erc.gds``
-     - layout of the ECO with the cells and SRAMs merged in, as ``make
-       kit_eco`` streams it
+     - layout of release 1.1 with the cells and SRAMs merged in, as ``make
+       min_edges`` streams it
    * - ``hekla_erc.lef``
      - abstract of the block: outline, signal pins, supply pins and
        obstructions
    * - ``hekla_erc.v``
-     - netlist of the ECO, with fill, tie, antenna and clock tree cells and
+     - netlist of release 1.1, with fill, tie, antenna and clock tree cells and
        no supply connections
    * - ``hekla_erc_func.sdc``, ``hekla_erc_shift.sdc``
      - constraints of each mode as the timer holds them, without driving
@@ -45,37 +54,41 @@ Hand-off views
        ``hekla_erc_fast.spef``
      - parasitics of the block's nets at the RC that sign-off reads for each
        corner
-   * - ``hekla_erc_slow.lib``
-     - timing model at 1.08 V, 125 C
-   * - ``hekla_erc_typ.lib``
-     - timing model at 1.20 V, 25 C
-   * - ``hekla_erc_fast.lib``
-     - timing model at 1.32 V, -40 C (SRAM at -55 C)
+   * - ``hekla_erc_slow.lib``, ``hekla_erc_slow_shift.lib``
+     - timing models of the functional and the shift mode at 1.08 V, 125 C
+   * - ``hekla_erc_typ.lib``, ``hekla_erc_typ_shift.lib``
+     - timing models of the functional and the shift mode at 1.20 V, 25 C
+   * - ``hekla_erc_fast.lib``, ``hekla_erc_fast_shift.lib``
+     - timing models of the functional and the shift mode at 1.32 V, -40 C
+       (SRAM at -55 C)
    * - ``pin_order.csv``
      - pin order along each edge of the die
 
-The target depends on the ECO's outputs, so ``make kit_eco`` runs first
-whenever its inputs have changed. The frozen layout in ``build/final/`` is
-only read, to compare the pins with, and ``make handoff`` never rebuilds it.
-The steps are:
+The target depends on release 1.1's layout, so ``make min_edges`` runs first
+whenever its inputs have changed, and release 1.0's ECO before it. Release
+1.0's layout in ``build/eco/`` is read to compare the pins with. The frozen
+layout in ``build/final/`` is only read by release 1.0's ECO, and ``make
+handoff`` never rebuilds it. The steps are:
 
 1. The functional and shift constraints are copied to
    ``build/handoff_work/`` without their ``set_driving_cell`` lines, because
    the chip top brings its own drivers.
-2. OpenROAD extracts the ECO's DEF once, as sign-off does, with the updated
+2. OpenROAD extracts release 1.1's DEF once, as sign-off does, with the updated
    technology LEF, the updated extraction rules and the via resistances of
    the LEF. This nominal extraction is the typical SPEF. The slow and fast
    SPEF are copies of it with the capacitance unit scaled.
-3. One layout session for each corner loads that corner's Liberty only,
-   reads the ECO database, the corner's SPEF, the functional constraints
-   and the SPEF again, and writes the timing model. The slow session also
-   writes the netlist, the abstract and the functional constraints, and a
-   second slow session writes the shift constraints.
-4. ``scripts/pin_order.py`` writes the pin order of the ECO and compares
-   every signal pin, its layer, its shape and its place with the frozen
+3. One layout session for each corner and mode loads that corner's Liberty
+   only, reads release 1.1's database, the corner's SPEF, the mode's
+   constraints and the SPEF again, and writes the timing model of that
+   mode. The slow functional session also writes the netlist, the abstract
+   and the functional constraints, and the slow shift session writes the
+   shift constraints.
+4. ``scripts/pin_order.py`` writes the pin order of release 1.1 and compares
+   every signal pin, its layer, its shape and its place with release 1.0's
    layout. The target fails if any pin differs.
-5. ``scripts/model_check.tcl`` compares the slow and fast models with the
-   block's own timing and fails if any figure differs by more than 10 ps.
+5. ``scripts/model_check.tcl`` compares the slow and fast models of both
+   modes with the block's own timing and fails if any figure differs by
+   more than 10 ps or is missing.
 
 The sessions must not be merged. With several corners loaded in one session
 the fast model takes the slow delays. The constraints must be read after the
@@ -86,8 +99,9 @@ it.
 
 The written constraints need neither the project's files nor its sign-off
 helper. Each budget names the register that serves as its reference
-(``u_edge_list.addr[0]$_DFF_P_/CLK`` for ``clk`` and
-``u_apb_regs.counts[41]$_DFFE_PP0P_/CLK`` for ``pclk``).
+(``g_lane[0].u_fitter_lane.u_divider.remainder_2[5]$_DFF_P_/CLK`` for
+``clk`` and ``u_apb_regs.threshold[4]$_DFFE_PP1P_/CLK`` for ``pclk``, in
+both modes).
 
 Pins
 ----
@@ -129,9 +143,9 @@ pins.
 ``pin``, ``layer``, ``x_um`` and ``y_um``. The coordinates are those of the
 pin's centre in the block's own frame. The order counts from 1, from south
 to north along the vertical edges and from west to east along the
-horizontal ones. The ECO moved no pin, so the file equals the frozen
-layout's and its copy in ``doc/pin_order.csv``. It is generated by
-``scripts/pin_order.py`` and must not be edited by hand.
+horizontal ones. Neither ECO moved a pin, so the file equals release 1.0's,
+the frozen layout's and its copy in ``doc/pin_order.csv``. It is generated
+by ``scripts/pin_order.py`` and must not be edited by hand.
 
 Abstract
 --------
@@ -145,6 +159,11 @@ obstructions back to the die and adds the die's outline as an ``OVERLAP``
 polygon. A placer that reads ``OVERLAP`` sees the L, and one that does not
 sees the rectangle.
 
+The pin and supply shapes equal those of release 1.0's abstract. Only the
+antenna figures of 22 pins differ, those of ``apb_pwdata[10:9]``, which now
+drive new input buffers, and of 20 map inputs (``map_data``, ``map_pass``
+and ``map_valid``).
+
 The obstructions are the block's own shapes, grown until neighbours merge.
 Their share of the L-shaped die (3,096,827 um2) in the slow session's
 abstract:
@@ -157,13 +176,13 @@ abstract:
    * - Metal1
      - 95.9%
    * - Metal2
-     - 74.7%
+     - 74.9%
    * - Metal3
-     - 73.8%
+     - 74.1%
    * - Metal4
-     - 64.9%
+     - 66.1%
    * - Metal5
-     - 27.2%
+     - 28.6%
    * - TopMetal1
      - 95.9%
    * - TopMetal2
@@ -211,10 +230,10 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``pclk`` are asynchronous to each other. The insertion delays
-below are those of the released layout. The mean arrival is taken at the
-registers, and the model's least and most arrival cover every sink of the
-clock, the SRAMs' early branch included ("Hekla-ERC specification", section
-"Clock tree").
+below are those of release 1.1, and both modes give the same figures. The
+mean arrival is taken at the registers, and the model's least and most
+arrival cover every sink of the clock, the SRAMs' early branch included
+("Hekla-ERC specification", section "Clock tree").
 
 .. list-table::
    :header-rows: 1
@@ -229,17 +248,17 @@ clock, the SRAMs' early branch included ("Hekla-ERC specification", section
    * - ``clk``
      - 8.695 ns
      - 40 ns
-     - 2.0778 ns
-     - 1.3068, 2.4799 ns
-     - 0.8362 ns
-     - 0.5320, 1.0359 ns
+     - 2.0950 ns
+     - 1.3072, 2.4804 ns
+     - 0.8421 ns
+     - 0.5321, 1.0361 ns
    * - ``pclk``
      - 20 ns
      - 40 ns
-     - 0.3326 ns
-     - 0.3014, 0.3400 ns
-     - 0.1602 ns
-     - 0.1456, 0.1655 ns
+     - 0.3425 ns
+     - 0.2914, 0.3667 ns
+     - 0.1642 ns
+     - 0.1429, 0.1758 ns
 
 The port budgets count from the mean arrival, not from the clock pin, so the
 top must allow for about 2.1 ns of ``clk`` insertion inside the block at the
@@ -250,6 +269,8 @@ clocks the clock-to-output arcs lose it.
 Each reset is asserted asynchronously and released through a two-stage
 synchroniser of its own clock. In ``test_mode`` the synchronisers are
 bypassed and each reset reaches the clear pins of its domain directly.
+``apb_pready``, which is low while the APB reset lasts, then follows
+``presetn`` through gates alone.
 
 .. list-table::
    :header-rows: 1
@@ -266,8 +287,8 @@ bypassed and each reset reaches the clear pins of its domain directly.
      - 40 ns
      - 8.695 ns
      - 40 ns
-     - 0.5179 ns
-     - 0.2073 ns
+     - 0.5190 ns
+     - 0.2076 ns
    * - ``presetn``
      - ``pclk``
      - 40 ns
@@ -280,7 +301,10 @@ The minimum length is derived in "Hekla-ERC specification", section "Minimum
 reset length". The bound is the largest delay from the port through the
 block, recovery time included, and no removal check is made. The share is
 the part of that delay inside the block in functional mode, from the pin to
-the clear pin of the synchroniser plus its recovery time.
+the clear pin of the synchroniser plus its recovery time. In shift the
+reset reaches every clear pin of its domain, and the share is 4.3176 ns for
+``rst_n`` and 2.5067 ns for ``presetn`` at the slow corner, and 1.6805 ns
+and 0.9748 ns at the fast corner, well within the 40 ns bound.
 
 Port budgets
 ------------
@@ -336,10 +360,17 @@ Both modes take a setup uncertainty of 0.25 ns, a hold uncertainty of
 Timing models
 -------------
 
-Each model is one Liberty cell of the functional mode, written with the clock
-tree propagated and the SPEF of its corner, from the functional constraints
-without driving cells. The input slews of the model are therefore those of
-the top's own drivers. The models hold:
+Each corner has two models. ``hekla_erc_<corner>.lib`` holds the functional
+mode (``scan_en`` and ``test_mode`` at 0) and serves the chip's functional
+timing. ``hekla_erc_<corner>_shift.lib`` holds the scan shift (``scan_en``
+and ``test_mode`` at 1) and serves the timing of the shift at the top. Both
+define the same Liberty cell ``hekla_erc``, so the top loads the model of
+the mode that each of its scenarios times.
+
+Every model was written in a layout session of its own corner, with the
+clock tree propagated and the SPEF of that corner, from its mode's
+constraints without driving cells. The input slews of the model are
+therefore those of the top's own drivers. The models hold:
 
 - setup and hold checks from each input to the clock pin, with the block's
   derates and without clock uncertainty, which the top applies itself
@@ -349,15 +380,24 @@ the top's own drivers. The models hold:
   included, which the timer adds by itself
 - the clock tree paths and the minimum period and pulse width of each clock
 
+In the shift models the resets reach the flip-flops through the bypass, and
+``apb_pready`` has a combinational arc from ``presetn`` in place of its
+clock-to-output arc from ``pclk``.
+
 ``scripts/model_check.tcl`` times the block in one session with the same
 Liberty, SPEF and constraints as the model, and reads the model's tables at
 zero input slew and at the constraints' load. It compares setup and hold
 with the block as constrained, and clock-to-output with the block timed
-without derates. A few ports of each interface are compared, 42 figures a
-corner. The largest difference is 2.4 ps at the slow corner (late
-clock-to-output of ``apb_pready``) and 1.2 ps at the fast corner (late
-clock-to-output of ``pix_ready``), which is the error of reading a table
-between its load points. A part of the table, in ns:
+without derates. Both modes are compared at the slow and the fast corner,
+and every figure must agree within 10 ps. A few ports of each interface are
+compared, 42 figures a corner in the functional mode and 40 in shift.
+``apb_pready`` is left out of the shift comparison, because ``test_mode``
+bypasses the reset synchroniser and the port follows ``presetn`` through
+gates, so the model has no clock-to-output figure for it. In both modes the
+largest difference is 1.5 ps at the slow corner (late clock-to-output of
+``res_data[0]``) and 1.2 ps at the fast corner (late clock-to-output of
+``pix_ready`` and ``res_valid``), which is the error of reading a table
+between its load points. A part of the functional comparison, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -370,112 +410,113 @@ between its load points. A part of the table, in ns:
      - fast, block
    * - ``pix_data[0]``
      - setup
-     - -1.0809
-     - -1.0809
-     - -0.4404
-     - -0.4404
+     - -1.0872
+     - -1.0872
+     - -0.4425
+     - -0.4425
    * - ``pix_data[0]``
      - hold
-     - 1.5658
-     - 1.5658
-     - 0.6075
-     - 0.6075
+     - 1.5710
+     - 1.5710
+     - 0.6093
+     - 0.6093
    * - ``pix_ready``
      - clock to output, late
-     - 2.9707
-     - 2.9698
-     - 1.1748
-     - 1.1736
+     - 2.9808
+     - 2.9799
+     - 1.1782
+     - 1.1769
    * - ``pix_ready``
      - clock to output, early
-     - 2.9294
-     - 2.9298
-     - 1.1581
-     - 1.1584
+     - 2.9395
+     - 2.9399
+     - 1.1615
+     - 1.1618
    * - ``map_data[63]``
      - setup
-     - -1.1444
-     - -1.1444
-     - -0.4427
-     - -0.4427
+     - -1.1447
+     - -1.1447
+     - -0.4428
+     - -0.4428
    * - ``map_data[63]``
      - hold
-     - 1.5266
-     - 1.5266
-     - 0.5927
-     - 0.5927
+     - 1.5269
+     - 1.5269
+     - 0.5928
+     - 0.5928
    * - ``map_ready``
      - clock to output, late
-     - 3.0711
-     - 3.0705
-     - 1.2018
-     - 1.2007
+     - 3.0877
+     - 3.0871
+     - 1.2072
+     - 1.2062
    * - ``map_ready``
      - clock to output, early
-     - 2.9975
-     - 2.9979
-     - 1.1764
-     - 1.1767
+     - 3.0134
+     - 3.0138
+     - 1.1817
+     - 1.1820
    * - ``res_ready``
      - setup
-     - -0.3135
-     - -0.3135
-     - -0.1191
-     - -0.1191
+     - -0.3209
+     - -0.3209
+     - -0.1217
+     - -0.1217
    * - ``res_ready``
      - hold
-     - 1.6168
-     - 1.6168
-     - 0.6385
-     - 0.6385
+     - 1.6250
+     - 1.6250
+     - 0.6413
+     - 0.6413
    * - ``res_data[0]``
      - clock to output, late
-     - 2.7505
-     - 2.7490
-     - 1.1048
-     - 1.1037
+     - 2.7583
+     - 2.7568
+     - 1.1074
+     - 1.1064
    * - ``res_data[0]``
      - clock to output, early
-     - 2.7356
-     - 2.7357
-     - 1.0991
-     - 1.0993
+     - 2.7434
+     - 2.7435
+     - 1.1018
+     - 1.1019
    * - ``apb_paddr[2]``
      - setup
-     - 3.0002
-     - 3.0002
-     - 1.1356
-     - 1.1353
+     - 3.1332
+     - 3.1332
+     - 1.1883
+     - 1.1880
    * - ``apb_paddr[2]``
      - hold
-     - -0.5848
-     - -0.5848
-     - -0.2071
-     - -0.2071
+     - -0.5725
+     - -0.5725
+     - -0.2042
+     - -0.2042
    * - ``apb_pready``
      - clock to output, late
      - 2.1026
-     - 2.1002
-     - 0.8511
-     - 0.8508
+     - 2.1023
+     - 0.8521
+     - 0.8518
    * - ``apb_pready``
      - clock to output, early
-     - 2.0709
-     - 2.0712
-     - 0.8435
-     - 0.8437
+     - 2.0727
+     - 2.0730
+     - 0.8443
+     - 0.8446
 
 The hold times of the ``clk`` inputs are large because the clock reaches the
 block's registers about 2 ns after the pin at the slow corner. A top whose
 own tree delivers ``clk`` to the block's pin at the time of its own
-registers will see these paths need delay.
+registers will see these paths need delay. On the same ports,
+``apb_pready`` aside, the shift models' figures lie within 0.1 ps of these.
 
 Constraints at the boundary
 ---------------------------
 
 The model writer leaves out path exceptions that name ``-through`` or
-``-to`` points, and the models hold the functional mode only. The chip top
-must therefore apply the following itself.
+``-to`` points, and the models hold the functional and the shift mode only.
+The chip top must therefore apply the following itself.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +528,7 @@ must therefore apply the following itself.
    * - crossings between ``clk`` and ``pclk``
      - ``set_max_delay 8.695 -ignore_clock_latency`` each way and no hold
        check, in both modes
-     - The paths lie wholly inside the block and were signed off there. The
+     - The paths lie wholly inside the block and are timed there. The
        models have no arc between the clocks. The top times ``clk`` and
        ``pclk`` as asynchronous, and a flat timing of the netlist must read
        the delivered constraints, which hold the bounds.
@@ -495,20 +536,22 @@ must therefore apply the following itself.
      - bounds and shares in the reset table above, and no removal check
      - The models replace each bound by a recovery check against the
        block's clock, which counts the block's insertion and is not the
-       block's bound (setup -1.3823 ns at ``rst_n`` and +0.2402 ns at
-       ``presetn``, slow). The top bounds its own reset path to the pin so
+       block's bound (setup -1.3859 ns at ``rst_n`` and +0.2400 ns at
+       ``presetn`` in the functional model, and +2.3834 ns and +2.1867 ns in
+       the shift model, slow). The top bounds its own reset path to the pin so
        that it and the block's share stay within the bound of the mode, and
        sets no removal check.
    * - scan ports in shift
      - 8 ns budgets at 40 ns periods, with ``scan_en`` and ``test_mode`` at 1
-     - The models time the scan ports in functional mode only, with
-       ``scan_en`` at 0. The top times shift with its own budgets for the
-       scan ports, or flat with ``hekla_erc_shift.sdc``, the netlist and the
-       SPEF.
+     - The shift models time the scan ports with ``scan_en`` and
+       ``test_mode`` at 1, and carry no budgets. The top times shift with
+       these models and its own budgets for the scan ports, or flat with
+       ``hekla_erc_shift.sdc``, the netlist and the SPEF.
    * - ``scan_en`` and ``test_mode``
      - ``set_case_analysis 0`` in func and 1 in shift
-     - The models have no arc on these inputs. The top holds them at 0 in
-       functional timing.
+     - The models have no arc on these inputs, and each model holds them at
+       its mode's value. The top holds them at 0 in functional timing and at
+       1 in shift, with the model of that mode.
    * - derates and uncertainty
      - 5% on cell and net delays, uncertainty of 0.25 ns (setup) and 0.05 ns
        (hold)
@@ -516,13 +559,66 @@ must therefore apply the following itself.
        its signed-off clock-to-output, and applies its own clock
        uncertainty.
 
+Release 1.1 register
+--------------------
+
+Release 1.1 adds one register to the APB3 slave and keeps the ports and the
+other registers of release 1.0 ("Hekla-ERC interface", section "Registers",
+and "Hekla-ERC specification", section "Release 1.1: minimum matched
+edges").
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x014
+     - MIN_EDGES
+     - 10:0
+     - rw
+     - 1
+     - least number of matched edges that each pass of a tile must have for
+       a valid result
+
+MIN_EDGES reads back as written. Bits 31:11 of a write are ignored, so a
+write of 0x800 stores 0. A value of 0 turns the bound off. Values from 1,025
+to 2,047 make every tile degenerate, because a pass has at most 1,024
+matched edges.
+
+A write to MIN_EDGES starts a configuration transfer, or marks one pending if
+a transfer is in flight, as a write to CTRL, THRESHOLD or GATE does.
+CONFIG_BUSY stays set while the transfer is in flight or pending. Each pixel
+pass takes the value in force in the core at its first beat. Software must
+therefore write MIN_EDGES and wait until CONFIG_BUSY reads 0 before the
+first beat of the row pass of the first tile that must use the new value.
+The row pass's value judges the row count ``n_x`` and the column pass's
+value judges ``n_y``. A value that reaches the core between the two passes
+of a tile thus applies to the column pass only.
+
+A tile with a pass that has fewer matched edges than its value is
+degenerate. Result bit 60 is set, and ``sx``, ``sy`` and ``m`` are zero. At
+the reset value 1 a pass falls below the bound only when it has no matched
+edge, which makes the tile degenerate in release 1.0 as well, so every
+result equals that of release 1.0. Software written for release 1.0 runs
+unchanged, except that an access to 0x014 no longer answers with
+``apb_pslverr``.
+
+Software tells the releases apart by reading 0x014. Release 1.0 answers with
+``apb_pslverr``, and release 1.1 answers without error and reads 1 after an
+APB reset.
+
 Scan and test
 -------------
 
 Every flip-flop is a scan flip-flop in one of eight chains, none of which
-inverts. The lengths are those that the project's scan check traced and
-shifted in the ECO netlist (``make eco_checks``,
-``build/checks/eco/scan_chains.log``).
+inverts. Release 1.1's new flip-flops are stitched into chains of their own
+clock, so the chains are no longer of equal length. The lengths are those
+that the project's scan check traced and shifted in release 1.1's netlist
+(``make min_edges_checks``, ``build/checks/min_edges/scan_chains.log``).
 
 .. list-table::
    :header-rows: 1
@@ -532,16 +628,39 @@ shifted in the ECO netlist (``make eco_checks``,
      - input
      - output
      - flip-flops
-   * - 0 to 6
+   * - 0, 3, 6
      - ``clk``, gated clocks included
      - ``scan_in[i]``
      - ``scan_out[i]``
      - 882 each
+   * - 1
+     - ``clk``, gated clocks included
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 915
+   * - 2
+     - ``clk``, gated clocks included
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 896
+   * - 4
+     - ``clk``, gated clocks included
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 937
+   * - 5
+     - ``clk``, gated clocks included
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 992
    * - 7
      - ``pclk``
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 211
+     - 233
+
+Release 1.0's chains 0 to 6 held 882 flip-flops each and chain 7 held 211,
+so test patterns of release 1.0 do not fit release 1.1.
 
 The chip's test controller holds ``test_mode`` and ``scan_en`` at 1
 through the shift and at 0 in functional operation. Both clocks run at
@@ -549,7 +668,7 @@ through the shift and at 0 in functional operation. Both clocks run at
 a clock domain. ``scan_en`` opens every clock gate, so gated flip-flops
 shift with the others. In ``test_mode``, ``rst_n`` and ``presetn`` reach the
 flip-flops directly, so both must be held high through the shift. A pattern
-takes 882 shift cycles, set by chains 0 to 6.
+takes 992 shift cycles, set by chain 5, the longest.
 
 Kit-update state
 ----------------
@@ -561,7 +680,8 @@ kit_update``). The cell Liberty of each corner has 79 cells, without
 technology LEF and the extraction rules carry 12% more capacitance on
 Metal1 to Metal5, with resistance unchanged. The SRAM's Liberty and LEF are
 the installed ones, which the update does not touch. The netlist holds no
-withdrawn cell.
+withdrawn cell, and release 1.1's ECO added cells of the updated library
+only.
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +692,7 @@ withdrawn cell.
      - contents
    * - ``hekla_erc_typ.spef``
      - 1 PF
-     - nominal extraction of the ECO with the updated rules, that is 12%
+     - nominal extraction of release 1.1 with the updated rules, that is 12%
        above the installed kit on Metal1 to Metal5
    * - ``hekla_erc_slow.spef``
      - 1.12 PF
@@ -584,7 +704,7 @@ withdrawn cell.
        reads the fast corner
 
 Resistance is the same in all three. The files list coupling capacitances,
-which sign-off grounds when it reads them. The ECO's own repair timed the
+which sign-off grounds when it reads them. The repair of both ECOs timed the
 layout with the layout tool's extraction, which gives a few percent more
 capacitance than the open extractor that sign-off and these views use.
 
@@ -598,20 +718,34 @@ Known limitations
   touches those nets may detour. When the kit-update ECO rerouted the map
   inputs, they broke the antenna rule and needed a repeated antenna repair
   ("Kit update as an ECO on the frozen layout", section "Routing").
-- Every detailed route of the block reports 138 markers where the map pins
-  meet the notch's obstruction, the frozen layout's ("First routing of the
-  full RTL", section "Routing") and the ECO's ("Kit update as an ECO on the
-  frozen layout", section "Routing").
-  Sign-off's checker finds none. A later ECO starts from these 138, not
-  from zero.
+- Every full detailed route of the block reports 138 markers where the map
+  pins meet the notch's obstruction, the frozen layout's ("First routing of
+  the full RTL", section "Routing") and release 1.0's ("Kit update as an ECO
+  on the frozen layout", section "Routing"). Sign-off's checker finds none.
+  Release 1.1 routed only its changed nets again. A later ECO that routes
+  the map pins starts from these 138, not from zero.
+- Release 1.1's cells were placed with every cell of release 1.0 locked, in
+  rows around the matcher and the edge-list channel that are nearly full.
+  Of its 701 patch cells, 41 stand more than 100 um from the mean of their
+  neighbours (211 um at most), and its 34 clock leaf buffers stand up to
+  199 um from the nearest leaf of their parent net, so their wires are
+  longer than the tree's own. Timing, clock slew and skew pass, but a later
+  ECO finds little room there ("Release 1.1: MIN_EDGES as a functional ECO
+  on release 1.0", section "Weaknesses").
 - A placer that ignores ``OVERLAP`` sees the block as a rectangle of
   2030.40 x 2033.64 um and cannot place into the notch.
 - The supply straps above the notch can be joined from the west edge only.
-- The models cover the functional mode only. At the top, shift can be timed
-  only flat, with its constraints on the netlist and the SPEF, and no
-  capture mode (``test_mode`` at 1 and ``scan_en`` at 0) is constrained at
-  all.
+- The models cover the functional mode and the scan shift. No capture mode
+  (``test_mode`` at 1 and ``scan_en`` at 0) is constrained at all, and the
+  models leave out every path exception with ``-through`` or ``-to``.
 - The models' reset arcs are recovery checks, not the block's reset bounds.
 - The netlist has no supply connections.
-- The SRAM has no fast view at -40 C, so the fast model joins the cells at
+- The SRAM has no fast view at -40 C, so the fast models join the cells at
   -40 C with the SRAM at -55 C.
+- Both releases have a fault in the map store that no run plays. When
+  one-word map passes arrive on consecutive cycles while both map buffers
+  are free, as one-beat passes right after a core reset can, the third pass
+  is written into a buffer that still holds the first. Two map passes are
+  then dropped as unpaired, and no result is given where two are due. A map
+  source that sends only whole passes of 1,024 words never meets it
+  ("Hekla-ERC specification", section "Case min_edges").
