@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place cts route eco final handoff signoff project_checks checks check_floorplan equiv image \
-    image_routed image_released ci clean FORCE
+    image_routed image_released image_min_edges ci clean FORCE
 
 export PDK_ROOT FLOW_HOME THREADS
 export FLOW_BUILD := $(CURDIR)/$(BUILD)
@@ -413,3 +413,8 @@ min_edges_signoff: min_edges
 min_edges_checks: min_edges
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=min_edges RTL_FILELIST=$(MIN_EDGES_SRC)/files.f \
 	    TB_DIR=$(MIN_EDGES_SRC)/tb min_edges_stage_checks
+
+image_min_edges: $(MIN_EDGES)/eco/$(TOP).def
+	LAYOUT_DEF=$(MIN_EDGES)/eco/$(TOP).def LAYOUT_IMAGE=$(BUILD)/min_edges.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_image.tcl
+	convert $(BUILD)/min_edges.png -colors 64 doc/images/min_edges.png

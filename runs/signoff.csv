@@ -31,3 +31,19 @@ hekla_erc-eco,setup_slack_ns,0.685144
 hekla_erc-eco,synth_cells,34131
 hekla_erc-eco,timed_endpoints,28232
 hekla_erc-eco,wire_length_um,2.27371e+06
+hekla_erc-min-edges,bench_dense_pass_cycles,1264
+hekla_erc-min-edges,bench_matched_edges,1024
+hekla_erc-min-edges,bench_pass_cycles,1024
+hekla_erc-min-edges,cell_area_um2,763861
+hekla_erc-min-edges,core_area_um2,4.04251e+06
+hekla_erc-min-edges,die_area_um2,4.1291e+06
+hekla_erc-min-edges,excepted_endpoints,2496
+hekla_erc-min-edges,exceptions,20
+hekla_erc-min-edges,hold_slack_ns,0.038627
+hekla_erc-min-edges,max_delays_ns,68.695
+hekla_erc-min-edges,period_ns,8.695
+hekla_erc-min-edges,power_mw,63.6775
+hekla_erc-min-edges,setup_slack_ns,0.685152
+hekla_erc-min-edges,synth_cells,34964
+hekla_erc-min-edges,timed_endpoints,29282
+hekla_erc-min-edges,wire_length_um,2.36654e+06
