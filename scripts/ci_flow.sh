@@ -30,10 +30,11 @@ signoff_only() {
     [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
-# release 1.1's sources: the patched RTL and testbench, made by make from release 1.0's
+# release 1.1's sources: the patched RTL and testbench, made by make from release 1.0's, with the
+# updated Liberty that its corners name
 min_edges_sources() {
     local out=$1
-    make min_edges_src || return 1
+    make kit_update min_edges_src || return 1
     signoff run signoff/hekla_erc-min-edges.toml -j "$threads" --out "$out" --only lock,design,bench,coverage,mutants \
         2>&1 | tee "$out.log"
     local status=${PIPESTATUS[0]}
