@@ -2402,9 +2402,35 @@ no longer equal, and the longest sets the number of shift cycles. The scan
 check traces the length of each chain from the netlist and shifts through
 every chain of the release 1.1 layout.
 
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - flip-flops
+     - 882
+     - 915
+     - 896
+     - 882
+     - 937
+     - 992
+     - 882
+     - 233
+
+A full shift therefore takes 992 cycles, against 882 in release 1.0.
+
 The sign-off configuration ``hekla_erc-min-edges`` takes the same locked
 limits. Its frozen check starts from release 1.0 and keeps the pins, the pin
-order and the outline but not the logic, which the change must alter.
+order, the outline and the placement of every release 1.0 cell, but not the
+logic, which the change must alter. The clock tree is kept too, except for
+the new flip-flops and the new leaf buffers that drive them.
 
 .. list-table::
    :header-rows: 1

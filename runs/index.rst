@@ -100,3 +100,40 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0
      - 742,841
      - ``signoff-release.rst``
+   * - release 1.1 ECO, first layouts
+     - whole sign-off twice: parasitics, frozen and power failed on unescaped
+       names, then clock slew at one leaf (171.6 ps)
+     - 0 (+0.687)
+     - 0
+     - +0.050
+     - not run
+     - 0
+     - 763,830
+     - ``min-edges-eco.rst``
+   * - release 1.1 ECO, clean ``make signoff`` of all three layouts
+     - whole sign-off --record, SIGNOFF PASS (30 checks)
+     - 0 (+0.685)
+     - 0
+     - +0.039
+     - not run
+     - 0
+     - 763,861
+     - ``min-edges-eco.rst``
+   * - release 1.1 ECO, release run
+     - whole sign-off --release, SIGNOFF PASS (31 checks)
+     - 0 (+0.685)
+     - 0
+     - +0.039
+     - not run
+     - 0
+     - 763,861
+     - ``min-edges-eco.rst``
+   * - kit's extra DRC rules on the frozen and release 1.0 GDS
+     - drc alone, incomplete: two deck parts had not ended
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 on every part that reported
+     - unchanged
+     - ``drc-extra.rst``

@@ -8,8 +8,8 @@ touching its RTL, scripts or database. The RTL and testbench changes are
 applies to a copy in ``build/min_edges/src``. ``make min_edges`` then
 synthesizes the patched RTL, writes the netlist patch, runs the ECO on
 ``build/eco/hekla_erc.odb`` and streams the GDS. Figures below are from the
-ECO at dbbeae5 and its sign-off (``--only clocks,slack,electrical,parasitics,frozen``);
-the whole sign-off is in "Release 1.1 sign-off" below.
+ECO at dbbeae5, which the clean ``make signoff`` of the next section rebuilt
+equal in DEF, and from that run's sign-off.
 
 Patch
 -----
@@ -157,6 +157,94 @@ slow corner and hold at the fast one, functional mode, ns):
    * - sign-off of release 1.1
      - +0.685
      - +0.039
+
+Release 1.1 sign-off
+--------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of dbbeae5,
+with an empty ``build/`` and 8 threads, rebuilt the frozen layout, release
+1.0 and release 1.1 and signed off all three, every project check passing,
+in 77 minutes (exit 0). The frozen and release 1.0 layouts came out equal in
+DEF to the ones signed off before. Release 1.1's part::
+
+    PASS  equiv        6 of 6 items passed, 250 s
+    PASS  bench        16 of 16 items passed, 280 s
+    PASS  frozen       6 of 6 items passed, 342 s
+    PASS  slack        39 of 39 items passed, 373 s
+    PASS  clocks       16 of 16 items passed, 602 s
+    PASS  mutants      2 of 2 items passed, 967 s
+    PASS  lvs          10 of 10 items passed, 1136 s
+    PASS  drc          3 of 3 items passed, 1245 s
+    SIGNOFF PASS hekla_erc-min-edges: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its 16 figures became the ``hekla_erc-min-edges`` rows of
+``runs/signoff.csv`` (commit 57beb21). The project's checks on the release
+1.1 layout (``make min_edges_checks``): SCAN PASS through the eight chains,
+XCHECK PASS on the patched RTL and on the layout netlist, no TM2.bR
+violation, current density at most 11.5% of its limit (Metal1), and the
+clock report's SRAM lead of 0.648 to 0.757 ns with hold buffers at 1.62% of
+the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup, slow (binding: ``scan_out[6]`` output budget)
+     - +0.685
+     - +0.685
+   * - setup between registers, slow
+     - +1.021
+     - +1.026
+   * - hold, slow and fast
+     - +0.204, +0.046
+     - +0.179, +0.039
+   * - shift setup, slow
+     - +7.057
+     - +7.034
+   * - ``clk`` port skew, slow
+     - 0.350
+     - 0.334
+   * - power, IR drop
+     - 62.2 mW, 0.07%
+     - 63.7 mW, 0.07%
+   * - cell area (um2)
+     - 742,841
+     - 763,861
+   * - signal wire (um)
+     - 2,273,712
+     - 2,366,541
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The release 1.1 draw's only survivor is ``u_edge_list.ren[0]`` held at 1,
+the same one that release 1.0's draws kept or set aside ("Release
+sign-off"). Coverage of the patched RTL is 100% of 1,086 lines and 475 of
+477 branches (the two ``test_mode`` arms of the reset synchronisers).
+
+Release run
+-----------
+
+``signoff run signoff/hekla_erc-min-edges.toml --release`` ran on the same
+layout (equal in DEF to the clean run's) at commit 57beb21 with
+``--out build/release/hekla_erc-min-edges`` and 8 threads, and passed with
+nothing open in 21 minutes::
+
+    PASS  equiv        6 of 6 items passed, 163 s
+    PASS  slack        39 of 39 items passed, 259 s
+    PASS  frozen       6 of 6 items passed, 323 s
+    PASS  mutants      2 of 2 items passed, 748 s
+    PASS  lvs          10 of 10 items passed, 1124 s
+    PASS  drc          3 of 3 items passed, 1236 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hekla_erc-min-edges: 31 passed; not applicable: rebuilt, levels, faults
+
+Its mutant draw is the clean run's: 29 of 30, the survivor again
+``u_edge_list.ren[0]`` held at 1, and 20 of 20 control mutants. The kit's
+extra DRC rules are left out at a release of this size, as for release 1.0
+("The kit's extra DRC rules").
 
 What failed on the way
 ----------------------
