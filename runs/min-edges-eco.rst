@@ -219,6 +219,10 @@ the cell area.
      - 30 of 30, 20 of 20
      - 29 of 30, 20 of 20
 
+Beside sign-off's own proofs, ``make min_edges_equiv`` proves the layout
+netlist of release 1.1 equal to the synthesis of the patched RTL register by
+register, and that synthesis equal to the RTL (both exit 0, at 7fb0fe8).
+
 The release 1.1 draw's only survivor is ``u_edge_list.ren[0]`` held at 1,
 the same one that release 1.0's draws kept or set aside ("Release
 sign-off"). Coverage of the patched RTL is 100% of 1,086 lines and 475 of
