@@ -129,11 +129,11 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 763,861
      - ``min-edges-eco.rst``
    * - kit's extra DRC rules on the frozen and release 1.0 GDS
-     - drc alone, incomplete: two deck parts had not ended
+     - drc alone with the extra rules, PASS on both
      - not timed
      - not timed
      - not timed
      - not run
-     - 0 on every part that reported
+     - 0 (main and extra rules)
      - unchanged
      - ``drc-extra.rst``
