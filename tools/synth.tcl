@@ -7,14 +7,18 @@ file mkdir $out
 set_thread_count $env(THREADS)
 
 # slow corner, cells first so that they give the units
-read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# A grade on the updated kit names its cell views in SYNTH_CELL_LIB, SYNTH_TECH_LEF and SYNTH_CELL_LEF.
+proc view {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+read_liberty [view SYNTH_CELL_LIB $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 read_liberty $kit/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_lef -tech $kit/lef/sg13g2_tech.lef
-read_lef -library $kit/lef/sg13g2_stdcell.lef
+read_lef -tech [view SYNTH_TECH_LEF $kit/lef/sg13g2_tech.lef]
+read_lef -library [view SYNTH_CELL_LEF $kit/lef/sg13g2_stdcell.lef]
 
 # Scan flops are barred here because the flow swaps every flop for its twin after the floorplan.
-set_dont_use {sg13g2_dlygate4sd* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
-    sg13g2_sdfrbp* sg13g2_sdfbbp* sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
+set_dont_use [concat {sg13g2_dlygate4sd* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
+    sg13g2_sdfrbp* sg13g2_sdfbbp* sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*} [view SYNTH_DONT_USE ""]]
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Registers stay as written, in their own polarity, so that sign-off and the equivalence check
