@@ -21,7 +21,20 @@ RTL_FILES = $(foreach file,$(shell sed -e 's|#.*||' -e 's|//.*||' $(RTL_FILELIST
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-FLOW_FILES := flow/settings.tcl $(FUNC_SDC)
+
+# A grade builds in a folder of its own under build/, with its settings on top of the flow's defaults
+# (FLOW_SETTINGS), its core period (CLK_PERIOD, default 8.695 ns) and the updated kit's views (KIT_VIEWS).
+FLOW_SETTINGS ?=
+CLK_PERIOD ?=
+KIT_VIEWS ?=
+SYNTH_CELL_LIB ?=
+SYNTH_TECH_LEF ?=
+SYNTH_CELL_LEF ?=
+export FLOW_SETTINGS CLK_PERIOD KIT_VIEWS SYNTH_CELL_LIB SYNTH_TECH_LEF SYNTH_CELL_LEF
+VIEW_FILES := $(if $(KIT_VIEWS),$(sort $(wildcard $(KIT_VIEWS)/lib/*.lib $(KIT_VIEWS)/lef/*.lef $(KIT_VIEWS)/setRC.tcl \
+    $(KIT_VIEWS)/*.rules)))
+FLOW_FILES := flow/settings.tcl flow/signoff_timing.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(VIEW_FILES)
+FLOW_WORDS := $(strip $(if $(CLK_PERIOD),period $(CLK_PERIOD)))
 
 # A stage's sum changes only when the content of its inputs or its command changes, and the
 # stage is redone only then: $(call sum,NAME,FILES,WORDS)
@@ -43,7 +56,7 @@ all: place
 
 # synthesis
 $(STAMPS)/synth.sum: $(RTL_FILELIST) FORCE
-	$(call sum,synth,$(RTL_FILELIST) $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES),$(SYNTH_CMD) $(TOOL_VERSIONS))
+	$(call sum,synth,$(RTL_FILELIST) $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES) $(SYNTH_CELL_LIB) $(SYNTH_TECH_LEF) $(SYNTH_CELL_LEF),$(SYNTH_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sum
 	@rm -rf $(BUILD)/synth
@@ -54,50 +67,50 @@ synth: $(BUILD)/synth/$(TOP).v
 
 # layout stages, each from the database of the one before
 $(STAMPS)/floorplan.sum: $(BUILD)/synth/$(TOP).v FORCE
-	$(call sum,floorplan,$< flow/floorplan.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+	$(call sum,floorplan,$< flow/floorplan.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call timed,floorplan,$(PNR_CMD) flow/floorplan.tcl)
 
 $(STAMPS)/scan.sum: $(BUILD)/1_floorplan.odb FORCE
-	$(call sum,scan,$(BUILD)/1_floorplan.def flow/scan.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+	$(call sum,scan,$(BUILD)/1_floorplan.def flow/scan.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/2_scan.odb: $(STAMPS)/scan.sum
 	$(call timed,scan,$(PNR_CMD) flow/scan.tcl)
 
 $(STAMPS)/pdn.sum: $(BUILD)/2_scan.odb FORCE
-	$(call sum,pdn,$(BUILD)/2_scan.def flow/pdn.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+	$(call sum,pdn,$(BUILD)/2_scan.def flow/pdn.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sum
 	$(call timed,pdn,$(PNR_CMD) flow/pdn.tcl)
 
 $(STAMPS)/place.sum: $(BUILD)/3_pdn.odb FORCE
-	$(call sum,place,$(BUILD)/3_pdn.def flow/place.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+	$(call sum,place,$(BUILD)/3_pdn.def flow/place.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/4_place.odb: $(STAMPS)/place.sum
 	$(call timed,place,$(PNR_CMD) flow/place.tcl)
 
 $(STAMPS)/cts.sum: $(BUILD)/4_place.odb FORCE
-	$(call sum,cts,$(BUILD)/4_place.def flow/cts.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+	$(call sum,cts,$(BUILD)/4_place.def flow/cts.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	$(call timed,cts,$(PNR_CMD) flow/cts.tcl)
 
 $(STAMPS)/route.sum: $(BUILD)/5_cts.odb $(BUILD)/reports/5_cts_clock.rpt FORCE
-	$(call sum,route,$(BUILD)/5_cts.def flow/route.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+	$(call sum,route,$(BUILD)/5_cts.def flow/route.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call timed,route,$(PNR_CMD) flow/route.tcl)
 
 # last hold, slew and load repairs on the extracted routing
 $(STAMPS)/eco.sum: $(BUILD)/6_route.odb FORCE
-	$(call sum,eco,$(BUILD)/6_route.def flow/eco.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+	$(call sum,eco,$(BUILD)/6_route.def flow/eco.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sum
 	$(call timed,eco,$(PNR_CMD) flow/eco.tcl)
 
 $(STAMPS)/final.sum: $(BUILD)/7_eco.odb FORCE
-	$(call sum,final,$(BUILD)/7_eco.def flow/final.tcl scripts/stream_gds.py $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+	$(call sum,final,$(BUILD)/7_eco.def flow/final.tcl scripts/stream_gds.py $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/final/$(TOP).def: $(STAMPS)/final.sum
 	$(call timed,final,$(PNR_CMD) flow/final.tcl)
@@ -105,21 +118,28 @@ $(BUILD)/final/$(TOP).def: $(STAMPS)/final.sum
 # GDS of the routed layout with the cells' and the SRAM's own layouts
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+# The stream reads a relative LEF path from the DEF's folder, so a grade's updated views go in by full path.
+STREAM_LEFS := $(if $(KIT_VIEWS),$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef,\
+    $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef)
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 	$(call timed,stream,python3 scripts/stream_gds.py $< $@ --top $(TOP) \
 	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
-	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(addprefix --lef ,$(STREAM_LEFS)) \
 	    --lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	    --cells $(PLATFORM)/gds/sg13g2_stdcell.gds --cells $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 	    --allow-empty '$(GDS_EMPTY)')
 
 # clock tree figures; the call fails when the SRAMs leave their window or hold cells take 8% of the area
+CLOCK_LEAD_RANGE ?=
+CLOCK_ENV := $(if $(KIT_VIEWS),CLOCK_TECH_LEF=$(KIT_VIEWS)/lef/sg13g2_tech.lef CLOCK_CELL_LEF=$(KIT_VIEWS)/lef/sg13g2_stdcell.lef \
+    CLOCK_CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(KIT_VIEWS)/IHP_rcx_patterns.rules) \
+    CLOCK_LEAD_RANGE="$(CLOCK_LEAD_RANGE)"
 $(BUILD)/reports/5_cts_clock.rpt: $(BUILD)/5_cts.odb
-	LAYOUT_DEF=$(BUILD)/5_cts.def $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $@.log
+	$(CLOCK_ENV) LAYOUT_DEF=$(BUILD)/5_cts.def $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
 $(BUILD)/reports/final_clock.rpt: $(BUILD)/final/$(TOP).def
-	LAYOUT_DEF=$< $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $@.log
+	$(CLOCK_ENV) LAYOUT_DEF=$< $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -131,8 +151,8 @@ route: $(BUILD)/6_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
 
-# sign-off, then the project's own checks, which read its power analysis, then the kit update ECO (release 1.0)
-# and release 1.1, each with its sign-off and checks
+# sign-off, then the project's own checks, which read its power analysis, then the kit update ECO (release 1.0),
+# release 1.1 and the 140 MHz grade (release 2.0), each with its sign-off and checks
 -include scripts/checks.mk
 
 # SIGNOFF OPEN also ends with status 0, so only the verdict line SIGNOFF PASS counts. Each step runs
@@ -146,6 +166,8 @@ signoff: final
 	    $(MAKE) --no-print-directory eco_checks || status=1; \
 	    $(MAKE) --no-print-directory min_edges_signoff || status=1; \
 	    $(MAKE) --no-print-directory min_edges_checks || status=1; \
+	    $(MAKE) --no-print-directory grade_signoff || status=1; \
+	    $(MAKE) --no-print-directory grade_checks || status=1; \
 	    echo "signoff: $$( ((status)) && echo FAILED || echo every step passed)"; exit $$status
 
 ifneq ($(wildcard scripts/checks.mk),)
@@ -214,22 +236,27 @@ eco_signoff: kit_eco
 
 # hand-off views of the released layout, release 1.1, with the updated kit's views
 # Release 1.0 is only read, for the pin comparison, and like the ECOs the hand-off never rebuilds it.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
-export HANDOFF_SOURCE := $(MIN_EDGES)/eco
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_SOURCE ?= $(MIN_EDGES)/eco
+HANDOFF_PINS_FROM ?= $(ECO)/$(TOP).def
+HANDOFF_STAMP ?= handoff
+export HANDOFF_SOURCE
+export HANDOFF_DIR = $(HANDOFF)
+export HANDOFF_WORK_DIR = $(HANDOFF_WORK)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner)_shift.lib \
         $(HANDOFF)/$(TOP)_$(corner).spef) \
     $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc \
     $(HANDOFF)/pin_order.csv
 
-$(STAMPS)/handoff.sum: $(HANDOFF_SOURCE)/$(TOP).gds FORCE
-	@test -f $(ECO)/$(TOP).def || { echo "handoff: no release 1.0 layout at $(ECO)/$(TOP).def to compare the pins with"; exit 1; }
-	$(call sum,handoff,$(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_SOURCE)/$(TOP).gds $(ECO)/$(TOP).def $(KIT_FILES) flow/handoff.tcl \
-	    scripts/pin_order.py $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+$(STAMPS)/$(HANDOFF_STAMP).sum: $(HANDOFF_SOURCE)/$(TOP).gds FORCE
+	@test -f $(HANDOFF_PINS_FROM) || { echo "handoff: no layout at $(HANDOFF_PINS_FROM) to compare the pins with"; exit 1; }
+	$(call sum,$(HANDOFF_STAMP),$(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_SOURCE)/$(TOP).gds $(HANDOFF_PINS_FROM) $(KIT_FILES) flow/handoff.tcl \
+	    scripts/pin_order.py $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 # The timing model takes the drivers of the top, so the block's own guesses of them are left out.
-$(HANDOFF_WORK)/$(TOP)_func.sdc $(HANDOFF_WORK)/$(TOP)_shift.sdc &: $(STAMPS)/handoff.sum
+$(HANDOFF_WORK)/$(TOP)_func.sdc $(HANDOFF_WORK)/$(TOP)_shift.sdc &: $(STAMPS)/$(HANDOFF_STAMP).sum
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	grep -v '^[[:space:]]*set_driving_cell' $(FUNC_SDC) > $(HANDOFF_WORK)/$(TOP)_func.sdc
 	grep -v '^[[:space:]]*set_driving_cell' $(SHIFT_SDC) > $(HANDOFF_WORK)/$(TOP)_shift.sdc
@@ -261,9 +288,9 @@ $(HANDOFF)/$(TOP)_typ_shift.lib $(HANDOFF)/$(TOP)_fast_shift.lib: $(HANDOFF)/$(T
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_WORK)/$(TOP)_func.sdc
 	cp $(HANDOFF_SOURCE)/$(TOP).gds $@
 
-# An ECO may move no pin, so the pin order must equal release 1.0's.
+# An ECO may move no pin, so the pin order must equal release 1.0's, and the grade's release 1.1's.
 $(HANDOFF)/pin_order.csv: $(HANDOFF_WORK)/$(TOP)_func.sdc
-	python3 scripts/pin_order.py $(HANDOFF_SOURCE)/$(TOP).def $@ --frozen $(ECO)/$(TOP).def
+	python3 scripts/pin_order.py $(HANDOFF_SOURCE)/$(TOP).def $@ --frozen $(HANDOFF_PINS_FROM)
 
 # the models against the block's own timing, at the slow and fast corners, in both modes
 $(HANDOFF_WORK)/model_check_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_func.sdc scripts/model_check.tcl
@@ -311,16 +338,18 @@ FORCE:
 
 # The kit's extra DRC rules, which both configurations leave out, once on each signed-off GDS. The
 # configuration is copied into the build with only its name changed and the extra rules turned on.
-.PHONY: drc_extra drc_extra_frozen drc_extra_eco
+.PHONY: drc_extra drc_extra_frozen drc_extra_eco drc_extra_min_edges
 DRC_EXTRA := $(BUILD)/drc_extra
 DRC_JOBS ?= 4
-drc_extra: drc_extra_frozen drc_extra_eco
+drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges
 
 drc_extra_frozen: CONFIG_NAME = $(TOP)
 drc_extra_frozen: final
 drc_extra_eco: CONFIG_NAME = $(TOP)-eco
 drc_extra_eco: kit_eco
-drc_extra_frozen drc_extra_eco:
+drc_extra_min_edges: CONFIG_NAME = $(TOP)-min-edges
+drc_extra_min_edges: min_edges
+drc_extra_frozen drc_extra_eco drc_extra_min_edges:
 	@mkdir -p $(DRC_EXTRA)
 	sed -e '/^extra_rules *= *false/d' -e '/^name = "$(CONFIG_NAME)"$$/d' -e '/^include *=/a name = "$(CONFIG_NAME)-extra"' \
 	    signoff/$(CONFIG_NAME).toml > $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml
@@ -418,3 +447,82 @@ image_min_edges: $(MIN_EDGES)/eco/$(TOP).def
 	LAYOUT_DEF=$(MIN_EDGES)/eco/$(TOP).def LAYOUT_IMAGE=$(BUILD)/min_edges.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_image.tcl
 	convert $(BUILD)/min_edges.png -colors 64 doc/images/min_edges.png
+
+# release 2.0: the 140 MHz grade, a new layout of release 1.1's RTL from synthesis on the updated kit,
+# built by the flow's own stages in a folder of its own
+.PHONY: grade grade_synth grade_place grade_cts grade_route grade_signoff grade_checks grade_equiv grade_handoff image_grade
+GRADE := $(BUILD)/grade140
+GRADE_PERIOD := 7.142
+GRADE_KIT := $(abspath $(KIT))
+GRADE_VARS := BUILD=$(GRADE) RTL_FILELIST=$(MIN_EDGES_SRC)/files.f FLOW_SETTINGS=flow/grade140.tcl CLK_PERIOD=$(GRADE_PERIOD) \
+    KIT_VIEWS=$(GRADE_KIT) SYNTH_CELL_LIB=$(GRADE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    SYNTH_TECH_LEF=$(GRADE_KIT)/lef/sg13g2_tech.lef SYNTH_CELL_LEF=$(GRADE_KIT)/lef/sg13g2_stdcell.lef CLOCK_LEAD_RANGE="0.6 1.2"
+GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_VARS)
+
+grade_synth: min_edges_src kit_update
+	$(GRADE_MAKE) synth
+grade_place: grade_synth
+	$(GRADE_MAKE) place
+grade_cts: grade_place
+	$(GRADE_MAKE) cts
+grade_route: grade_cts
+	$(GRADE_MAKE) route
+grade: grade_route
+	$(GRADE_MAKE) final
+
+grade_signoff: grade
+	signoff run signoff/$(TOP)-140.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/grade_signoff.log
+	@grep -q '^SIGNOFF PASS' $(LOGS)/grade_signoff.log
+
+grade_checks: grade
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=grade140 RTL_FILELIST=$(MIN_EDGES_SRC)/files.f \
+	    TB_DIR=$(MIN_EDGES_SRC)/tb grade_stage_checks
+
+# the grade's layout netlist against its synthesis of release 1.1's RTL
+grade_equiv: grade
+	$(call timed,grade_equiv,$(EQUIV_CMD) $(GRADE)/final/$(TOP).v $(GRADE)/synth/$(TOP).v \
+	    $(MIN_EDGES_SRC)/files.f $(GRADE)/synth/stages $(GRADE)/equiv)
+
+# the grade's views beside release 1.1's, its pins compared with release 1.1's
+grade_handoff: grade
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(BUILD)/handoff_140 HANDOFF_WORK=$(BUILD)/handoff_work_140 \
+	    HANDOFF_SOURCE=$(GRADE)/final HANDOFF_PINS_FROM=$(MIN_EDGES)/eco/$(TOP).def HANDOFF_STAMP=handoff_140 \
+	    CLK_PERIOD=$(GRADE_PERIOD) handoff
+
+image_grade: grade
+	LAYOUT_DEF=$(GRADE)/final/$(TOP).def LAYOUT_IMAGE=$(BUILD)/grade140.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_image.tcl
+	convert $(BUILD)/grade140.png -colors 64 doc/images/grade140.png
+
+# The flow's timing of a routed layout beside sign-off's, at the slow and fast corners in functional
+# mode: as the routed steps now time it (the open extractor, port delays as sign-off references them)
+# and as the ECO steps of releases 1.0 and 1.1 timed it (the router's extraction and references).
+# COMPARE_CONFIG names the sign-off configuration whose last run timed the same DEF.
+.PHONY: timing_compare
+COMPARE_CONFIG ?= $(TOP)-min-edges
+COMPARE_DEF ?= $(MIN_EDGES)/eco/$(TOP).def
+COMPARE_SIGNOFF ?= $(BUILD)/signoff/$(COMPARE_CONFIG)
+COMPARE_DIR := $(BUILD)/timing_compare/$(COMPARE_CONFIG)
+COMPARE_LEFS := $(abspath $(KIT))/lef/sg13g2_tech.lef $(abspath $(KIT))/lef/sg13g2_stdcell.lef \
+    $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+COMPARE_CORNER_slow := slow_1p08V_125C slow_1p08V_125C
+COMPARE_CORNER_fast := fast_1p32V_m40C fast_1p32V_m55C
+COMPARE_ENV = LAYOUT_DEF=$(COMPARE_DEF) COMPARE_LEFS="$(COMPARE_LEFS)" COMPARE_SDC=$(FUNC_SDC) COMPARE_MODE=func \
+    COMPARE_RULES=$(abspath $(KIT))/IHP_rcx_patterns.rules \
+    COMPARE_LIBS="$(abspath $(KIT))/lib/sg13g2_stdcell_$(word 1,$(COMPARE_CORNER_$(1))).lib \
+        $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(word 2,$(COMPARE_CORNER_$(1))).lib" \
+    COMPARE_CORNER=$(1) SIGNOFF_TABLE=$(COMPARE_SIGNOFF)/timing/func/$(word 1,$(COMPARE_CORNER_$(1)))/sta.tsv
+
+timing_compare: kit_update
+	@test -f $(COMPARE_SIGNOFF)/report.json || { echo "timing_compare: no sign-off run in $(COMPARE_SIGNOFF)"; exit 1; }
+	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)
+	LAYOUT_DEF=$(COMPARE_DEF) EXTRACT_LEFS="$(COMPARE_LEFS)" EXTRACT_RULES=$(abspath $(KIT))/IHP_rcx_patterns.rules \
+	    EXTRACT_SPEF=$(COMPARE_DIR)/nominal.spef openroad -exit -no_splash scripts/open_extract.tcl > $(COMPARE_DIR)/extract.log
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(COMPARE_DIR)/nominal.spef > $(COMPARE_DIR)/slow.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(COMPARE_DIR)/nominal.spef > $(COMPARE_DIR)/fast.spef
+	@grep -qx '\*C_UNIT 1.12 PF' $(COMPARE_DIR)/slow.spef && grep -qx '\*C_UNIT 0.88 PF' $(COMPARE_DIR)/fast.spef
+	$(foreach corner,slow fast,$(call COMPARE_ENV,$(corner)) COMPARE_SPEF=$(COMPARE_DIR)/$(corner).spef COMPARE_PORTS=signoff \
+	    COMPARE_OUT=$(COMPARE_DIR)/$(corner)_mended.txt $(PNR_CMD) scripts/timing_compare.tcl > $(COMPARE_DIR)/$(corner)_mended.log && \
+	    $(call COMPARE_ENV,$(corner)) COMPARE_SPEF=$(COMPARE_DIR)/$(corner)_router.spef COMPARE_EXTRACTION=router COMPARE_PORTS=flow \
+	    COMPARE_OUT=$(COMPARE_DIR)/$(corner)_before.txt $(PNR_CMD) scripts/timing_compare.tcl > $(COMPARE_DIR)/$(corner)_before.log && ) true
+	@cat $(COMPARE_DIR)/*_mended.txt $(COMPARE_DIR)/*_before.txt | grep -v '^differs'

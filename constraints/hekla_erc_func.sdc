@@ -4,7 +4,9 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # clocks
-create_clock -name clk -period 8.695 [get_ports clk]
+# The core period is 8.695 ns, and CLK_PERIOD sets that of a faster grade.
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne "" ? $::env(CLK_PERIOD) : 8.695}]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -78,7 +80,7 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 # Each reset is asserted asynchronously and reaches only its own two-stage synchroniser, so the
 # port gets a plain bound of one period of its clock and no removal check.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
@@ -88,7 +90,7 @@ set_false_path -hold -from [get_ports presetn]
 # Configuration, counter snapshot and handshake bits cross through two-stage synchronisers whose
 # data is held stable for the whole handshake, so each way is bounded by one clk period and has no
 # hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

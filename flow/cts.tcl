@@ -101,10 +101,13 @@ proc register_mean {clock} {
 
 # Buffers go ahead of each group buffer until its SRAMs come within 0.1 ns of the lead, and the
 # group buffer then takes the size that brings them nearest.
-set target [expr {[register_mean clk] - $sram_clock_lead}]
+set mean [register_mean clk]
+set target [expr {$mean - $sram_clock_lead}]
 dict for {group insts} $sram_groups {
     set pin [[lindex $insts 0] getName]/A_CLK
     lassign [dict get $channels $group] x y
+    puts [format "cts: SRAM group %s on its own branch at %.3f ns, %.3f ns ahead of the registers' mean of %.3f ns" \
+        $group [arrival $pin clk] [expr {$mean - [arrival $pin clk]}] $mean]
     set stages 0
     while {[arrival $pin clk] < $target - 0.1} {
         if {[incr stages] > 6} {
@@ -138,7 +141,10 @@ detailed_placement
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
+if {$timing_reference eq "signoff"} {
+    estimate_parasitics -placement
+}
+read_constraints
 estimate_parasitics -placement
 report_clock_latency -digits 3
 

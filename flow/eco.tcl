@@ -3,14 +3,17 @@ set ::clock_tree_built 1
 load_corners 6_route
 set_routing_layers -signal $signal_layers
 remove_fillers
-extract_for_timing
+if {$timing_reference eq "signoff"} {
+    extract_as_signoff 7_eco_start
+} else {
+    extract_for_timing
+}
 
 # Sign-off reads the slow corner with 12% more capacitance and the fast one with 12% less. The
 # session's own limits keep that much in hand, so that the repair sees the nets that come close.
 set_max_capacitance 0.25 [current_design]
 set_max_transition 2.2 [current_design]
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-repair_routed $hold_margin $rules
+repair_routed $hold_margin $rcx_rules
 check_antennas -report_file $build/reports/7_eco_antenna.rpt
 check_routing $build/reports/7_eco_drc.rpt
 
@@ -19,7 +22,11 @@ global_connect
 check_placement
 
 # reports
-extract_for_timing
+if {$timing_reference eq "signoff"} {
+    extract_as_signoff 7_eco
+} else {
+    extract_for_timing
+}
 report_design_area
 report_tns
 report_worst_slack -max

@@ -5,8 +5,8 @@ set updated $build/kit_update
 # the released layout: release 1.1 unless the caller names another
 set layout [expr {[info exists ::env(HANDOFF_SOURCE)] ? $::env(HANDOFF_SOURCE) : "$build/eco"}]
 set released $layout/$top.odb
-set handoff $build/handoff
-set constraints $build/handoff_work
+set handoff [expr {[info exists ::env(HANDOFF_DIR)] && $::env(HANDOFF_DIR) ne "" ? $::env(HANDOFF_DIR) : "$build/handoff"}]
+set constraints [expr {[info exists ::env(HANDOFF_WORK_DIR)] && $::env(HANDOFF_WORK_DIR) ne "" ? $::env(HANDOFF_WORK_DIR) : "$build/handoff_work"}]
 
 # nominal extraction of the released layout with the updated rules
 # This step runs in the open OpenROAD, as sign-off's extraction does, from the DEF and the updated views,

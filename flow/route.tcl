@@ -26,7 +26,11 @@ global_connect
 check_placement
 
 # reports
-extract_for_timing
+if {$timing_reference eq "signoff"} {
+    extract_as_signoff 6_route
+} else {
+    extract_for_timing
+}
 report_design_area
 report_tns
 report_worst_slack -max

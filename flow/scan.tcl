@@ -56,15 +56,60 @@ proc serpentine {names} {
     lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }
 }
 
-set chains {}
-set ordered [serpentine $core_flops]
-set count [llength $ordered]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [lrange $ordered $first $last]
+proc pin_place {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-lappend chains [serpentine $apb_flops]
+
+proc flop_place {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
+}
+
+# Radial order: rings of scan_bin around the pin from the outside in, each ring walked in the other
+# sense from the one before, so that the chain ends at the flop nearest its pin.
+proc radial {names pin} {
+    global scan_bin
+    lassign [pin_place $pin] pin_x pin_y
+    set keyed {}
+    foreach name $names {
+        lassign [flop_place $name] x y
+        set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+        set ring [expr {int($distance / $scan_bin)}]
+        set angle [expr {atan2($y - $pin_y, $x - $pin_x)}]
+        lappend keyed [list [expr {-$ring * 10.0 + ($ring % 2 ? $angle : -$angle)}] $name]
+    }
+    lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }
+}
+
+set chains {}
+if {$scan_order eq "radial"} {
+    # Sectors around the scan pins with equal counts, the westmost sector on the westmost pin.
+    lassign [pin_place "scan_out\[0\]"] centre_x centre_y
+    set keyed {}
+    foreach name $core_flops {
+        lassign [flop_place $name] x y
+        lappend keyed [list [expr {atan2($y - $centre_y, $x - $centre_x)}] $name]
+    }
+    set ordered [lmap item [lsort -real -decreasing -index 0 $keyed] { lindex $item 1 }]
+    set count [llength $ordered]
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set first [expr {$chain * $count / $core_chains}]
+        set last [expr {($chain + 1) * $count / $core_chains - 1}]
+        lappend chains [radial [lrange $ordered $first $last] "scan_out\[$chain\]"]
+    }
+    lappend chains [radial $apb_flops "scan_out\[$core_chains\]"]
+} else {
+    set ordered [serpentine $core_flops]
+    set count [llength $ordered]
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set first [expr {$chain * $count / $core_chains}]
+        set last [expr {($chain + 1) * $count / $core_chains - 1}]
+        lappend chains [lrange $ordered $first $last]
+    }
+    lappend chains [serpentine $apb_flops]
+}
 
 # A chain must not end on a synchroniser's first stage, nor on a flop that drives a port.
 proc unfit_end {name} {

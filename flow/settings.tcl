@@ -13,6 +13,7 @@ set fast_libs [list \
     $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_setup $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # run
 set top hekla_erc
@@ -50,6 +51,9 @@ set scan_twins {
 }
 set core_chains 7
 set scan_bin 40.0
+# bands: serpentine over horizontal bands from the south edge up; radial: each chain a sector around
+# its scan_out pin, ordered from the far end inwards, so that it ends next to the pin
+set scan_order bands
 
 # routing
 set signal_layers Metal1-Metal5
@@ -83,6 +87,18 @@ set hold_margin 0.05
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
+# timing of the routed steps
+# router: the router's own extraction, and port delays against their reference pins as the router
+# times them; signoff: the open extractor's parasitics and port delays as sign-off times them
+# (flow/signoff_timing.tcl)
+set timing_reference router
+
+# A grade or release names a file that sets its own values over these.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
+source flow/signoff_timing.tcl
+
 proc load_design {stage} {
     global slow_libs rc_setup func_sdc build dont_use_cells
     foreach lib $slow_libs {
@@ -96,7 +112,21 @@ proc load_design {stage} {
 
 # Both corners are loaded from the clock tree on, so that repair sees hold at the fast corner.
 proc load_corners {stage} {
-    global slow_libs fast_libs rc_setup func_sdc build dont_use_cells
+    global slow_libs fast_libs rc_setup func_sdc build dont_use_cells timing_reference
+    if {$timing_reference eq "signoff"} {
+        foreach lib [concat $slow_libs $fast_libs] {
+            read_liberty $lib
+        }
+        read_db $build/$stage.odb
+        # one mode for each corner, so that each takes its own reference arrivals
+        foreach corner {slow fast} {
+            read_sdc -mode $corner $func_sdc
+            define_scene $corner -mode $corner -liberty [set ${corner}_libs]
+        }
+        source $rc_setup
+        set_dont_use $dont_use_cells
+        return
+    }
     define_corners slow fast
     foreach lib $slow_libs {
         read_liberty -corner slow $lib
@@ -110,9 +140,27 @@ proc load_corners {stage} {
     set_dont_use $dont_use_cells
 }
 
+# Port delays that count from a reference pin are set again from the arrivals of the parasitics
+# now in use, and SPEF parasitics are read again after them, because the constraints reset them.
+proc read_constraints {{spef_folder ""}} {
+    global func_sdc timing_reference
+    if {$timing_reference ne "signoff"} {
+        read_sdc $func_sdc
+        return
+    }
+    foreach corner {slow fast} {
+        signoff_read_sdc $corner $corner $func_sdc
+    }
+    if {$spef_folder ne ""} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef_folder/$corner.spef
+        }
+    }
+}
+
 # Extraction prices each cut by the database, which does not take the LEF's RESISTANCE: set it from there.
 proc extract_for_timing {} {
-    global tech_lef
+    global tech_lef rcx_rules
     set channel [open $tech_lef]
     set layer ""
     set cut 0
@@ -126,7 +174,20 @@ proc extract_for_timing {} {
         }
     }
     close $channel
-    timing_extraction $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    timing_extraction $rcx_rules
+}
+
+# Parasitics of a routed step as sign-off extracts them, with the port delays set again on them.
+proc extract_as_signoff {stage} {
+    global build tech_lef cell_lef sram_lef rcx_rules
+    set folder $build/parasitics/$stage
+    file mkdir $folder
+    write_def $folder/layout.def
+    open_extraction $folder/layout.def $tech_lef $cell_lef $sram_lef $rcx_rules $folder
+    foreach corner {slow fast} {
+        read_spef -corner $corner $folder/$corner.spef
+    }
+    read_constraints $folder
 }
 
 proc save_design {stage} {

@@ -64,15 +64,18 @@ if {$core_area == 0 || $cell_area == 0} {
 }
 
 set utilisation [expr {100 * ($cell_area + $macro_area) / $core_area}]
+# the frozen design's band, or a grade's own
+lassign [expr {[info exists ::env(UTILISATION_BAND)] && $::env(UTILISATION_BAND) ne "" ? $::env(UTILISATION_BAND) : {51 53}}] \
+    lowest highest
 puts [format "layout %s: die %.2f x %.2f um, notch %.0f um2, margins %.2f and %.2f um, core %.0f um2" \
     $layout [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $notch_area $margin_x $margin_y $core_area]
 puts [format "cells %.0f um2 (%d flip-flops, %d of them scan), macros %.0f um2" \
     $cell_area $flops $scan_flops $macro_area]
-puts [format "utilisation %.2f%%, target 52 +- 1%%" $utilisation]
+puts [format "utilisation %.2f%%, band %g to %g%%" $utilisation $lowest $highest]
 if {$scan_flops != $flops} {
     error "check_utilisation: [expr {$flops - $scan_flops}] flip-flops are not scan flip-flops yet"
 }
-if {abs($utilisation - 52.0) > 1.0} {
-    error [format "check_utilisation: %.2f%% is off the target of 52%% by more than a point" $utilisation]
+if {$utilisation < $lowest || $utilisation > $highest} {
+    error [format "check_utilisation: %.2f%% lies outside the band of %g to %g%%" $utilisation $lowest $highest]
 }
 puts "check_utilisation: passes"

@@ -1,24 +1,35 @@
 # project checks that sign-off does not make, on the stage in STAGE
 STAGE ?= final
-KIT_VIEWS := $(BUILD)/kit_update
+UPDATED_VIEWS := $(BUILD)/kit_update
 ifeq ($(STAGE),eco)
 STAGE_NETLIST ?= $(BUILD)/eco/$(TOP).v
 STAGE_DEF ?= $(BUILD)/eco/$(TOP).def
 STAGE_LAYOUT ?= $(BUILD)/eco/$(TOP).gds
-TECH_LEF ?= $(KIT_VIEWS)/lef/sg13g2_tech.lef
-CELL_LEF ?= $(KIT_VIEWS)/lef/sg13g2_stdcell.lef
+TECH_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_stdcell.lef
 CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-eco/ir
 CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) \
-    CLOCK_CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(KIT_VIEWS)/IHP_rcx_patterns.rules
+    CLOCK_CELL_LIB=$(UPDATED_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(UPDATED_VIEWS)/IHP_rcx_patterns.rules
 else ifeq ($(STAGE),min_edges)
 STAGE_NETLIST ?= $(BUILD)/min_edges/eco/$(TOP).v
 STAGE_DEF ?= $(BUILD)/min_edges/eco/$(TOP).def
 STAGE_LAYOUT ?= $(BUILD)/min_edges/eco/$(TOP).gds
-TECH_LEF ?= $(KIT_VIEWS)/lef/sg13g2_tech.lef
-CELL_LEF ?= $(KIT_VIEWS)/lef/sg13g2_stdcell.lef
+TECH_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_stdcell.lef
 CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-min-edges/ir
 CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) \
-    CLOCK_CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(KIT_VIEWS)/IHP_rcx_patterns.rules
+    CLOCK_CELL_LIB=$(UPDATED_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(UPDATED_VIEWS)/IHP_rcx_patterns.rules
+else ifeq ($(STAGE),grade140)
+STAGE_NETLIST ?= $(BUILD)/grade140/final/$(TOP).v
+STAGE_DEF ?= $(BUILD)/grade140/final/$(TOP).def
+STAGE_LAYOUT ?= $(BUILD)/grade140/final/$(TOP).gds
+TECH_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_stdcell.lef
+CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-140/ir
+UTILISATION_DEF ?= $(BUILD)/grade140/2_scan.def
+UTILISATION_BAND ?= 52 56
+CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) CLOCK_LEAD_RANGE="0.6 1.2" CLK_PERIOD=7.142 \
+    CLOCK_CELL_LIB=$(UPDATED_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(UPDATED_VIEWS)/IHP_rcx_patterns.rules
 else ifeq ($(STAGE),final)
 STAGE_NETLIST ?= $(BUILD)/final/$(TOP).v
 STAGE_DEF ?= $(BUILD)/final/$(TOP).def
@@ -45,6 +56,7 @@ CELL_MODELS ?= $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 # inputs fixed by their own stage
 UTILISATION_DEF ?= $(BUILD)/2_scan.def
+UTILISATION_BAND ?= 51 53
 CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)/ir
 
 OWN_CHECKS := check_scan check_reset check_tm2_spacing check_current_density check_utilisation
@@ -52,7 +64,10 @@ OWN_CHECKS := check_scan check_reset check_tm2_spacing check_current_density che
 ECO_CHECKS := check_scan check_reset_netlist check_tm2_spacing check_current_density check_clock
 # Release 1.1 changes the RTL and the testbench as well, so the reset check runs on both.
 MIN_EDGES_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spacing check_current_density check_clock
-.PHONY: own_checks eco_checks min_edges_stage_checks $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock
+# The grade is a new layout of release 1.1's RTL, so it gets every check, with its own utilisation band.
+GRADE_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spacing check_current_density check_utilisation \
+    check_clock
+.PHONY: own_checks eco_checks min_edges_stage_checks grade_stage_checks $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock
 
 # Every check runs even when one fails, and the call fails if any did.
 own_checks:
@@ -62,6 +77,8 @@ eco_checks:
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=eco $(ECO_CHECKS)
 
 min_edges_stage_checks: $(MIN_EDGES_CHECKS)
+
+grade_stage_checks: $(GRADE_CHECKS)
 
 # scan shift through all eight chains
 check_scan:
@@ -100,7 +117,7 @@ check_current_density:
 
 check_utilisation:
 	@mkdir -p $(CHECK_DIR)
-	CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LAYOUT_DEF=$(UTILISATION_DEF) \
+	CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LAYOUT_DEF=$(UTILISATION_DEF) UTILISATION_BAND="$(UTILISATION_BAND)" \
 	    openroad -exit -no_splash scripts/check_utilisation.tcl 2>&1 | tee $(CHECK_DIR)/utilisation.log
 
 # clock tree figures: SRAM lead and hold-buffer share

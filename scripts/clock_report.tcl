@@ -1,6 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-set lead_range {0.6 0.8}
 set hold_share_limit 0.08
 
 # views of the installed kit, or of the kit update for the ECO layout
@@ -10,6 +9,9 @@ proc view {name default} {
     }
     return $default
 }
+
+# The 140 MHz grade plans a larger lead and names its own window.
+set lead_range [view CLOCK_LEAD_RANGE {0.6 0.8}]
 set tech_lef [view CLOCK_TECH_LEF $platform/lef/sg13g2_tech.lef]
 set rules [view CLOCK_RULES $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]
 

@@ -4,8 +4,9 @@ set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func
 set view [expr {$mode eq "func" ? "${corner}" : "${corner}_$mode"}]
 set layout [expr {[info exists ::env(HANDOFF_SOURCE)] ? $::env(HANDOFF_SOURCE) : "$build/eco"}]
 set updated $build/kit_update
-set handoff $build/handoff
-set report [open $build/handoff_work/model_check_$view.rpt w]
+set handoff [expr {[info exists ::env(HANDOFF_DIR)] && $::env(HANDOFF_DIR) ne "" ? $::env(HANDOFF_DIR) : "$build/handoff"}]
+set constraints [expr {[info exists ::env(HANDOFF_WORK_DIR)] && $::env(HANDOFF_WORK_DIR) ne "" ? $::env(HANDOFF_WORK_DIR) : "$build/handoff_work"}]
+set report [open $constraints/model_check_$view.rpt w]
 set limit 0.010
 
 set ports {
@@ -29,7 +30,7 @@ read_db $layout/$top.odb
 set ::clock_tree_built 1
 set spef $handoff/${top}_$corner.spef
 read_spef $spef
-read_sdc $build/handoff_work/${top}_$mode.sdc
+read_sdc $constraints/${top}_$mode.sdc
 read_spef $spef
 
 # model tables
