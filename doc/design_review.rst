@@ -278,3 +278,92 @@ The review found no fault in the image width, MIN_EDGES at 0, 1, 1,024,
 in mid-pass or during a transfer, either reset alone in mid-traffic,
 framing faults, pairing drops, one-beat passes, result back-pressure, or
 the timing of the compare at 115 MHz.
+
+Release 2.0: 140 MHz speed grade
+--------------------------------
+
+The rows below concern the 140 MHz grade of release 1.1, with the run of the
+grade that covers each. The grade was worked through the design as built and
+the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - D1
+     - The grade was first matched to an image source that delivers a pass
+       every 7.3 us. At 7.142 ns a pass of 1,024 cycles takes 7,314 ns, so
+       the block falls one pass behind about every 511 passes and has no
+       cycle for the stalls that the specification allows.
+     - serious
+     - No source rate is claimed. The grade is specified by its clock,
+       140 MHz, and the specification states what it delivers, about
+       136,700 passes a second.
+     - the ``workload`` run's pass cycles (1,024) in sign-off's testbench
+       run of ``hekla_erc-140``, and sign-off's slack at 7.142 ns
+   * - D2
+     - A shallower register tree and a larger SRAM lead cannot both hold.
+       The SRAMs receive the clock at 1.34 to 1.45 ns through four buf_8 and
+       about 2.4 mm of wire, against a register mean of 2.1 ns. A tree
+       0.4 ns shallower leaves a lead of 0.25 to 0.36 ns, and the read
+       (about 7.55 ns against 7.142 ns plus the lead, less 0.1 ns of
+       derate) fails by 0.15 to 0.26 ns on all 384 ``A_DOUT`` captures.
+     - serious
+     - The register tree keeps about its depth, and the extra lead comes
+       from the SRAM branch, which the tree step measures before it puts any
+       buffer ahead of a pair. The register tree is made deeper only if that
+       branch cannot reach the lead. The lead is at least 0.6 ns at every
+       macro, with 0.8 to 1.0 ns planned.
+     - sign-off's setup at the slow corner on the ``A_DOUT`` captures, and
+       the clock report's SRAM lead on the grade's built tree (``make
+       grade_checks``)
+   * - D3
+     - The budget of the register paths was first worked with the kit as
+       installed. With the updated kit the matcher's worst path
+       (``fifo_read`` to ``head_addr_even``) has +1.02 ns at 8.695 ns and so
+       misses by 0.53 ns at 7.142 ns, and the scan flip-flop's setup is
+       0.55 to 0.64 ns at the slews of that path, not 0.34 ns.
+     - minor
+     - The budget is restated from release 1.1's figures. Sizing and a
+       data-slew target are to close the path, and a registered one-hot read
+       pointer for the prefetch queue is named as the RTL change, made at
+       placement only if they fall short.
+     - placed timing at the slow corner with scan flip-flops, clock gates,
+       derates and uncertainty, in the grade's run record
+   * - D4
+     - A target of no router markers at the notch cannot be met. The markers
+       lie between the map pins on the notch's edges and the notch itself,
+       which the router takes as an obstruction, so they stay while the pins
+       stay.
+     - minor
+     - No such target. Sign-off's routing check judges the routing, and the
+       router's markers are counted and listed.
+     - sign-off's routing check on ``hekla_erc-140``, with the markers
+       listed in the grade's run record
+   * - D5
+     - 5 to 10% more cell area in the fixed core gives a utilisation of
+       53.0 to 54.1%, outside the frozen design's check band of 52 +/- 1%.
+     - minor
+     - The grade's utilisation check takes its own band of 52% to 56% from
+       the specification, and the frozen design's band stays.
+     - the grade's utilisation check in ``make grade_checks``
+   * - D6
+     - ``res_ready`` drives 66 registers, not 130, and the SRAM input setup
+       reaches 0.97 ns on ``A_MEN`` and ``A_WEN``, not 0.85 ns. The margins
+       still hold.
+     - minor
+     - Both figures are corrected in the budgets.
+     - sign-off's port budgets and SRAM input setup on ``hekla_erc-140``
+
+The review found no fault in the port budgets at 7.142 ns, the SRAM read
+against the Liberty, the SRAM input setup and hold with the larger lead, the
+read capture's hold at the fast corner, the derate on unshared insertion, the
+pass-rate arithmetic, the power estimate with its drop and current-density
+margins, the pin counts, the fitter path against its 13-cycle bound at three
+lanes, the minimum reset length at 140 MHz, the clock-crossing bounds, or
+the locked limits' period taken as a longest period.

@@ -11,7 +11,9 @@ frozen layout, and every view of both releases is made with the updated kit.
 Release 1.1 keeps release 1.0's outline, pins, pin order, macros and supply.
 Its ECO moved no macro and no pin and left the outline as it was
 (``build/min_edges/eco/reports/changes.rpt``), and the hand-off's pin
-comparison against release 1.0 passed.
+comparison against release 1.0 passed. Release 1.1 is the signed-off release.
+Release 2.0 is a faster grade of it for a core clock of 140 MHz, described
+under Release 2.0: 140 MHz speed grade.
 
 The function and the ports are described in "Hekla-ERC interface", the kit
 update in "Hekla-ERC specification", section "Kit update", and the new
@@ -707,6 +709,71 @@ Resistance is the same in all three. The files list coupling capacitances,
 which sign-off grounds when it reads them. The repair of both ECOs timed the
 layout with the layout tool's extraction, which gives a few percent more
 capacitance than the open extractor that sign-off and these views use.
+
+Release 2.0: 140 MHz speed grade
+--------------------------------
+
+Release 2.0 is the faster grade of release 1.1, for a chip whose core clock
+runs at 140 MHz. It has the function, the registers and the ports of release
+1.1, so software and the chip's wiring do not change ("Hekla-ERC interface",
+section "Release 2.0: 140 MHz speed grade"). The sections above describe
+release 1.1, and their measured figures do not carry over to the grade.
+
+The grade drops into the chip in place of release 1.1. Its outline is the
+same L of 2030.40 x 2033.64 um, and every signal pin stands at release 1.1's
+place and in its order, so ``pin_order.csv`` serves both. The supply grid is
+built by the same rules on the same outline. The six macros are those of
+release 1.1 but may stand elsewhere in the legs of the L, so the abstract's
+obstructions can differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - ``clk``
+     - 115 MHz (8.695 ns)
+     - 140 MHz (7.142 ns)
+   * - ``pclk``, scan shift
+     - 50 MHz, 25 MHz
+     - 50 MHz, 25 MHz
+   * - port budgets
+     - as under Port budgets
+     - the same in ns
+   * - bound of the ``clk`` and ``pclk`` crossings and of ``rst_n`` in func
+     - 8.695 ns
+     - 7.142 ns
+   * - power on the workload
+     - 63.7 mW, signed off
+     - about 80 mW, estimated
+   * - layout
+     - functional ECO on release 1.0
+     - new layout from synthesis on the updated kit
+   * - scan chains
+     - lengths under Scan and test
+     - stitched anew, lengths traced in the grade's build
+   * - sign-off configuration
+     - ``hekla_erc-min-edges``
+     - ``hekla_erc-140``
+
+The neighbours on the pixel, map and result streams run on the same faster
+clock and keep their delays in ns, so the budgets stay and the block keeps
+1.553 ns less of the period inside. The top times the block against the same
+budgets, counted from the mean clock arrival at the block's registers as
+before. The grade's layout has its own clock insertion, so the top must take
+the insertion from the grade's models, not from the table under Clocks and
+resets.
+
+``make handoff`` writes the grade's views, its timing models among them,
+beside those of release 1.1. They are made in the same way, from the grade's
+layout and its constraints at 7.142 ns. Test patterns of release 1.1 do not
+fit the grade, because its chains have other lengths.
+
+This manual gives no measured figure of the grade. Its slack, power, SRAM
+lead, insertion delays and chain lengths come from its own build and
+sign-off.
 
 Known limitations
 -----------------

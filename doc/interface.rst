@@ -8,7 +8,8 @@ the core clock ``clk`` (115 MHz, 8.695 ns). Configuration, status and event
 counters are reached through an APB3 slave on ``pclk`` (50 MHz, 20 ns), which
 is asynchronous to ``clk``. Each clock has its own active-low reset. The
 function, the arithmetic and the internal formats are given in the
-specification.
+specification. Release 2.0, the faster grade of release 1.1, has the same
+interface with ``clk`` at 140 MHz (Release 2.0: 140 MHz speed grade, below).
 
 The parameter ``LANES`` (fitter lanes, default 3, legal 3 to 6) changes no
 port. It changes only how long ``pix_ready`` stays low after a beat with
@@ -807,3 +808,27 @@ Both clocks run at 25 MHz in the scan shift mode.
 gate, so gated flip-flops shift with the others. ``test_mode`` bypasses both
 reset synchronisers, so that ``rst_n`` and ``presetn`` reach the flip-flops
 directly. Both are held low in functional operation.
+
+Release 2.0: 140 MHz speed grade
+--------------------------------
+
+Release 2.0 is the faster grade of release 1.1. Its ports, their order and
+their sides, the register map with MIN_EDGES, and the behaviour of the
+streams and of the APB3 slave, cycle for cycle, are those of release 1.1.
+At the ports only the core clock differs. ``clk`` runs at 140 MHz
+(7.142 ns) in place of 115 MHz, ``pclk`` stays at 50 MHz, and both clocks
+run at 25 MHz in scan shift. At one pass per 1,024 cycles the block takes
+about 136,700 passes a second.
+
+The port budgets in ns are those under Port timing, because the neighbours
+on the pixel, map and result streams run on the same faster clock and keep
+their delays. Less of the shorter period is therefore left inside the block,
+and the grade's layout is built for that ("Hekla-ERC specification", section
+"Release 2.0: 140 MHz speed grade").
+
+No register tells the grade from release 1.1, and software written for
+release 1.1 runs unchanged. The scan chains are stitched anew in the grade,
+so their lengths differ from release 1.1's and its test patterns do not fit.
+The grade keeps release 1.1's outline and pin places. It draws about 80 mW,
+and ``make handoff`` writes its timing models beside release 1.1's
+("Hekla-ERC integration", section "Release 2.0: 140 MHz speed grade").

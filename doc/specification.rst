@@ -15,7 +15,8 @@ Ports and registers are specified in the interface manual, Hekla-ERC
 interface. This document gives the function, the formats, the pipeline and
 the physical plan of release 1.0, which is the frozen design and its ECO
 under Kit update. Release 1.1 adds a lower bound on the matched edges of a
-pass (Release 1.1: minimum matched edges).
+pass (Release 1.1: minimum matched edges). Release 2.0 runs the function of
+release 1.1 at 140 MHz in a new layout (Release 2.0: 140 MHz speed grade).
 
 Tiles and passes
 ----------------
@@ -2462,3 +2463,284 @@ as in the scan stitching, is not counted. The ECO's change report gives each
 class, their sum and its share, is read beside the figures of sign-off's
 frozen check, and shows that no bit of the launch register of release 1.0
 changes.
+
+Release 2.0: 140 MHz speed grade
+--------------------------------
+
+Release 2.0 is a faster grade of release 1.1. Its core clock runs at 140 MHz
+and is timed at 7.142 ns, the period of 140 MHz rounded down to the
+picosecond. The function is that of release 1.1, MIN_EDGES included, and
+every port behaves cycle for cycle as in release 1.1. At one pass per 1,024
+cycles the grade delivers 140,000,000 / 1,024 = 136,719 passes a second
+(7.314 us a pass, 68,359 tiles a second), against 112,305 passes a second
+(8.904 us a pass) at 115 MHz. The grade is specified by its clock, not by the
+rate of an image source. A source that delivers a pass in less than 1,024
+cycles of this clock outruns the block, and one that delivers a pass in
+exactly 1,024 cycles leaves no cycle for the stalls that the specification
+allows (Throughput envelope, Dense passes).
+
+The grade is a drop-in for release 1.1 in the chip. It keeps the outline,
+the six SRAM macros, and every signal pin at release 1.1's place and in its
+order. The macros may stand elsewhere within the legs of the L. All other
+targets are those given for release 1.0: ``pclk`` at 20 ns, shift at 40 ns,
+0.25 ns setup and 0.05 ns hold uncertainty, 5% derates, the port budgets in
+ns, signals on Metal1 to Metal5, 3% static drop a rail and hold buffers under
+8% of the cell area. The chip's neighbours run on the same faster clock and
+keep their delays in ns, so the port budgets stay as they are and less of
+the period is left inside the block.
+
+The grade is a new layout, synthesized from release 1.1's RTL on the updated
+kit (Kit update), so it holds no withdrawn cell and is timed with Metal1 to
+Metal5 at the raised capacitance. It is not an ECO. ``make grade`` builds it
+in ``build/grade140``, ``make grade_signoff`` signs it off, and ``make
+grade_checks`` runs the project checks on it. ``make signoff`` runs all
+three. The flow takes the grade's settings as values over its defaults,
+which are those of release 1.0. Releases 1.0 and 1.1 stay as they are and
+are rebuilt equal in DEF, which shows that the defaults hold. The testbench
+of release 1.1, with its patch and its cases, must pass unchanged on the
+grade, and the grade's netlist must be equal to its RTL, which is release
+1.1's unless the change below is taken.
+
+The sign-off configuration ``hekla_erc-140`` includes the locked limits file
+``hekla_erc-140.limits.toml``, which takes the locked limits of the block
+and adds a goal of at most 7.142 ns on the period of ``clk``.
+
+Constraints at 7.142 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional constraints take the period of ``clk`` from the environment
+variable ``CLK_PERIOD``, which is 8.695 ns by default and 7.142 ns for the
+grade. The bounds of one ``clk`` period follow it, on the crossings from
+``clk`` to ``pclk`` and back in both modes and on ``rst_n`` in func. No path
+inside ``clk`` is multicycle. The exceptions keep their reasons at the
+shorter period. A receiving register of a handshake still samples the held
+data at least one period of its own clock after they last changed, so one
+``clk`` period still bounds the skew between their bits. ``rst_n`` still
+reaches only its synchroniser in func.
+
+The minimum reset length of 40 ns holds at 140 MHz, where it spans 5.6
+``clk`` periods. The cases under Minimum reset length become shorter on the
+``clk`` side only. The ``clk`` side drops its acknowledge within three edges,
+at most 21.4 ns. A new capture after ``rst_n`` needs at least
+40 + 4 x 7.142 = 68.6 ns, more than the 60 ns that the ``pclk`` side needs
+to act on the last acknowledge, and the acknowledge stays low for those
+68.6 ns against the 40 ns that the ``pclk`` side needs to see it low.
+
+The times in ns under Configuration transfer and Counter snapshot were
+measured at 115 MHz. The ``clk`` side's share of them is counted in ``clk``
+cycles, so they come out somewhat shorter in the grade. Software that waits
+for CONFIG_BUSY and SNAPSHOT_BUSY is not affected.
+
+Budgets at 7.142 ns
+~~~~~~~~~~~~~~~~~~~
+
+The budgets hold at the slow corner with the updated kit. The setup of a scan
+flip-flop there is 0.34 ns at a sharp data slew and 0.55 to 0.64 ns at data
+slews of 1.0 to 1.4 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - path
+     - how the budget is formed
+     - budget
+   * - register to register
+     - 7.142 ns less 0.25 ns uncertainty and the setup of the capturing
+       scan flip-flop
+     - 6.55 ns at a sharp data slew, 6.25 to 6.34 ns at 1.0 to 1.4 ns,
+       for clock to output, logic and wire with derates
+   * - SRAM read
+     - 6.42 to 6.56 ns from the macro clock to ``A_DOUT``, 6.74 to 6.89 ns
+       with the 5% derate, plus 0.34 ns setup at the capture register,
+       0.25 ns uncertainty and wire, about 7.55 ns
+     - 0.41 ns over the period, so with about 0.1 ns of derate on the clock
+       paths that the macro and the capture register do not share, the SRAM
+       clock must lead the capture registers by at least 0.51 ns
+   * - SRAM inputs
+     - 7.142 ns less the lead, the pin's setup and 0.25 ns uncertainty
+     - about 4.9 ns from the input register at the macro at a lead of
+       1.0 ns, 4.7 ns at 1.2 ns
+
+``A_ADDR`` and ``A_DIN`` have negative setup, but ``A_MEN`` and ``A_WEN``
+reach 0.97 ns at a data slew of 0.6 ns, which sets the SRAM input row. The
+input paths therefore pay for the lead, and about 4.7 ns remains at the
+largest lead that the clock report accepts. A larger lead adds to the hold
+margin of the inputs at the fast corner.
+
+The port budgets count from the registers' mean clock arrival, as under Port
+budgets, and leave the following inside the block before derates. An
+input's figure runs from the pin to its register, less 0.34 ns of setup, and
+an output's from the clock at its register to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - ports
+     - outside
+     - inside at 8.695 ns
+     - inside at 7.142 ns
+   * - ``pix_*`` in
+     - 3.5 ns
+     - 4.6 ns
+     - 3.05 ns
+   * - ``pix_ready``
+     - 3.5 ns
+     - 4.95 ns
+     - 3.4 ns
+   * - ``map_*`` in
+     - 3.1 ns
+     - 5.0 ns
+     - 3.45 ns
+   * - ``map_ready``
+     - 3.1 ns
+     - 5.35 ns
+     - 3.8 ns
+   * - ``res_data``, ``res_valid``
+     - 4.8 ns
+     - 3.65 ns
+     - 2.1 ns
+   * - ``res_ready``
+     - 4.8 ns
+     - 3.3 ns
+     - 1.75 ns
+   * - ``scan_in[7:0]`` in func
+     - 4.0 ns
+     - 4.1 ns
+     - 2.55 ns
+   * - ``scan_out[7:0]`` in func
+     - 4.0 ns
+     - 4.45 ns
+     - 2.9 ns
+
+The result port sets the tightest of them. The 64 data registers and the
+valid register of the result queue must stand within about 300 um of the
+east pins. ``res_ready`` has 1.75 ns to reach the enables of its 66
+registers (``res_data``, ``res_valid`` and ``tail_valid``), through a buffer
+tree next to the pins. Every scan chain must end at a flip-flop next to its
+``scan_out`` pin. In the frozen layout chain 6 ends in the map store and
+takes 3.2 ns to its pin, which would fail at 7.142 ns.
+
+Release 1.1's worst register path on the updated kit runs in the matcher
+from the prefetch queue's read index ``fifo_read`` to the issue register's
+bank address ``head_addr_even``. It has a slack of +1.02 ns at 8.695 ns, and
+the period is 1.553 ns shorter, so it misses by about 0.53 ns at 7.142 ns.
+The path decodes the binary index in front of the 34-entry read multiplexer
+and adds the low bit of the word number to form the even bank's address.
+Three gates of drive strength 1 at data slews of 1.0 to 1.4 ns take 3.5 ns
+of it. Sizing them with a target on the data slew shortens the gates and
+brings the capture setup back toward 0.34 ns, which is expected to recover
+the 0.53 ns.
+
+If placed timing at the slow corner shows that sizing cannot close the path,
+the prefetch queue takes a registered one-hot read pointer in place of the
+decoded index. This RTL change is made only then, at placement and not after
+routing, as a further patch applied after release 1.1's. It changes no cycle
+at any port, keeps the 15-cycle bound of the fitter path and the
+accumulator's add of one edge a cycle, and leaves the testbench unchanged.
+The netlist is then proved equal to the RTL with both patches, and the
+grade's run record names the patch with the timing report that called for
+it. No other RTL change is made unless a placed timing report shows a path
+that the implementation cannot close.
+
+Clock tree and SRAM lead
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the plan of release 1.0 (Clock tree), and only the SRAM
+branch changes. The SRAM lead is the registers' mean insertion less that of
+the SRAM clock pins. In release 1.1 the registers' mean is 2.1 ns at the slow
+corner, and the SRAMs receive the clock at 1.34 to 1.45 ns through four
+sg13g2_buf_8 and about 2.4 mm of wire from the ``clk`` pin to the upper map
+pair. A shallower register tree would shorten the lead and break the read,
+while it saves only about 50 ps of derate for each 0.5 ns of insertion that
+two registers do not share. A tree 0.4 ns shallower, for example, leaves a
+lead of 0.25 to 0.36 ns, and all 384 ``A_DOUT`` captures fail by 0.15 to
+0.26 ns.
+
+The register tree therefore keeps about its depth, and the extra lead comes
+from the SRAM branch. The branch already leaves the tree at its root (Clock
+tree): a splitter in the map corridor and a relay at the edge-list channel
+feed one buffer for each macro pair, and buffers ahead of each pair's buffer
+set its lead. In release 1.1 three to five of them stood ahead of each pair
+to hold the lead near 0.7 ns. The tree step measures the branch with none of
+them, once the register tree is built and before any buffer is put ahead of
+a pair, and prints the lead that it gives. On the grade's placement that is
+1.05 ns for the map pairs and 1.27 ns for the edge-list pair, so the larger
+lead needs fewer buffers ahead of the pairs and no deeper register tree. The
+branch aims at 0.95 ns on the placement estimate, which comes out 0.8 to
+1.0 ns once extracted. Only if the branch alone could not reach the lead
+would the register tree be made deeper.
+
+The lead must be at least 0.6 ns at every macro at the slow corner on the
+built tree, and 0.8 to 1.0 ns is planned, which leaves 0.3 to 0.5 ns on the
+read. The clock report of the grade accepts a lead of 0.6 to 1.2 ns. The
+upper end keeps 4.7 ns for the SRAM input paths.
+
+Faster paths tighten hold at the fast corner. The delay cells are withdrawn,
+so hold is mended with buffers only, and the hold buffers stay within the
+bound of 8% of the cell area.
+
+Area, power and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Faster cells and more buffers raise the cell area by about 5 to 10%. In the
+fixed core of 3,010,237 um2 that moves the utilisation of the frozen
+floorplan (662,002 um2 of cells and 900,614 um2 of macros) from 51.9% to
+between 53.0% and 54.1%, outside the frozen design's band of 52 +/- 1%.
+The grade's utilisation check therefore has a band of its own, 52% to 56%.
+It measures as the frozen design's check does, the standard cells and the
+macros over the L-shaped core on the floorplan after scan replacement. The
+frozen design's check keeps its band.
+
+The power on the workload rises to about 80 mW, release 1.1's 63.7 mW at
+115 MHz scaled by 140 / 115 to 77.5 mW, plus the larger cells. Release
+1.1's static drop of 0.07% scaled alike is about 0.09% of each rail, far
+inside the 3%.
+
+The eight chains are stitched anew from the grade's placement, with the
+``clk`` flip-flops divided equally between chains 0 to 6, each chain ending
+beside its ``scan_out`` pin. The scan check traces their lengths.
+
+Every full detailed route of the block leaves the router's markers where
+the map pins meet the notch. They lie between the pins on the notch's edges
+and the notch itself, which the router takes as an obstruction, so they stay
+while the pins stay and no wire can remove them. They are counted and listed
+in the grade's run record, and sign-off's routing check judges the routing.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - core clock
+     - 7.142 ns in func, every locked limit met at every corner with the
+       updated kit (``hekla_erc-140``)
+   * - withdrawn cells
+     - none
+   * - outline, pins, pin order
+     - equal to release 1.1's
+   * - macros
+     - the six of release 1.1, in the legs of the L, not rotated
+   * - function
+     - release 1.1's testbench passes unchanged, and the netlist is equal to
+       the grade's RTL
+   * - throughput
+     - one pass per 1,024 cycles on the workload
+   * - SRAM clock lead
+     - at least 0.6 ns at every macro at the slow corner on the built tree,
+       0.8 to 1.0 ns planned, 0.6 to 1.2 ns in the clock report
+   * - hold buffers
+     - under 8% of the cell area, no delay cell
+   * - utilisation at the floorplan
+     - 52% to 56%
+   * - project checks (``make grade_checks``)
+     - scan shift through every chain, four-state reset, TopMetal2 spacing,
+       current density, utilisation against the grade's band, and the clock
+       report's hold-buffer share and SRAM lead
+
+The comparison of the flow's timing with sign-off's is kept in its own run
+record.

@@ -41,10 +41,20 @@ min_edges_sources() {
     [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
+# the 140 MHz grade's configuration on the same sources
+grade_sources() {
+    local out=$1
+    make kit_update min_edges_src || return 1
+    signoff run signoff/hekla_erc-140.toml -j "$threads" --out "$out" --only lock,design 2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
+}
+
 mkdir -p build
 step model python3 -m unittest tests/test_model.py
 step sources signoff_only build/ci_sources --only lock,design,bench,coverage,mutants
 step min_edges_sources min_edges_sources build/ci_min_edges
+step grade_sources grade_sources build/ci_grade
 step place make THREADS="$threads" place
 step checks make THREADS="$threads" checks
 step floorplan make THREADS="$threads" check_floorplan
