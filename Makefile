@@ -142,6 +142,11 @@ $(BUILD)/reports/final_clock.rpt: $(BUILD)/final/$(TOP).def
 	$(CLOCK_ENV) LAYOUT_DEF=$< $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
+# worst slack of a saved stage by class of path, with the register paths that the grade's budgets name
+$(BUILD)/reports/classes_%.txt: $(BUILD)/%.odb scripts/timing_classes.tcl
+	@mkdir -p $(BUILD)/reports
+	CLASS_STAGE=$* CLASS_OUT=$@ $(PNR_CMD) scripts/timing_classes.tcl > $(LOGS)/classes_$*.log
+
 floorplan: $(BUILD)/1_floorplan.odb
 scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -299,7 +304,10 @@ $(HANDOFF_WORK)/model_check_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_fun
 $(HANDOFF_WORK)/model_check_%_shift.rpt: $(HANDOFF)/$(TOP)_%_shift.lib $(HANDOFF)/$(TOP)_shift.sdc scripts/model_check.tcl
 	$(call timed,model_check_$*_shift,HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_CMD) scripts/model_check.tcl)
 
-handoff: $(HANDOFF_VIEWS) $(foreach corner,slow fast,$(HANDOFF_WORK)/model_check_$(corner).rpt $(HANDOFF_WORK)/model_check_$(corner)_shift.rpt)
+# release 1.1's views, and the grade's beside them
+.PHONY: handoff_views
+handoff: handoff_views grade_handoff
+handoff_views: $(HANDOFF_VIEWS) $(foreach corner,slow fast,$(HANDOFF_WORK)/model_check_$(corner).rpt $(HANDOFF_WORK)/model_check_$(corner)_shift.rpt)
 
 # checks on the placed design
 checks: $(BUILD)/4_place.odb
@@ -450,7 +458,7 @@ image_min_edges: $(MIN_EDGES)/eco/$(TOP).def
 
 # release 2.0: the 140 MHz grade, a new layout of release 1.1's RTL from synthesis on the updated kit,
 # built by the flow's own stages in a folder of its own
-.PHONY: grade grade_synth grade_place grade_cts grade_route grade_signoff grade_checks grade_equiv grade_handoff image_grade
+.PHONY: grade grade_synth grade_place grade_cts grade_route grade_signoff grade_checks grade_equiv grade_handoff grade_classes image_grade
 GRADE := $(BUILD)/grade140
 GRADE_PERIOD := 7.142
 GRADE_KIT := $(abspath $(KIT))
@@ -470,6 +478,9 @@ grade_route: grade_cts
 grade: grade_route
 	$(GRADE_MAKE) final
 
+grade_classes: grade_cts
+	$(GRADE_MAKE) $(GRADE)/reports/classes_4_place.txt $(GRADE)/reports/classes_5_cts.txt
+
 grade_signoff: grade
 	signoff run signoff/$(TOP)-140.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/grade_signoff.log
 	@grep -q '^SIGNOFF PASS' $(LOGS)/grade_signoff.log
@@ -487,7 +498,7 @@ grade_equiv: grade
 grade_handoff: grade
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(BUILD)/handoff_140 HANDOFF_WORK=$(BUILD)/handoff_work_140 \
 	    HANDOFF_SOURCE=$(GRADE)/final HANDOFF_PINS_FROM=$(MIN_EDGES)/eco/$(TOP).def HANDOFF_STAMP=handoff_140 \
-	    CLK_PERIOD=$(GRADE_PERIOD) handoff
+	    CLK_PERIOD=$(GRADE_PERIOD) handoff_views
 
 image_grade: grade
 	LAYOUT_DEF=$(GRADE)/final/$(TOP).def LAYOUT_IMAGE=$(BUILD)/grade140.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \

@@ -137,3 +137,31 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0 (main and extra rules)
      - unchanged
      - ``drc-extra.rst``
+   * - flow's timing against sign-off's on release 1.1's layout
+     - router's timer beside sign-off's slack table, slow and fast
+     - +1.025 flow, +1.026 sign-off (was +0.953 and +0.447 on
+       ``scan_out[6]``)
+     - 0
+     - +0.039 both
+     - not run
+     - unchanged
+     - 763,861
+     - ``timing-correlation.rst``
+   * - 140 MHz grade, placement
+     - placement at 7.142 ns, ideal clocks
+     - -0.313 (SRAM reads before the lead), -0.038 register
+     - not recorded
+     - -0.692 (SRAM inputs, ideal clocks)
+     - not run
+     - not run
+     - 700,006 with scan flip-flops at the floorplan
+     - ``grade-140.rst``
+   * - 140 MHz grade, first routed layout
+     - whole sign-off: every check but record (no row yet)
+     - 0 (+0.231)
+     - 0
+     - +0.036
+     - 15 tracks, as in every full route
+     - 0
+     - 761,491
+     - ``grade-140.rst``
