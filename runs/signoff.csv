@@ -15,6 +15,22 @@ hekla_erc,setup_slack_ns,1.05237
 hekla_erc,synth_cells,34131
 hekla_erc,timed_endpoints,28232
 hekla_erc,wire_length_um,2.245e+06
+hekla_erc-140,bench_dense_pass_cycles,1264
+hekla_erc-140,bench_matched_edges,1024
+hekla_erc-140,bench_pass_cycles,1024
+hekla_erc-140,cell_area_um2,761491
+hekla_erc-140,core_area_um2,4.04251e+06
+hekla_erc-140,die_area_um2,4.1291e+06
+hekla_erc-140,excepted_endpoints,2496
+hekla_erc-140,exceptions,20
+hekla_erc-140,hold_slack_ns,0.035922
+hekla_erc-140,max_delays_ns,67.142
+hekla_erc-140,period_ns,7.142
+hekla_erc-140,power_mw,77.5566
+hekla_erc-140,setup_slack_ns,0.230875
+hekla_erc-140,synth_cells,35399
+hekla_erc-140,timed_endpoints,29282
+hekla_erc-140,wire_length_um,2.33084e+06
 hekla_erc-eco,bench_dense_pass_cycles,1264
 hekla_erc-eco,bench_matched_edges,1024
 hekla_erc-eco,bench_pass_cycles,1024
