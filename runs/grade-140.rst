@@ -144,10 +144,19 @@ pin. ``res_ready`` to ``res_data[14]`` is the worst input path, at
 Sign-off
 --------
 
-``signoff run signoff/hekla_erc-140.toml`` passed every check but record,
-which had no row for the configuration yet (30 passed; rebuilt, levels and
-faults not applicable). The rows come from the clean ``make signoff
-SIGNOFF_FLAGS=--record`` (run record in the README).
+The first ``signoff run signoff/hekla_erc-140.toml`` passed every check but
+record, which had no row for the configuration yet (30 passed; rebuilt,
+levels and faults not applicable). One ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of c537ed7 then rebuilt all
+four layouts, the grade equal in DEF to this one, and ended in ``SIGNOFF
+PASS`` for ``hekla_erc-140`` (30 passed, the same figures) and the three
+others, with every project check passing, in 107 minutes. Its rows of
+``runs/signoff.csv`` were committed at cd59081. ``signoff run signoff/hekla_erc-140.toml
+--release`` on that layout at cd59081 passed with nothing open::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=77.557 period_ns=7.142 setup_slack_ns=0.23087 hold_slack_ns=0.035922 ...
+    SIGNOFF PASS hekla_erc-140: 31 passed; not applicable: rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -165,3 +165,21 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0
      - 761,491
      - ``grade-140.rst``
+   * - 140 MHz grade, clean ``make signoff`` of all four layouts
+     - whole sign-off --record, SIGNOFF PASS (30 checks)
+     - 0 (+0.231)
+     - 0
+     - +0.036
+     - 15 tracks
+     - 0
+     - 761,491
+     - ``grade-140.rst``
+   * - 140 MHz grade, release run
+     - whole sign-off --release, SIGNOFF PASS (31 checks)
+     - 0 (+0.231)
+     - 0
+     - +0.036
+     - 15 tracks
+     - 0
+     - 761,491
+     - ``grade-140.rst``
