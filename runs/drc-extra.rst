@@ -4,9 +4,10 @@ The kit's extra DRC rules
 Sign-off leaves the kit's extra DRC rules out at a release of a block over
 10,000 cells, and both layout configurations of release 1.0 say so
 (``[decks] extra_rules = false``). ``make drc_extra`` runs them once on the
-frozen and on the release 1.0 GDS: it copies each configuration into
-``build/drc_extra`` with only its name changed (``hekla_erc-extra``,
-``hekla_erc-eco-extra``) and the line that leaves the rules out removed, and
+frozen, the release 1.0 and the release 1.1 GDS: it copies each
+configuration into ``build/drc_extra`` with only its name changed
+(``hekla_erc-extra``, ``hekla_erc-eco-extra``, ``hekla_erc-min-edges-extra``)
+and the line that leaves the rules out removed, and
 runs ``signoff run ... --only drc`` with its own ``--out`` for each. The
 committed configurations stay as they are.
 
@@ -17,6 +18,14 @@ split into parts that each run on one core, and both runs passed::
     PASS  drc          3 of 3 items passed, 15331 s     (hekla_erc-extra)
     PASS  drc          3 of 3 items passed, 14911 s     (hekla_erc-eco-extra)
 
+Release 1.1's run (``make drc_extra_min_edges DRC_JOBS=4``) started at 15:20
+on its GDS of commit a355114, the layout that every later clean ``make
+signoff`` rebuilt equal in DEF, beside the 140 MHz grade's work, and
+passed::
+
+    PASS  drc          3 of 3 items passed, 12596 s     (hekla_erc-min-edges-extra)
+    drc with the extra rules: 12601 s
+
 .. list-table::
    :header-rows: 1
 
@@ -24,32 +33,36 @@ split into parts that each run on one core, and both runs passed::
      - rules
      - frozen
      - release 1.0
+     - release 1.1
    * - main rules (front end, back end, wells)
      - as in every sign-off
      - 0 markers, ended after 49 to 58 min
      - 0 markers, ended after 47 to 59 min
+     - 0 markers, ended after 39 to 48 min
    * - extra parts 1, 2, 3
      - latch-up LU.a, LU.d and LU.d1, one a part
      - 0 markers, 20 to 40 min
      - 0 markers, 21 to 41 min
+     - 0 markers, 16 to 34 min
    * - extra part 5
      - the metal and via rules of the extra set (M1.c to M5.d, V1.b1 to
        V4.c1) and the fill rules
      - 0 markers on 93 rules, 36 min
      - 0 markers on 93 rules, 34 min
+     - 0 markers, 28 min
    * - extra part 0
      - 181 rules of the well, implant and passivation sets (NW.a to LBE.f)
      - 0 markers, 2 h 13 min
      - 0 markers, 2 h 10 min
+     - 0 markers, 1 h 38 min
    * - extra part 4
      - latch-up LU.c and LU.c1
      - 0 markers, 4 h 8 min
      - 0 markers, 4 h 1 min
+     - 0 markers, 3 h 24 min
 
-No rule of the extra set found a marker on either layout, so there was
-nothing to list for release 1.0 or to mend in release 1.1's ECO. The two
-latch-up rules of part 4 set the run time: about 4 hours 15 minutes a
-layout. Release 1.1 had no extra-rule run of its own, because the run did
-not fit into the same session as its ECO; its ECO adds cells in the core
-rows and wires, where these parts found nothing on release 1.0, and the
-main rules pass on it in every sign-off.
+No rule of the extra set found a marker on any of the three layouts, so
+there is nothing to list for releases 1.0 and 1.1. The two latch-up rules of
+part 4 set the run time: 3.5 to 4.25 hours a layout. Release 1.1's times run
+from the start of the whole run, with four parts at a time. The 140 MHz
+grade had no extra-rule run; the main rules pass on it in every sign-off.

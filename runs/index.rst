@@ -183,3 +183,12 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0
      - 761,491
      - ``grade-140.rst``
+   * - kit's extra DRC rules on the release 1.1 GDS
+     - drc alone with the extra rules, PASS
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 (main and extra rules)
+     - unchanged
+     - ``drc-extra.rst``
