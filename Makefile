@@ -346,10 +346,10 @@ FORCE:
 
 # The kit's extra DRC rules, which both configurations leave out, once on each signed-off GDS. The
 # configuration is copied into the build with only its name changed and the extra rules turned on.
-.PHONY: drc_extra drc_extra_frozen drc_extra_eco drc_extra_min_edges
+.PHONY: drc_extra drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140
 DRC_EXTRA := $(BUILD)/drc_extra
 DRC_JOBS ?= 4
-drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges
+drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140
 
 drc_extra_frozen: CONFIG_NAME = $(TOP)
 drc_extra_frozen: final
@@ -357,7 +357,9 @@ drc_extra_eco: CONFIG_NAME = $(TOP)-eco
 drc_extra_eco: kit_eco
 drc_extra_min_edges: CONFIG_NAME = $(TOP)-min-edges
 drc_extra_min_edges: min_edges
-drc_extra_frozen drc_extra_eco drc_extra_min_edges:
+drc_extra_grade140: CONFIG_NAME = $(TOP)-140
+drc_extra_grade140: grade
+drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140:
 	@mkdir -p $(DRC_EXTRA)
 	sed -e '/^extra_rules *= *false/d' -e '/^name = "$(CONFIG_NAME)"$$/d' -e '/^include *=/a name = "$(CONFIG_NAME)-extra"' \
 	    signoff/$(CONFIG_NAME).toml > $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml
