@@ -367,3 +367,82 @@ pass-rate arithmetic, the power estimate with its drop and current-density
 margins, the pin counts, the fitter path against its 13-cycle bound at three
 lanes, the minimum reset length at 140 MHz, the clock-crossing bounds, or
 the locked limits' period taken as a longest period.
+
+Release 2.1: the map-store fix
+------------------------------
+
+The rows below concern release 2.1, the map-store fix and the spare cells
+on release 2.0's layout, with the run of release 2.1 that covers each. The
+fix and the ECO were worked through the design as built, the buffer states
+of the specification and release 2.0's layout. The runs are recorded in
+"Release 2.1: the map-store fix as a functional ECO".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - A testbench rule on every macro's enables was planned for the
+       surviving mutant (edge-list read enable held at 1). The testbench
+       may not reach inside the design, it also runs on flat netlists in
+       which the macro's hierarchical name does not exist, and mutants are
+       simulated without assertions. The rule would also fail on correct
+       RTL, because the matcher enables both map banks on every issue, and
+       the second word is never used for an edge at pixels 0 to 3 or in a
+       window that starts in a line's last word.
+     - serious
+     - No testbench check. The mutant changes only reads that no output
+       uses, and the survivor stays listed in ``signoff/pending`` with that
+       reason.
+     - sign-off's mutant check on ``hekla_erc-map-fix``, with the
+       survivor's row in ``signoff/pending``
+   * - E2
+     - Spare clusters kept out of the macro channels would leave a capture
+       register in map buffer 1's channel, at (100, 1778), 661 um from the
+       nearest cluster, every cell of buffer 0's channel at least 211 um
+       away, and the far end of the edge-list channel 674 um away, against
+       150 um.
+     - serious
+     - Clusters of their own inside each channel, about every 300 um. The
+       channel rows are 45 to 57% full.
+     - ``scripts/spare_spacing.py`` (``make check_spare_spacing``), and its
+       probe with one cluster removed (``make check_spare_spacing_probe``)
+   * - E3
+     - Spare scan flip-flops in no chain fail the project's scan-chain count
+       ("n of m scan flops are in no chain") and its floorplan check. A
+       spare flip-flop has no partner in the synthesized netlist, so the
+       project's equivalence proof with paired registers fails. Dropping
+       the spare flip-flops would leave no spare state for a later
+       metal-only fix, which this fix (two claim bits) would itself have
+       needed.
+     - serious
+     - The listed spare instances are an exception, with its reason, in
+       both checks and in the proof, and each is seen to fail with a spare
+       flip-flop left off the list. Sign-off's own proofs accept spares.
+     - ``make check_scan`` and the project's equivalence proof on release
+       2.1, and the probes ``check_scan_spare_probe``, ``check_floorplan_spare_probe``
+       and ``equiv_spare_probe``
+   * - E4
+     - Splicing both claim bits into the nearest chain would make it 914 or
+       915 long against 912 or 913, behind the registers that drive the
+       SRAM inputs, whose nets carry the grade's binding hold
+       (``u_map_store.din[100]`` to ``A_DIN[36]``, +0.036 ns at the fast
+       corner).
+     - minor
+     - One new flip-flop to a chain, into two chains of 912, and none
+       behind the 328 SRAM input registers.
+     - scan shift through every chain of release 2.1 (``make
+       check_scan``), the chain lengths in the run record, and sign-off's
+       hold at the fast corner on ``hekla_erc-map-fix``
+
+The review found no fault in the claim bits with one-word passes on
+consecutive cycles after a reset into both buffers, passes of two or more
+words, the early free while the matcher's last three reads remain, an
+unpaired drop, a core reset in mid-pass, the new logic's timing off the
+``map_valid`` input path, the bound of 0.5% on changed instances, or the
+frozen check's keep list with the old cone listed as an exception.

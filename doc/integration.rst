@@ -13,7 +13,9 @@ Its ECO moved no macro and no pin and left the outline as it was
 (``build/min_edges/eco/reports/changes.rpt``), and the hand-off's pin
 comparison against release 1.0 passed. Release 1.1 is the signed-off release.
 Release 2.0 is a faster grade of it for a core clock of 140 MHz, described
-under Release 2.0: 140 MHz speed grade.
+under Release 2.0: 140 MHz speed grade. Release 2.1 succeeds release 2.0 in
+the chip, with a fault of the map store fixed and spare cells placed
+(Release 2.1: the map-store fix).
 
 The function and the ports are described in "Hekla-ERC interface", the kit
 update in "Hekla-ERC specification", section "Kit update", and the new
@@ -796,6 +798,50 @@ The grade's own figures, from its sign-off at 7.142 ns:
    * - scan chains
      - chains 0 to 6 of 912 or 913 flip-flops, chain 7 of 233
 
+Release 2.1: the map-store fix
+------------------------------
+
+Release 2.1 is the successor of release 2.0 for the chip. It fixes the fault
+of the map store given under Known limitations, so the map port holds
+``map_ready`` low after two one-word passes until the buffer of the third is
+free ("Hekla-ERC interface", section "Release 2.1: the map-store fix"). Its
+function is otherwise release 2.0's, and the register map is unchanged, so
+software and the chip's wiring do not change. No register tells the two
+releases apart.
+
+Release 2.1 is a functional ECO on release 2.0's routed layout. The outline,
+the six macros, the supply grid, and every signal pin with its layer, shape
+and place are release 2.0's, so ``pin_order.csv`` serves both. The clocks,
+the port budgets and the constraints at the boundary are those of release
+2.0. The ECO adds clock leaves and routes the changed nets again, so the
+top must take release 2.1's own timing models and insertion.
+
+The hand-off writes release 2.1's views into ``build/handoff_map_fix``, the
+same set as for release 2.0 and made in the same way: GDS, abstract LEF,
+netlist, the functional and shift-mode SDC, and for each corner the SPEF and
+the functional and shift-mode timing models. The list of spare cells,
+``spares.csv``, stands beside them.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds clusters of spare cells for a later change in the metal
+layers alone ("Hekla-ERC specification", section "Release 2.1: the map-store
+fault fixed on the 140 MHz grade"). Their inputs are tied low through
+sg13g2_tielo cells, their outputs are left open, and they are marked
+``dont_touch``. The spare flip-flops are scan flip-flops in no chain, with
+their clock and reset tied low. ``spares.csv`` lists one spare or tie cell a
+line, with the columns ``cluster``, ``instance``, ``master``, ``x_um`` and
+``y_um``. The coordinates are those of the cell's lower left corner in the
+block's own frame, and the instance names equal those of the netlist and
+the DEF.
+
+The spare cells appear in the netlist and the GDS like any other cell. A
+chip-level check must accept their open outputs, and a chip-level
+equivalence proof must set the listed instances aside, as the block's own
+proof does. The ECO also adds one scan flip-flop to each of two chains, so
+the test patterns of release 2.0 do not fit release 2.1.
+
 Known limitations
 -----------------
 
@@ -830,10 +876,11 @@ Known limitations
 - The netlist has no supply connections.
 - The SRAM has no fast view at -40 C, so the fast models join the cells at
   -40 C with the SRAM at -55 C.
-- Both releases have a fault in the map store that no run plays. When
-  one-word map passes arrive on consecutive cycles while both map buffers
-  are free, as one-beat passes right after a core reset can, the third pass
-  is written into a buffer that still holds the first. Two map passes are
-  then dropped as unpaired, and no result is given where two are due. A map
-  source that sends only whole passes of 1,024 words never meets it
-  ("Hekla-ERC specification", section "Case min_edges").
+- Releases 1.0 to 2.0 have a fault in the map store. When one-word map
+  passes arrive on consecutive cycles while both map buffers are free, as
+  one-beat passes right after a core reset can, the third pass is written
+  into a buffer that still holds the first. Two map passes are then dropped
+  as unpaired, and no result is given where two are due. A map source that
+  sends only whole passes of 1,024 words never meets it. Release 2.1 fixes
+  it ("Hekla-ERC specification", section "Release 2.1: the map-store fault
+  fixed on the 140 MHz grade").

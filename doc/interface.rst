@@ -10,6 +10,8 @@ is asynchronous to ``clk``. Each clock has its own active-low reset. The
 function, the arithmetic and the internal formats are given in the
 specification. Release 2.0, the faster grade of release 1.1, has the same
 interface with ``clk`` at 140 MHz (Release 2.0: 140 MHz speed grade, below).
+Release 2.1 fixes the map port's ready signal after one-word passes
+(Release 2.1: the map-store fix, below).
 
 The parameter ``LANES`` (fitter lanes, default 3, legal 3 to 6) changes no
 port. It changes only how long ``pix_ready`` stays low after a beat with
@@ -832,3 +834,34 @@ so their lengths differ from release 1.1's and its test patterns do not fit.
 The grade keeps release 1.1's outline and pin places. It draws about 80 mW,
 and ``make handoff`` writes its timing models beside release 1.1's
 ("Hekla-ERC integration", section "Release 2.0: 140 MHz speed grade").
+
+Release 2.1: the map-store fix
+------------------------------
+
+Release 2.1 replaces release 2.0. Its ports, their order and their sides,
+the port budgets, the register map and the behaviour of the streams and of
+the APB3 slave are those of release 2.0, with one exception on the map
+port. No register tells release 2.1 from release 2.0, and software written
+for release 2.0 runs unchanged.
+
+The map buffers are filled in turn, one pass each. When a one-word map pass
+is accepted in cycle ``t`` and another in cycle ``t + 1``, the pass after
+them is due in the buffer that the first one holds. Release 2.1 keeps
+``map_ready`` low for that pass in cycles ``t + 2`` and ``t + 3`` and then
+until the matcher or the pairing has released the buffer. ``map_ready``
+rises in the cycle after the release, in cycle ``t + 4`` at the earliest.
+Release 2.0 raised ``map_ready`` in cycle ``t + 2`` and wrote the third pass
+into the occupied buffer, so two map passes were dropped as unpaired and the
+results of their tiles were lost.
+
+Only that cycle differs. The block counts a buffer as taken from the cycle
+after a pass opens in it, one cycle before its buffer state shows the pass.
+For passes of two words or more the buffer state already shows the pass
+when the next decision for that buffer is made, so ``map_ready`` follows
+release 2.0 cycle for cycle. A one-word pass is a framing error, so a map
+source that sends only whole passes of 1,024 words never meets the case.
+
+The ECO adds two scan flip-flops, one in each of two chains, so release
+2.0's test patterns do not fit release 2.1. The spare flip-flops that the
+ECO places are in no chain ("Hekla-ERC specification", section "Release 2.1:
+the map-store fault fixed on the 140 MHz grade").

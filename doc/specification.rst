@@ -17,6 +17,9 @@ the physical plan of release 1.0, which is the frozen design and its ECO
 under Kit update. Release 1.1 adds a lower bound on the matched edges of a
 pass (Release 1.1: minimum matched edges). Release 2.0 runs the function of
 release 1.1 at 140 MHz in a new layout (Release 2.0: 140 MHz speed grade).
+Release 2.1 fixes a fault of the map store in release 2.0 and places spare
+cells for later changes (Release 2.1: the map-store fault fixed on the
+140 MHz grade).
 
 Tiles and passes
 ----------------
@@ -2082,17 +2085,9 @@ before or after it.
 The case file ``min.hex`` holds one line a pixel pass, three hex digits of
 MIN_EDGES. A case without it runs every pass at 1.
 
-One fault of release 1.0 was found while the cases of release 1.1 were
-written, and no run plays it. When one-word map passes arrive on
-consecutive cycles while both map buffers are free, as one-beat passes
-right after a core reset can, ``map_ready`` for the third pass is decided
-from the buffer states of the cycle before (Map store and hand-over). The
-third pass is then written into map buffer 0 while it still holds the first,
-the sequencer's assertion on writes into a free buffer fires, two map passes
-are dropped as unpaired and no result is given where the model gives two.
-Release 1.1 keeps the fault, because the change leaves the map store as it
-is. The release 1.1 case therefore plays its two one-beat empty passes
-behind a whole tile, where the buffers are not both free.
+The one-beat empty passes of min_edges follow a whole tile, clear of the
+map-store fault of releases 1.0 to 2.0 (Release 2.1: the map-store fault
+fixed on the 140 MHz grade).
 
 Stall rule
 ~~~~~~~~~~
@@ -2744,3 +2739,333 @@ Targets of the grade
 
 The comparison of the flow's timing with sign-off's is kept in its own run
 record.
+
+Release 2.1: the map-store fault fixed on the 140 MHz grade
+-----------------------------------------------------------
+
+Release 2.1 is release 2.0 with a fault in the ready decision of the map
+input fixed, and with spare cells placed so that a later fix of the same
+size can be made in the metal layers alone. The fault has been present since
+release 1.0. Both changes are made by one functional ECO on release 2.0's
+routed database. Everything not stated here is as in release 2.0: the clock
+of 7.142 ns, the locked limits, the outline, the macros, the pins and their
+order, and the register map. No register tells release 2.1 from release
+2.0. The reference model does not change, because it has no notion of cycles
+and already gives the results that this specification requires. The RTL
+change is a patch applied after release 1.1's, and releases 1.0, 1.1 and 2.0
+are still built as before.
+
+The fault
+~~~~~~~~~
+
+``map_ready`` is a register (Map store and hand-over). For the first word of
+a pass it is decided from ``map_free``, which the sequencer drives from its
+map buffer states (Buffer states). A pass opened at the port in cycle ``t``
+reaches the sequencer as ``map_begin`` in cycle ``t + 1``, after the port
+register, and its buffer leaves FREE at the end of that cycle. ``map_free``
+therefore shows the buffer taken only from cycle ``t + 2``, and a decision
+made in cycle ``t + 1`` reads a state that is two cycles old.
+
+The buffers are filled in turn, so the next pass into the same buffer is the
+pass after next. Its decision falls in cycle ``t + 1`` only when the pass
+opened in cycle ``t`` ends in that cycle and the next pass opens and ends in
+cycle ``t + 1``. Only one-word passes on consecutive cycles, with both
+buffers free, do that. With two words or more the buffer has left FREE
+before the decision. A one-word pass always carries a framing error, so the
+fault lies in the recovery from a faulty map stream, for example right after
+a core reset.
+
+The table follows three map passes A, B and C, offered back to back from
+cycle 0 with both buffers free and ``map_ready`` high in cycle 0. A and B
+are one word long. A word is accepted at the clock edge that ends its cycle,
+and the state named for the sequencer is the one it holds during the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 31 31
+
+   * - cycle
+     - both releases
+     - release 2.0
+     - release 2.1
+   * - 0
+     - A (tag 0) is accepted and opens and ends in buffer 0. Both buffers
+       are FREE.
+     - The next pass opens in buffer 1, and ``map_free[1]`` is 1, so
+       ``map_ready`` is high in cycle 1.
+     - The same decision. ``claimed[0]`` is set at the end of the cycle.
+   * - 1
+     - B (tag 1) is accepted into buffer 1. ``map_begin`` of A reaches the
+       sequencer. Buffer 0 is still FREE and becomes FULL at the end of the
+       cycle.
+     - The next pass opens in buffer 0, and ``map_free[0]`` is still 1, so
+       ``map_ready`` is high in cycle 2. This is the fault.
+     - ``claimed[0]`` is 1, so ``map_ready`` is low in cycle 2.
+       ``claimed[1]`` is set at the end of the cycle.
+   * - 2
+     - ``map_begin`` of B. Buffer 0 is FULL (``map_free[0]`` is 0), and
+       buffer 1 becomes FULL at the end of the cycle.
+     - C (tag 2) is accepted into buffer 0, which still holds A.
+     - C waits. Both claim bits are 1 and ``map_free[0]`` is 0, so
+       ``map_ready`` stays low. ``claimed[0]`` clears at the end of the
+       cycle.
+   * - 3
+     - Both buffers are FULL.
+     - ``map_begin`` of C into buffer 0, which is FULL. The sequencer's
+       assertion that a map pass begins only in a free buffer
+       (``map_into_free_buffer``) fires. C's tag replaces A's, and C's
+       first word is written over A's only word.
+     - ``map_ready`` stays low. ``claimed[1]`` clears at the end of the
+       cycle.
+   * - 4 on
+     - The pairing compares the tag of the head buffer with that of the
+       oldest edge-list pass (tag 0).
+     - Buffer 0 (tag 2) and buffer 1 (tag 1) are both dropped as unpaired,
+       and no result is given where this specification gives two invalid
+       ones (one a tile).
+     - A and B pair as usual. ``map_ready`` stays low until the sequencer
+       shows buffer 0 FREE, after A is matched or dropped, and is high in
+       the cycle after, cycle 4 at the earliest. C then opens in buffer 0.
+
+If C is itself one word long, the decision that release 2.0 makes in cycle 2
+reads the state of buffer 1 in the same way, and the pass after C can be
+written over B.
+
+Claim bits
+~~~~~~~~~~
+
+The map input holds a claim bit for each buffer. The bit is set when the
+first word of a pass is accepted into its buffer and cleared once the
+sequencer shows that buffer as not free. The ready decision takes a claimed
+buffer as not free::
+
+   claimed[b] <= (accept & opening & (buffer == b)) | (claimed[b] & map_free[b])
+   map_ready  <= cfg_valid & (~opening_next | (cfg_enable & map_free[buffer_next] & ~claimed[buffer_next]))
+
+``opening_next`` is set when the next word opens a pass, and
+``buffer_next`` is the buffer that it opens. A core reset clears both claim
+bits. The state of a buffer always leaves FREE at the end of the cycle after
+its opening word, so a claim bit is 1 in exactly two cycles, ``t + 1`` and
+``t + 2``, which are the cycles in which ``map_free`` can still show the
+buffer free.
+
+The fix therefore changes only a decision made in cycle ``t + 1`` for the
+buffer opened in cycle ``t``, which arises only after one-word passes in
+cycles ``t`` and ``t + 1``. From cycle ``t + 2`` on, ``map_free`` already
+shows the buffer taken. No cycle at any port changes for passes of two words
+or more. After one-word passes on consecutive cycles, the third pass is held
+until the buffer states show its buffer free, as Map store and hand-over
+requires. The matcher's early free while its last three reads remain, the
+unpaired drop and the release at the start of a short pass all act on a
+buffer whose claim has cleared, and they are unchanged.
+
+The claim bits take ``map_valid`` through the accept term, as ``map_ready``
+does already, so their inputs lie on the map port's input paths, which have
+3.45 ns inside the block (Budgets at 7.142 ns).
+
+Testbench of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench and release 1.1's patch stay as they are, so releases
+1.1 and 2.0 still run their own bench. Release 2.1's bench is a further
+patch, applied after release 1.1's, which adds one case to an existing run.
+Release 1.1's runs and cases must pass unchanged on release 2.1's RTL and
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 70
+
+   * - run
+     - case
+     - what it checks
+   * - ``one_beat``
+     - one_beat, map_one_word
+     - The run of release 1.0, then a core reset (``rst_n`` alone) with
+       both map buffers free, after which one-beat pixel passes and
+       one-word map passes are played with the map source never idle, so
+       that the map words are accepted on consecutive cycles. Whole tiles
+       follow. The number of results, their values and invalid bits, and
+       the counters must equal the model's.
+
+On release 2.0's RTL the case fails with the sequencer's assertion
+``map_into_free_buffer`` and with missing results. ``make
+map_fix_case_on_2_0`` runs release 2.1's bench on release 2.0's RTL and
+passes only when the run fails in that way, and ``make map_fix_case`` runs
+it on release 2.1's RTL.
+
+A unit testbench of the map input alone (``tests/unit/hekla_map_input_tb.sv``)
+drives ``map_free`` as the sequencer does, with a buffer leaving FREE two
+cycles after its opening word is accepted. It checks that ``map_ready`` is
+never high for an opening word into a buffer that still holds a pass, and
+that for passes of two words or more ``map_ready`` equals release 2.0's
+decision. ``make map_fix_unit`` runs it on release 2.1's map input, and
+``make map_fix_unit_on_2_0`` passes only when it fails on release 2.0's.
+
+The ECO
+~~~~~~~
+
+The patched RTL is synthesized at 7.142 ns on the updated kit. Three
+registers change: the new claim bits ``u_map_input.claimed[0]`` and
+``claimed[1]``, and ``u_map_input.map_ready``, whose next-state logic
+changes. Their fan-in cones are copied from that synthesis into release
+2.0's routed database, and the gates of the old cone that drive nothing any
+more are removed. The new cells are placed in free sites beside their cones
+with every release 2.0 cell locked.
+
+Both new flip-flops are scan flip-flops, and each is spliced into a
+different chain. The two chains hold 912 flip-flops and pass near the new
+ones, so chains 0 to 6 stay at 912 or 913 flip-flops and a full shift at 913
+cycles. No new flip-flop is spliced behind one of the 328 registers that
+drive the SRAM inputs, because that would reroute nets that carry the
+grade's binding hold (``u_map_store.din[100]`` to ``A_DIN[36]``, +0.036 ns
+at the fast corner). The new flip-flops hang on a new clock leaf buffer, and
+the tree is otherwise kept.
+
+The changed nets are routed incrementally, and repair works at sign-off's
+corner RC, with the flow's timing that agrees with sign-off's (the run
+record "The flow's timing against sign-off's"). Hold is mended with buffers,
+since the updated kit has no delay cells.
+
+Changed instances are counted by class as under Release 1.1, against
+release 2.0's 42,035 instances without fill. The fix and its repair must
+stay under 0.5% of them (at most 210), and no other release 2.0 cell may be
+moved or resized. The spare cells are counted apart.
+
+The sign-off configuration ``hekla_erc-map-fix`` includes
+``hekla_erc-map-fix.limits.toml``, which takes the grade's locked limits
+unchanged. Its frozen check starts from release 2.0's routed DEF and keeps
+the pins, the pin order, the outline and the placement. The removed cells of
+the old cone and the new cells are listed as exceptions, each with its
+reason.
+
+Spare cells
+~~~~~~~~~~~
+
+The same ECO places spare cells after the fix, in sites freed by removing
+the fill. Each cluster holds one cell of each kind below, seven in all,
+with the buffer's drive alternating from one cluster to the next, and three
+tie cells for their 17 inputs. The clusters are placed by
+``eco/map_fix/plan_spares.py`` from release 2.0's layout: the macro
+channels get theirs first, and the rest follow a triangular lattice whose
+nodes lie at most 140 um from every standard cell, each moved to the nearest
+place whose rows are at most 70% full. A lattice node that no cell needs is
+dropped, and one that another covers entirely is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - inputs tied low
+   * - sg13g2_inv_2
+     - 1
+     - 1
+   * - sg13g2_nand2_1
+     - 1
+     - 2
+   * - sg13g2_nor2_1
+     - 1
+     - 2
+   * - sg13g2_a21oi_1
+     - 1
+     - 3
+   * - sg13g2_mux2_1
+     - 1
+     - 3
+   * - sg13g2_buf_2 (even clusters) or sg13g2_buf_4 (odd clusters)
+     - 1
+     - 1
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - 5 (``D``, ``SCD``, ``SCE``, ``CLK``, ``RESET_B``)
+   * - sg13g2_tielo
+     - 3
+     - none, each drives at most six of the 17 inputs
+
+The outputs are left open, and every spare cell and tie cell is kept from
+repair (``dont_touch``). A spare flip-flop is a scan flip-flop outside every
+chain. Its clock is tied low, so the clock tree does not change, and its
+reset is tied low, so ``Q`` stays 0. A later metal-only change that uses a
+spare flip-flop joins its clock pin to a clock leaf, its scan pins to a
+chain and its reset to the core reset, all in metal.
+
+Every standard cell must lie within 150 um of a cluster, measured from the
+cell's centre to the bounding box of the cluster's placed cells. The macro
+channels are included. Their rows are only 45 to 57% full and their
+registers are those that a later map-store or edge-list fix would touch, so
+each channel gets clusters of its own about every 300 um along it. No
+cluster is placed in the rows next to the pins. ``scripts/spare_spacing.py``
+measures the distance of every standard cell to the nearest cluster (``make
+check_spare_spacing``), and is seen to fail with one cluster removed from
+its list (``make check_spare_spacing_probe``).
+
+The ECO writes the list of spare instances with each cluster's cells and
+their places, and the hand-off delivers it beside the views. Spares are
+accepted by sign-off's own proofs. Three checks of the project would refuse
+them, and each takes the listed spare instances as an exception with its
+reason. Each is seen to fail with a spare flip-flop left off the list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - check
+     - what a spare flip-flop does to it
+     - exception, and its probe
+   * - scan-chain count (``scripts/scan_chains.py``)
+     - a scan flip-flop in no chain is a fault ("n of m scan flops are in
+       no chain")
+     - a listed spare in no chain is accepted and counted apart, and a
+       listed flip-flop in a chain is a fault (``check_scan_spare_probe``)
+   * - chain section of the floorplan check
+       (``scripts/check_floorplan.tcl``)
+     - the same count
+     - the same list (``check_floorplan_spare_probe``)
+   * - the project's equivalence proof
+     - a spare flip-flop has no partner in the synthesized netlist, so the
+       proof with paired registers fails
+     - the listed spares are taken out of the layout netlist before the
+       proof (``equiv_spare_probe``)
+
+Targets of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - core clock
+     - 7.142 ns in func, every locked limit met at every corner with the
+       updated kit (``hekla_erc-map-fix``)
+   * - withdrawn cells
+     - none
+   * - outline, macros, pins, pin order
+     - equal to release 2.0's
+   * - fault
+     - the map_one_word case fails on release 2.0's RTL and passes on
+       release 2.1's RTL and netlist
+   * - function otherwise
+     - release 1.1's runs and cases pass unchanged on release 2.1's RTL and
+       netlist, and the netlist is equal to the patched RTL
+   * - instances changed against release 2.0
+     - under 0.5% of its 42,035 (at most 210) for the fix and its repair,
+       no other cell moved or resized, spares counted apart
+   * - spare cells
+     - about 1% of the logic cells, every standard cell within 150 um of a
+       cluster, inputs tied low, outside every chain and the clock tree
+   * - scan chains
+     - new flip-flops one to a chain, none behind the SRAM input
+       registers, chains 0 to 6 within two flip-flops of each other
+   * - SRAM clock lead
+     - at least 0.6 ns at every macro at the slow corner, 0.6 to 1.2 ns in
+       the clock report
+   * - hold buffers
+     - under 8% of the cell area, no delay cell
+   * - utilisation
+     - in the grade's band of 52% to 56%
+   * - project checks
+     - scan shift through every chain, four-state reset, TopMetal2
+       spacing, current density, utilisation, the clock report, spare
+       spacing, and the spare exceptions with their probes

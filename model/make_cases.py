@@ -521,6 +521,45 @@ def one_beat(rng):
     return [segment], ["pixel passes 1, 2, 3, 6 and 9 and map passes 2, 3, 6, 9 and 10 are one beat long"]
 
 
+# one-beat tiles with two records a pass, each within word 0 of its map pass, and the residuals of their edges
+ONE_WORD_TILES = (
+    (([220, 30, 30, 220, 220, 30, 30, 30], (3, -5)), ([220, 30, 220, 30, 30, 220, 220, 220], (-2, 4))),
+    (([30, 220, 30, 220, 30, 220, 30, 30], (3, -5)), ([220, 30, 220, 30, 30, 220, 220, 220], (-2, 4))),
+)
+
+
+def one_word(pixels, tag, residuals, threshold):
+    data = sum(value << (8 * k) for k, value in enumerate(pixels))
+    word = 0
+    records = [c for c in model.detect_pass([data], tag, threshold) if not c.dropped_at_line_end and c.fit.kept]
+    for crossing, residual in zip(records, residuals):
+        position = 64 * (crossing.pair - 2) + crossing.fit.offset + residual
+        word |= (0x80 | (crossing.polarity << 6) | (position & 63)) << (8 * (position >> 6))
+    return data, word
+
+
+def map_one_word(rng):
+    config = (128, DEFAULT_GATE)
+    segment = Segment()
+
+    # one-word map passes back to back from a core reset, with one-beat pixel passes
+    for number, tile in enumerate(ONE_WORD_TILES):
+        for column, (pixels, residuals) in enumerate(tile):
+            tag = 2 * number + column
+            data, word = one_word(pixels, tag, residuals, config[0])
+            segment.pixel.append((tag, 1, data))
+            segment.maps.append((tag, 1, word))
+            segment.configs.append(config)
+
+    region = (10, 118, 10, 54)
+    for number in range(2):
+        tile = directed_tile(rng, Transform(0.06 * number - 0.1, 0.12 - 0.1 * number, 0.0005 - 0.0009 * number),
+                             27 + 3 * number, region)
+        segment.add_tile(tile, tag=2 * number, configs=[config] * 2)
+    return [segment], ["pixel passes 0 to 3 are one beat and map passes 0 to 3 one word long, sent from a core reset "
+                       "with the map source never idle"]
+
+
 def retag(beats, first, tag):
     return beats[:first] + [(tag, last, data) for _, last, data in beats[first:]]
 
@@ -656,6 +695,7 @@ CASE_BUILDERS = {
     "one_beat": (one_beat, 8),
     "late_tag": (late_tag, 9),
     "min_edges": (min_edges, 10),
+    "map_one_word": (map_one_word, 11),
 }
 
 
@@ -730,6 +770,19 @@ def check_one_beat(segment):
                          f"matched {[r.matched for r in short]}")
     if all(model.unpack_result(word)["degenerate"] for word in segment.outcome.results):
         raise ValueError("one_beat: every result is degenerate")
+
+
+def check_map_one_word(segment):
+    outcome = segment.outcome
+    pixel_passes = model.split_passes(segment.pixel)[0]
+    map_passes = model.split_passes(segment.maps)[0]
+    short = [len(p.beats) for p in pixel_passes[:4]] + [len(p.beats) for p in map_passes[:4]]
+    words = [model.unpack_result(word) for word in outcome.results]
+    if (short != [1] * 8 or len(words) != 4 or not all(w["invalid"] for w in words)
+            or any(w["degenerate"] for w in words[:2]) or outcome.counters[model.UNPAIRED]
+            or any(r.records != 2 or r.matched != 2 for r in outcome.passes[:4])):
+        raise ValueError(f"map_one_word: short passes {short}, results {words}, "
+                         f"records {[r.records for r in outcome.passes]}, matched {[r.matched for r in outcome.passes]}")
 
 
 def check_late_tag(segment):
@@ -846,6 +899,7 @@ CHECKS = {
     "sparse_stall": check_sparse_stall,
     "one_beat": check_one_beat,
     "late_tag": check_late_tag,
+    "map_one_word": check_map_one_word,
 }
 
 

@@ -300,10 +300,33 @@ def read_info(path):
     return [tuple(line.split(" ", 1)) for line in path.read_text().splitlines()]
 
 
+class OneWordMapTest(unittest.TestCase):
+    def test_back_to_back_passes_pair_in_order(self):
+        # four one-beat passes on each stream make two tiles, both invalid for their framing errors
+        beats = [(tag, 1, 0) for tag in range(4)]
+        outcome = model.run_segment(beats, beats, [(128, 128)] * 4)
+        self.assertEqual([model.unpack_result(word)["invalid"] for word in outcome.results], [1, 1])
+        self.assertEqual(outcome.unpaired_map_passes, [])
+        self.assertEqual(outcome.counters[model.FRAMING_ERRORS], 8)
+        self.assertEqual(outcome.counters[model.UNPAIRED], 0)
+
+    def test_case_starts_with_one_word_passes(self):
+        folder = CASES / "map_one_word"
+        maps = read_beats(folder / "map.hex")
+        self.assertEqual([last for _, last, _ in maps[:4]], [1, 1, 1, 1])
+        self.assertEqual([tag for tag, _, _ in maps[:4]], [0, 1, 2, 3])
+        results = [model.unpack_result(int(line, 16)) for line in (folder / "res.hex").read_text().split()]
+        self.assertEqual(len(results), 4)
+        self.assertTrue(all(r["invalid"] for r in results))
+        self.assertFalse(any(r["degenerate"] for r in results[:2]))
+        counters = [int(line, 16) for line in (folder / "cnt.hex").read_text().split()]
+        self.assertEqual(counters[model.UNPAIRED], 0)
+
+
 class CaseFilesTest(unittest.TestCase):
     def test_cases_reproduce(self):
         folders = sorted(p for p in CASES.iterdir() if p.is_dir())
-        self.assertEqual(len(folders), 10)
+        self.assertEqual(len(folders), 11)
         for folder in folders:
             with self.subTest(case=folder.name):
                 pixel = read_beats(folder / "pix.hex")
