@@ -9,6 +9,11 @@ synthesized=$(realpath "$2")
 filelist=$(realpath "$3")
 stages=$(realpath "$4")
 work=$(realpath -m "$5")
+spare_list=""
+if [[ -n ${SPARE_LIST:-} ]]; then
+    [[ -r $SPARE_LIST ]] || { echo "equiv: cannot read the spare list $SPARE_LIST"; exit 1; }
+    spare_list=$(realpath "$SPARE_LIST")
+fi
 top=${EQUIV_TOP:-hekla_erc}
 kit=$FLOW_HOME/platforms/ihp-sg13g2
 cells=$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -53,6 +58,39 @@ PY
 }
 without_scan_out "$synthesized" in/synth.v
 without_scan_out "$netlist" in/net.v
+
+# Spare cells have no partner in the synthesized netlist, so the listed ones leave the layout's copy.
+# A listed tie cell stays while a cell that is not listed still takes its net.
+if [[ -n $spare_list ]]; then
+python3 - "$spare_list" in/net.v <<'PY'
+import csv, re, sys
+with open(sys.argv[1], newline="") as stream:
+    listed = {row["instance"] for row in csv.DictReader(stream)}
+statements = open(sys.argv[2]).read().split(";")
+instance = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\.")
+connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+cells = {}
+for index, statement in enumerate(statements):
+    match = instance.match(statement)
+    if match:
+        pins = {pin: net.strip() for pin, net in connection.findall(statement)}
+        cells[match.group(2).lstrip("\\")] = (index, match.group(1), pins)
+missing = sorted(listed - set(cells))
+if missing:
+    sys.exit(f"equiv: {len(missing)} listed spares are not in the layout netlist, first {', '.join(missing[:5])}")
+kept_nets = {net for name, (_, _, pins) in cells.items() if name not in listed for net in pins.values()}
+kept = {name for name in listed if re.match(r"sg13g2_tie(lo|hi)$", cells[name][1])
+        and any(net in kept_nets for net in cells[name][2].values())}
+removed = listed - kept
+for name in removed:
+    statements[cells[name][0]] = None
+text = ";".join(statement for statement in statements if statement is not None)
+open(sys.argv[2], "w").write(text)
+flops = sum(1 for name in removed if "SCD" in cells[name][2])
+print(f"equiv: {len(removed)} listed spare cells ({flops} flip-flops) taken out of the layout netlist, since they "
+      f"have no partner in the synthesized netlist; {len(kept)} listed tie cells kept for cells that are not listed")
+PY
+fi
 
 cp -r "$stages" in/stages
 
@@ -105,6 +143,28 @@ log_file: 'layout.log'
 YAML
 layout_status=0
 eqcheck --config layout.yaml || layout_status=$?
+
+# eqcheck passes a register that has no partner when nothing reads it, as with a spare flip-flop, so
+# the report's count of unpaired registers must be nought as well.
+python3 - layout.json in/synth.v in/net.v <<'PY' || { (( layout_status )) || layout_status=1; }
+import json, re, sys
+golden, candidate = json.load(open(sys.argv[1]))["registers"]["unpaired"]
+if golden or candidate:
+    def registers(path):
+        names = set()
+        for statement in open(path).read().split(";"):
+            match = re.match(r"\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\.", statement)
+            if match and re.search(r"\.CLK\s*\(", statement):
+                names.add(match.group(1).lstrip("\\"))
+        return names
+    synthesized, layout = registers(sys.argv[2]), registers(sys.argv[3])
+    print(f"equiv: {golden} registers of the synthesized netlist and {candidate} of the layout's have no partner")
+    for name in sorted(layout - synthesized)[:10]:
+        print(f"equiv: layout register {name} has no partner")
+    for name in sorted(synthesized - layout)[:10]:
+        print(f"equiv: synthesized register {name} has no partner")
+    sys.exit(1)
+PY
 
 echo "equiv: RTL to synthesis exit $rtl_status, synthesis to layout exit $layout_status"
 [[ $rtl_status -eq 0 && $layout_status -eq 0 ]]
