@@ -157,7 +157,7 @@ eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
 
 # sign-off, then the project's own checks, which read its power analysis, then the kit update ECO (release 1.0),
-# release 1.1 and the 140 MHz grade (release 2.0), each with its sign-off and checks
+# release 1.1, the 140 MHz grade (release 2.0) and its map-store fix (release 2.1), each with its sign-off and checks
 -include scripts/checks.mk
 
 # SIGNOFF OPEN also ends with status 0, so only the verdict line SIGNOFF PASS counts. Each step runs
@@ -173,6 +173,8 @@ signoff: final
 	    $(MAKE) --no-print-directory min_edges_checks || status=1; \
 	    $(MAKE) --no-print-directory grade_signoff || status=1; \
 	    $(MAKE) --no-print-directory grade_checks || status=1; \
+	    $(MAKE) --no-print-directory map_fix_signoff || status=1; \
+	    $(MAKE) --no-print-directory map_fix_checks || status=1; \
 	    echo "signoff: $$( ((status)) && echo FAILED || echo every step passed)"; exit $$status
 
 ifneq ($(wildcard scripts/checks.mk),)
@@ -306,7 +308,7 @@ $(HANDOFF_WORK)/model_check_%_shift.rpt: $(HANDOFF)/$(TOP)_%_shift.lib $(HANDOFF
 
 # release 1.1's views, and the grade's beside them
 .PHONY: handoff_views
-handoff: handoff_views grade_handoff
+handoff: handoff_views grade_handoff map_fix_handoff
 handoff_views: $(HANDOFF_VIEWS) $(foreach corner,slow fast,$(HANDOFF_WORK)/model_check_$(corner).rpt $(HANDOFF_WORK)/model_check_$(corner)_shift.rpt)
 
 # checks on the placed design
@@ -346,10 +348,10 @@ FORCE:
 
 # The kit's extra DRC rules, which both configurations leave out, once on each signed-off GDS. The
 # configuration is copied into the build with only its name changed and the extra rules turned on.
-.PHONY: drc_extra drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140
+.PHONY: drc_extra drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix
 DRC_EXTRA := $(BUILD)/drc_extra
 DRC_JOBS ?= 4
-drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140
+drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix
 
 drc_extra_frozen: CONFIG_NAME = $(TOP)
 drc_extra_frozen: final
@@ -539,3 +541,127 @@ timing_compare: kit_update
 	    $(call COMPARE_ENV,$(corner)) COMPARE_SPEF=$(COMPARE_DIR)/$(corner)_router.spef COMPARE_EXTRACTION=router COMPARE_PORTS=flow \
 	    COMPARE_OUT=$(COMPARE_DIR)/$(corner)_before.txt $(PNR_CMD) scripts/timing_compare.tcl > $(COMPARE_DIR)/$(corner)_before.log && ) true
 	@cat $(COMPARE_DIR)/*_mended.txt $(COMPARE_DIR)/*_before.txt | grep -v '^differs'
+
+# release 2.1: the map-store fix, as patches applied after release 1.1's, and a functional ECO on the
+# grade's routed layout
+.PHONY: map_fix_src map_fix_synth
+MAP_FIX := $(BUILD)/map_fix
+MAP_FIX_SRC := $(MAP_FIX)/src
+MAP_FIX_PATCHES := $(MIN_EDGES_PATCHES) eco/map_fix/rtl.patch $(wildcard eco/map_fix/tb.patch)
+
+$(STAMPS)/map_fix_src.sum: FORCE
+	$(call sum,map_fix_src,$(MAP_FIX_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv),patch -p1)
+
+$(MAP_FIX_SRC)/files.f: $(STAMPS)/map_fix_src.sum
+	@rm -rf $(MAP_FIX_SRC) && mkdir -p $(MAP_FIX_SRC)
+	cp -r rtl tb $(MAP_FIX_SRC)/
+	for patch in $(MAP_FIX_PATCHES); do patch -d $(MAP_FIX_SRC) -p1 --no-backup-if-mismatch --batch < $$patch; done
+	sed -e 's|#.*||' -e 's|//.*||' -e '/^ *$$/d' -e 's|^ *rtl/|$(MAP_FIX_SRC)/rtl/|' $(RTL_FILELIST) > $@
+
+map_fix_src: $(MAP_FIX_SRC)/files.f
+
+# synthesis of the patched RTL with the grade's settings: the period, the updated kit and its cells
+map_fix_synth: map_fix_src kit_update
+	$(GRADE_MAKE) BUILD=$(MAP_FIX) RTL_FILELIST=$(MAP_FIX_SRC)/files.f synth
+
+# the netlist patch: the changed registers' cones from the new synthesis, with their leaves in the grade
+MAP_FIX_REGISTERS := u_map_input.claimed[0] u_map_input.claimed[1] u_map_input.map_ready
+MAP_FIX_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+$(STAMPS)/map_fix_patch.sum: $(MAP_FIX)/synth/$(TOP).v $(GRADE)/final/$(TOP).def FORCE
+	$(call sum,map_fix_patch,$(MAP_FIX)/synth/$(TOP).v $(GRADE)/synth/$(TOP).v $(GRADE)/final/$(TOP).v eco/map_fix/make_patch.py \
+	    eco/min_edges/netlist.py $(MAP_FIX_LIBS),python3 $(MAP_FIX_REGISTERS))
+
+$(MAP_FIX)/patch.tcl: $(STAMPS)/map_fix_patch.sum
+	python3 eco/map_fix/make_patch.py $(MAP_FIX)/synth/$(TOP).v --before $(GRADE)/synth/$(TOP).v --layout $(GRADE)/final/$(TOP).v \
+	    $(addprefix --lib ,$(MAP_FIX_LIBS)) $(addprefix --register ,$(MAP_FIX_REGISTERS)) --tcl $@ --report $(MAP_FIX)/patch.rpt
+
+# the spare clusters' places, from the grade's layout
+$(STAMPS)/map_fix_plan.sum: $(GRADE)/final/$(TOP).def FORCE
+	$(call sum,map_fix_plan,$(GRADE)/final/$(TOP).def eco/map_fix/plan_spares.py $(KIT)/lef/sg13g2_stdcell.lef,python3)
+
+$(MAP_FIX)/spare_plan.csv: $(STAMPS)/map_fix_plan.sum
+	python3 eco/map_fix/plan_spares.py $(GRADE)/final/$(TOP).def --lef $(KIT)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --out $@ | tee $(LOGS)/map_fix_plan.log
+
+# the functional ECO on the grade's routed layout, which it only reads
+MAP_FIX_ENV := FLOW_SETTINGS=flow/grade140.tcl KIT_VIEWS=$(GRADE_KIT) CLK_PERIOD=$(GRADE_PERIOD)
+$(STAMPS)/map_fix_eco.sum: $(MAP_FIX)/patch.tcl $(MAP_FIX)/spare_plan.csv FORCE
+	$(call sum,map_fix_eco,$(GRADE)/final/$(TOP).def $(MAP_FIX)/patch.tcl $(MAP_FIX)/spare_plan.csv eco/map_fix/eco.tcl \
+	    flow/grade140.tcl scripts/open_extract.tcl $(KIT_FILES) $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS))
+
+$(MAP_FIX)/eco/$(TOP).def: $(STAMPS)/map_fix_eco.sum
+	@rm -rf $(MAP_FIX)/eco && mkdir -p $(MAP_FIX)/eco
+	$(call timed,map_fix_eco,$(MAP_FIX_ENV) $(PNR_CMD) eco/map_fix/eco.tcl)
+
+$(MAP_FIX)/eco/$(TOP).gds: $(MAP_FIX)/eco/$(TOP).def
+	$(call timed,map_fix_stream,python3 scripts/stream_gds.py $< $@ --top $(TOP) \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    --lef $(abspath $(KIT))/lef/sg13g2_tech.lef --lef $(abspath $(KIT))/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    --cells $(PLATFORM)/gds/sg13g2_stdcell.gds --cells $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    --allow-empty '$(GDS_EMPTY)')
+
+.PHONY: map_fix map_fix_patch
+map_fix_patch: map_fix_synth grade
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MAP_FIX)/patch.tcl $(MAP_FIX)/spare_plan.csv
+map_fix: map_fix_patch
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MAP_FIX)/eco/$(TOP).gds
+
+# release 2.1's testbench runs and unit test
+include eco/map_fix/bench.mk
+
+# the patched RTL's synthesis through the grade's scan stage: the utilisation that the grade's band counts
+.PHONY: map_fix_scan map_fix_equiv map_fix_equiv_synth map_fix_signoff map_fix_checks map_fix_probes map_fix_handoff \
+    image_map_fix drc_extra_map_fix
+map_fix_scan: map_fix_synth
+	$(GRADE_MAKE) BUILD=$(MAP_FIX) RTL_FILELIST=$(MAP_FIX_SRC)/files.f scan
+
+# the ECO's netlist against the synthesis of the patched RTL, and that against the RTL, with the spares
+# taken out as the listed exception
+map_fix_equiv: map_fix
+	$(call timed,map_fix_equiv,SPARE_LIST=$(MAP_FIX)/eco/spares.csv $(EQUIV_CMD) $(MAP_FIX)/eco/$(TOP).v \
+	    $(MAP_FIX)/synth/$(TOP).v $(MAP_FIX_SRC)/files.f $(MAP_FIX)/synth/stages $(MAP_FIX)/equiv)
+
+map_fix_signoff: map_fix
+	signoff run signoff/$(TOP)-map-fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/map_fix_signoff.log
+	@grep -q '^SIGNOFF PASS' $(LOGS)/map_fix_signoff.log
+
+# the project's checks on release 2.1, the probes that see its spare exceptions fail, its equivalence
+# proof, and the new case and unit test on releases 2.0 and 2.1
+map_fix_checks: map_fix map_fix_scan
+	status=0; \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=map_fix RTL_FILELIST=$(MAP_FIX_SRC)/files.f \
+	    TB_DIR=$(MAP_FIX_SRC)/tb map_fix_stage_checks || status=1; \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=map_fix RTL_FILELIST=$(MAP_FIX_SRC)/files.f \
+	    TB_DIR=$(MAP_FIX_SRC)/tb map_fix_spare_probes || status=1; \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) map_fix_equiv map_fix_unit map_fix_unit_on_2_0 \
+	    map_fix_case map_fix_case_on_2_0 || status=1; \
+	exit $$status
+
+map_fix_probes: map_fix
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=map_fix RTL_FILELIST=$(MAP_FIX_SRC)/files.f \
+	    TB_DIR=$(MAP_FIX_SRC)/tb map_fix_spare_probes
+
+# release 2.1's views beside the grade's, its pins compared with the grade's, and the spare list
+map_fix_handoff: map_fix
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(BUILD)/handoff_map_fix \
+	    HANDOFF_WORK=$(BUILD)/handoff_work_map_fix HANDOFF_SOURCE=$(MAP_FIX)/eco HANDOFF_PINS_FROM=$(GRADE)/final/$(TOP).def \
+	    HANDOFF_STAMP=handoff_map_fix CLK_PERIOD=$(GRADE_PERIOD) handoff_views
+	cp $(MAP_FIX)/eco/spares.csv $(BUILD)/handoff_map_fix/spares.csv
+
+image_map_fix: map_fix
+	LAYOUT_DEF=$(MAP_FIX)/eco/$(TOP).def LAYOUT_IMAGE=$(BUILD)/map_fix.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_image.tcl
+	convert $(BUILD)/map_fix.png -colors 64 doc/images/map_fix.png
+
+drc_extra_map_fix: CONFIG_NAME = $(TOP)-map-fix
+drc_extra_map_fix: map_fix
+drc_extra_map_fix:
+	@mkdir -p $(DRC_EXTRA)
+	sed -e '/^extra_rules *= *false/d' -e '/^name = "$(CONFIG_NAME)"$$/d' -e '/^include *=/a name = "$(CONFIG_NAME)-extra"' \
+	    signoff/$(CONFIG_NAME).toml > $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml
+	@! grep -q 'extra_rules' $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml
+	start=$$(date +%s); signoff run $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml --only drc -j $(DRC_JOBS) \
+	    --out $(DRC_EXTRA)/$(CONFIG_NAME) 2>&1 | tee $(DRC_EXTRA)/$(CONFIG_NAME).log; \
+	    echo "drc with the extra rules: $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/$(CONFIG_NAME).log
+	@grep -q '^SIGNOFF PARTIAL' $(DRC_EXTRA)/$(CONFIG_NAME).log && ! grep -qE '^\s*(FAIL|ERROR)\b' $(DRC_EXTRA)/$(CONFIG_NAME).log

@@ -169,25 +169,27 @@ proc next_loads {net} {
                     lappend nets [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]
                 }
             } elseif {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} {
-                lappend found flop [string map {\\ {}} [$inst getName]]
+                set name [string map {\\ {}} [$inst getName]]
+                set ::flop_inst($name) $inst
+                lappend found flop $name
             }
         }
     }
     return $found
 }
 
-# DEF keeps names escaped, the timer does not
+# DEF keeps names escaped, unless an ECO created them plain, and the timer does not
 proc plain_to_db {name} { string map {[ \\[ ] \\]} $name }
 
 set clk_flops [lmap cell [all_registers -clock clk -edge_triggered -cells] { get_full_name $cell }]
 set pclk_flops [lmap cell [all_registers -clock pclk -edge_triggered -cells] { get_full_name $cell }]
 array set chained {}
-set scan_flops 0
+set scan_flops {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_*df* $master]} {
         if {![string match sg13g2_sdf* $master]} { fault "flop [$inst getName] is $master, no scan flop" }
-        incr scan_flops
+        lappend scan_flops [string map {\\ {}} [$inst getName]]
     }
 }
 for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
@@ -215,28 +217,68 @@ for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
         if {$name ni $members} { fault "flop $name of chain $chain is not clocked by $clock" }
         incr length
         set last $name
-        set net [[[$block findInst [plain_to_db $name]] findITerm Q] getNet]
+        set net [[$flop_inst($name) findITerm Q] getNet]
     }
     if {[regexp {\.meta(\[\d+\])?\$} $last]} { fault "chain $chain ends on the synchroniser stage $last" }
     puts "chain $chain on $clock: $length flops, last $last"
 }
-if {[array size chained] != $scan_flops} {
-    fault "[array size chained] of $scan_flops scan flops are in a chain"
+# spare flip-flops
+# A listed spare stays out of every chain until a metal-only change joins it to one, so it is counted
+# apart. The list is read only when SPARE_LIST names it.
+array set spares {}
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+    set channel [open $::env(SPARE_LIST)]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        set name [lindex [split $line ,] 1]
+        if {$name eq ""} continue
+        set spares($name) 1
+        if {[$block findInst $name] eq "NULL" && [$block findInst [plain_to_db $name]] eq "NULL"} {
+            fault "listed spare $name is not in the layout"
+        }
+    }
+    close $channel
+}
+set spare_flops 0
+foreach name $scan_flops {
+    if {![info exists spares($name)]} continue
+    if {[info exists chained($name)]} {
+        fault "spare flop $name stands in chain $chained($name)"
+    } else {
+        incr spare_flops
+    }
+}
+if {[array size spares]} {
+    puts "spare flops: $spare_flops listed in $::env(SPARE_LIST) and in no chain, accepted because a later\
+        metal-only change joins them to a chain"
+}
+set counted [expr {[llength $scan_flops] - $spare_flops}]
+if {[array size chained] != $counted} {
+    fault "[array size chained] of $counted scan flops are in a chain"
 }
 
 # routing layers
+# A placed stage has no wires. A routed one is read path by path, since a wire has no list of shapes.
 set top_level [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            fault "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-            break
+    set high ""
+    $paths begin $wire
+    while {$high eq "" && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set layer [$piece cget -layer]
+            if {![[$piece cget -shape] isVia] && [$layer getRoutingLevel] > $top_level} {
+                set high [$layer getName]
+                break
+            }
         }
     }
+    if {$high ne ""} { fault "net [$net getName] is routed on $high" }
 }
 
 if {[llength $faults]} {

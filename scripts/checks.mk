@@ -30,6 +30,23 @@ UTILISATION_DEF ?= $(BUILD)/grade140/2_scan.def
 UTILISATION_BAND ?= 52 56
 CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) CLOCK_LEAD_RANGE="0.6 1.2" CLK_PERIOD=7.142 \
     CLOCK_CELL_LIB=$(UPDATED_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(UPDATED_VIEWS)/IHP_rcx_patterns.rules
+else ifeq ($(STAGE),map_fix)
+STAGE_NETLIST ?= $(BUILD)/map_fix/eco/$(TOP).v
+STAGE_DEF ?= $(BUILD)/map_fix/eco/$(TOP).def
+STAGE_LAYOUT ?= $(BUILD)/map_fix/eco/$(TOP).gds
+TECH_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_stdcell.lef
+CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-map-fix/ir
+# The band holds synthesized cells at scan area and macros, as the grade's scan stage has them. The
+# patched RTL's synthesis on the grade's floorplan, after the scan swap, is that stage for release 2.1:
+# it holds the fix, and no spare, since the ECO places those.
+UTILISATION_DEF ?= $(BUILD)/map_fix/2_scan.def
+UTILISATION_BAND ?= 52 56
+CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) CLOCK_LEAD_RANGE="0.6 1.2" CLK_PERIOD=7.142 \
+    CLOCK_CELL_LIB=$(UPDATED_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(UPDATED_VIEWS)/IHP_rcx_patterns.rules
+SPARE_LIST ?= $(BUILD)/map_fix/eco/spares.csv
+FLOORPLAN_VIEWS ?= FLOW_SETTINGS=flow/grade140.tcl KIT_VIEWS=$(abspath $(UPDATED_VIEWS))
+SPARE_SYNTH_DIR ?= $(BUILD)/map_fix/synth
 else ifeq ($(STAGE),final)
 STAGE_NETLIST ?= $(BUILD)/final/$(TOP).v
 STAGE_DEF ?= $(BUILD)/final/$(TOP).def
@@ -58,6 +75,8 @@ CELL_MODELS ?= $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 UTILISATION_DEF ?= $(BUILD)/2_scan.def
 UTILISATION_BAND ?= 51 53
 CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)/ir
+SPARE_LIST ?=
+SPARE_DISTANCE ?= 150
 
 OWN_CHECKS := check_scan check_reset check_tm2_spacing check_current_density check_utilisation
 # The ECO leaves the RTL and the floorplan as they were, and changes cells, wires and the clock's loads.
@@ -67,7 +86,12 @@ MIN_EDGES_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spa
 # The grade is a new layout of release 1.1's RTL, so it gets every check, with its own utilisation band.
 GRADE_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spacing check_current_density check_utilisation \
     check_clock
-.PHONY: own_checks eco_checks min_edges_stage_checks grade_stage_checks $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock
+# Release 2.1 changes the RTL and the layout of the grade and adds spare cells, whose spacing is checked too.
+MAP_FIX_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spacing check_current_density check_utilisation \
+    check_clock check_spare_spacing
+SPARE_PROBES := check_spare_spacing_probe check_scan_spare_probe check_floorplan_spare_probe equiv_spare_probe
+.PHONY: own_checks eco_checks min_edges_stage_checks grade_stage_checks map_fix_stage_checks map_fix_spare_probes \
+    $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock check_spare_spacing $(SPARE_PROBES)
 
 # Every check runs even when one fails, and the call fails if any did.
 own_checks:
@@ -80,10 +104,15 @@ min_edges_stage_checks: $(MIN_EDGES_CHECKS)
 
 grade_stage_checks: $(GRADE_CHECKS)
 
+map_fix_stage_checks: $(MAP_FIX_CHECKS)
+
+map_fix_spare_probes: $(SPARE_PROBES)
+
 # scan shift through all eight chains
 check_scan:
 	@mkdir -p $(CHECK_DIR)
-	scripts/scan_chains.py $(STAGE_NETLIST) --plusargs $(CHECK_DIR)/scan.args | tee $(CHECK_DIR)/scan_chains.log
+	scripts/scan_chains.py $(STAGE_NETLIST) $(if $(SPARE_LIST),--spares $(SPARE_LIST)) --plusargs $(CHECK_DIR)/scan.args \
+	    | tee $(CHECK_DIR)/scan_chains.log
 	$(call SIM_RUN,hekla_scan_tb,$(SIM_GATES) $(CELL_MODELS) $(STAGE_NETLIST) $(TB_DIR)/hekla_scan_tb.sv \
 	    $$(cat $(CHECK_DIR)/scan.args)) 2>&1 | tee $(CHECK_DIR)/scan.log
 	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan.log
@@ -125,3 +154,56 @@ check_clock:
 	@mkdir -p $(CHECK_DIR)
 	$(CLOCK_VIEWS) LAYOUT_DEF=$(STAGE_DEF) $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock.log
 	@grep -q '^clock report: .* passes' $(CHECK_DIR)/clock.log
+
+# spare cells: every standard cell near a cluster, each cluster complete and tied
+check_spare_spacing:
+	@mkdir -p $(CHECK_DIR)
+	@test -n "$(SPARE_LIST)" || { echo "check_spare_spacing: stage $(STAGE) names no spare list"; exit 1; }
+	$(PYTHON_EXE) scripts/spare_spacing.py $(STAGE_DEF) $(SPARE_LIST) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --limit $(SPARE_DISTANCE) 2>&1 | tee $(CHECK_DIR)/spare_spacing.log
+
+# Each probe runs a check with one spare taken off the list and passes only if the check then fails for
+# that spare. The list without its first spare flip-flop serves the three probes of the exception.
+SPARE_PROBE_LIST := $(CHECK_DIR)/spares_less_one_flop.csv
+SPARE_PROBE_FLOP = $$(awk -F, '$$3 ~ /^sg13g2_sdf/ { print $$2; exit }' $(SPARE_LIST))
+
+$(SPARE_PROBE_LIST): $(SPARE_LIST)
+	@test -n "$(SPARE_LIST)" || { echo "stage $(STAGE) names no spare list"; exit 1; }
+	@mkdir -p $(@D)
+	awk -F, 'NR == 1 || $$3 !~ /^sg13g2_sdf/ || dropped++' $< > $@
+	@! cmp -s $< $@ || { echo "$(SPARE_LIST) lists no spare flip-flop"; exit 1; }
+
+check_spare_spacing_probe:
+	@test -n "$(SPARE_LIST)" || { echo "$@: stage $(STAGE) names no spare list"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	if $(PYTHON_EXE) scripts/spare_spacing.py $(STAGE_DEF) $(SPARE_LIST) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --limit $(SPARE_DISTANCE) --drop-worst > $(CHECK_DIR)/spare_spacing_probe.log 2>&1; then \
+	    echo "$@: the check passes without the cluster it needs most"; exit 1; fi
+	@grep -E '^(drop-worst|FAULT)' $(CHECK_DIR)/spare_spacing_probe.log
+	@grep -q '^FAULT .* from the nearest cluster' $(CHECK_DIR)/spare_spacing_probe.log
+	@echo "$@: passes, the check fails without that cluster"
+
+check_scan_spare_probe: $(SPARE_PROBE_LIST)
+	if scripts/scan_chains.py $(STAGE_NETLIST) --spares $(SPARE_PROBE_LIST) > $(CHECK_DIR)/scan_spare_probe.log 2>&1; then \
+	    echo "$@: the check passes with $(SPARE_PROBE_FLOP) off the list"; exit 1; fi
+	@grep '^FAULT' $(CHECK_DIR)/scan_spare_probe.log
+	@grep -q "^FAULT 1 of .* in no chain, first $(SPARE_PROBE_FLOP)$$" $(CHECK_DIR)/scan_spare_probe.log
+	@echo "$@: passes, the check fails with $(SPARE_PROBE_FLOP) off the list"
+
+# The floorplan check runs with the whole list first, so that only the missing spare can fail it after.
+check_floorplan_spare_probe: $(SPARE_PROBE_LIST)
+	$(FLOORPLAN_VIEWS) SPARE_LIST=$(SPARE_LIST) LAYOUT_DEF=$(STAGE_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl \
+	    > $(CHECK_DIR)/floorplan_spares.log 2>&1
+	if $(FLOORPLAN_VIEWS) SPARE_LIST=$(SPARE_PROBE_LIST) LAYOUT_DEF=$(STAGE_DEF) openroad -exit -no_splash \
+	    scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_spare_probe.log 2>&1; then \
+	    echo "$@: the check passes with $(SPARE_PROBE_FLOP) off the list"; exit 1; fi
+	@grep '^FAULT' $(CHECK_DIR)/floorplan_spare_probe.log
+	@grep -q '^FAULT [0-9]* of [0-9]* scan flops are in a chain' $(CHECK_DIR)/floorplan_spare_probe.log
+	@echo "$@: passes, the check fails with $(SPARE_PROBE_FLOP) off the list"
+
+equiv_spare_probe: $(SPARE_PROBE_LIST)
+	if SPARE_LIST=$(SPARE_PROBE_LIST) $(EQUIV_CMD) $(STAGE_NETLIST) $(SPARE_SYNTH_DIR)/$(TOP).v $(RTL_FILELIST) \
+	    $(SPARE_SYNTH_DIR)/stages $(CHECK_DIR)/equiv_probe > $(CHECK_DIR)/equiv_spare_probe.log 2>&1; then \
+	    echo "$@: the proof passes with $(SPARE_PROBE_FLOP) off the list"; exit 1; fi
+	@grep -q "^equiv: layout register $(SPARE_PROBE_FLOP) has no partner" $(CHECK_DIR)/equiv_spare_probe.log
+	@echo "$@: passes, the proof fails with $(SPARE_PROBE_FLOP) off the list"

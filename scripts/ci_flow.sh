@@ -50,11 +50,23 @@ grade_sources() {
     [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
+# release 2.1's sources: the fix and its testbench on top of release 1.1's patches, the new case and unit
+# test on release 2.0's RTL, where they must fail, and on release 2.1's
+map_fix_sources() {
+    local out=$1
+    make kit_update min_edges_src map_fix_src || return 1
+    make map_fix_unit map_fix_unit_on_2_0 map_fix_case_on_2_0 || return 1
+    signoff run signoff/hekla_erc-map-fix.toml -j "$threads" --out "$out" --only lock,design,bench,coverage 2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
+}
+
 mkdir -p build
 step model python3 -m unittest tests/test_model.py
 step sources signoff_only build/ci_sources --only lock,design,bench,coverage,mutants
 step min_edges_sources min_edges_sources build/ci_min_edges
 step grade_sources grade_sources build/ci_grade
+step map_fix_sources map_fix_sources build/ci_map_fix
 step place make THREADS="$threads" place
 step checks make THREADS="$threads" checks
 step floorplan make THREADS="$threads" check_floorplan

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 from collections import defaultdict
@@ -91,7 +92,16 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="hekla_erc")
     parser.add_argument("--plusargs")
+    parser.add_argument("--spares", help="list of spare cells (cluster,instance,master,x_um,y_um)")
     arguments = parser.parse_args()
+
+    spares = set()
+    if arguments.spares:
+        try:
+            with open(arguments.spares, newline="") as stream:
+                spares = {row["instance"] for row in csv.DictReader(stream)}
+        except (OSError, KeyError) as error:
+            sys.exit(f"scan_chains: cannot read the spare list {arguments.spares}: {error}")
 
     try:
         instances, assigns = read_netlist(arguments.netlist, arguments.top)
@@ -166,15 +176,33 @@ def main():
               f"first {members[0] if members else '-'}, last {members[-1] if members else '-'}")
         plusargs += [f"+length{chain}={len(members)}", f"+invert{chain}={inverted}"]
 
-    if len(chained) != len(flops):
-        print(f"FAULT {len(flops) - len(chained)} of {len(flops)} scan flops are in no chain")
+    # Spare flip-flops stay out of every chain until a metal-only change joins one to a chain and a
+    # clock leaf, so a listed one in no chain is accepted and one in a chain is a fault.
+    names = {name for _, name, _ in instances}
+    missing = sorted(spares - names)
+    if missing:
+        print(f"FAULT {len(missing)} listed spares are not in the netlist, first {', '.join(missing[:5])}")
+        faults += 1
+    spare_flops = sorted(name for name in flops if name in spares)
+    chained_spares = [name for name in spare_flops if name in chained]
+    for name in chained_spares:
+        print(f"FAULT spare flop {name} stands in a chain")
+    faults += len(chained_spares)
+    if spares:
+        print(f"spare flops: {len(spare_flops) - len(chained_spares)} listed in {arguments.spares} and in no chain, "
+              "accepted because a later metal-only change joins them to a chain")
+    unchained = [name for name in flops if name not in chained and name not in spares]
+    if unchained:
+        print(f"FAULT {len(unchained)} of {len(flops) - len(spare_flops)} scan flops are in no chain, "
+              f"first {', '.join(sorted(unchained)[:5])}")
         faults += 1
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as stream:
             stream.write("\n".join(plusargs) + "\n")
     if faults:
         sys.exit(f"scan_chains: {faults} faults")
-    print(f"scan_chains: {len(chained)} flops in {CHAINS} chains")
+    print(f"scan_chains: {len(chained)} flops in {CHAINS} chains"
+          + (f", {len(spare_flops)} spare flops apart" if spares else ""))
 
 
 if __name__ == "__main__":
