@@ -813,14 +813,44 @@ Release 2.1 is a functional ECO on release 2.0's routed layout. The outline,
 the six macros, the supply grid, and every signal pin with its layer, shape
 and place are release 2.0's, so ``pin_order.csv`` serves both. The clocks,
 the port budgets and the constraints at the boundary are those of release
-2.0. The ECO adds clock leaves and routes the changed nets again, so the
+2.0. The ECO adds a clock leaf and routes the changed nets again, so the
 top must take release 2.1's own timing models and insertion.
 
 The hand-off writes release 2.1's views into ``build/handoff_map_fix``, the
 same set as for release 2.0 and made in the same way: GDS, abstract LEF,
 netlist, the functional and shift-mode SDC, and for each corner the SPEF and
 the functional and shift-mode timing models. The list of spare cells,
-``spares.csv``, stands beside them.
+``spares.csv``, stands beside them. ``make map_fix_handoff`` at 2a82d39
+found every pin, its shape and its place equal to release 2.0's, and the
+models agree with the block within 10 ps at the slow and fast corners in
+both modes.
+
+Release 2.1's own figures, from its sign-off at 2a82d39 ("Release 2.1: the
+map-store fix as a functional ECO"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+   * - mean clock insertion of ``clk``, slow, typical, fast
+     - 2.08, 1.28, 0.84 ns
+   * - mean clock insertion of ``pclk``, slow, typical, fast
+     - 0.53, 0.33, 0.22 ns
+   * - port skew
+     - 0.112 ns
+   * - setup and hold slack inside the block
+     - +0.194 ns slow, +0.036 ns fast
+   * - ``map_last`` to ``map_ready``'s register, slow
+     - +0.377 ns (+1.096 ns in release 2.0)
+   * - power on the workload
+     - 77.6 mW, static drop 0.07%
+   * - scan chains
+     - chains 0 and 1 and 5 of 912 flip-flops, 2, 3, 4 and 6 of 913, chain
+       7 of 233
+   * - spare cells
+     - 61 clusters of seven cells and three tie cells (427 and 183), every
+       standard cell within 126.2 um of a cluster
 
 Spare cells
 ~~~~~~~~~~~

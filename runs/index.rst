@@ -192,3 +192,30 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0 (main and extra rules)
      - unchanged
      - ``drc-extra.rst``
+   * - release 2.1 ECO, repair with the grade's margins
+     - ECO repair, stopped at 854 hold buffers
+     - not timed
+     - not timed
+     - +0.036 before repair
+     - not run
+     - not run
+     - not recorded
+     - ``map-fix-eco.rst``
+   * - release 2.1 ECO, repair of misses only
+     - whole sign-off: parasitics (bare flop names) and port buffers failed
+     - 0 (+0.186)
+     - 0
+     - +0.036
+     - not recorded
+     - not run (GDS rewritten during the run)
+     - not recorded
+     - ``map-fix-eco.rst``
+   * - release 2.1 ECO at 2a82d39
+     - whole sign-off: every check but record (no row yet)
+     - 0 (+0.194)
+     - 0
+     - +0.036
+     - not recorded
+     - 0
+     - 770,915
+     - ``map-fix-eco.rst``
