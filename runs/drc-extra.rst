@@ -64,5 +64,20 @@ passed::
 No rule of the extra set found a marker on any of the three layouts, so
 there is nothing to list for releases 1.0 and 1.1. The two latch-up rules of
 part 4 set the run time: 3.5 to 4.25 hours a layout. Release 1.1's times run
-from the start of the whole run, with four parts at a time. The 140 MHz
-grade had no extra-rule run; the main rules pass on it in every sign-off.
+from the start of the whole run, with four parts at a time.
+
+Release 2.0
+-----------
+
+The 140 MHz grade's run (``make drc_extra_grade140``, ``DRC_JOBS=4``)
+started at 20:32 on its GDS of commit 6badc41, the layout that the clean
+``make signoff`` at c537ed7 signed off and every later build rebuilt equal in
+DEF, beside release 2.1's work, and passed with no marker in any part::
+
+    PASS  drc          3 of 3 items passed, 11239 s     (hekla_erc-140-extra)
+    drc with the extra rules: 11243 s
+
+Each part's own time, from its start to its report: front, back and wells 6
+to 9 min, extra parts 1, 2, 3 and 5 8 to 16 min, part 0 1 h 30 min and part 4
+(latch-up LU.c and LU.c1) 3 h 1 min. Every report (``*.lyrdb`` in
+``build/drc_extra/hekla_erc-140/drc``) holds no item.
