@@ -47,6 +47,22 @@ hekla_erc-eco,setup_slack_ns,0.685144
 hekla_erc-eco,synth_cells,34131
 hekla_erc-eco,timed_endpoints,28232
 hekla_erc-eco,wire_length_um,2.27371e+06
+hekla_erc-map-fix,bench_dense_pass_cycles,1264
+hekla_erc-map-fix,bench_matched_edges,1024
+hekla_erc-map-fix,bench_pass_cycles,1024
+hekla_erc-map-fix,cell_area_um2,770915
+hekla_erc-map-fix,core_area_um2,4.04251e+06
+hekla_erc-map-fix,die_area_um2,4.1291e+06
+hekla_erc-map-fix,excepted_endpoints,2500
+hekla_erc-map-fix,exceptions,20
+hekla_erc-map-fix,hold_slack_ns,0.035923
+hekla_erc-map-fix,max_delays_ns,67.142
+hekla_erc-map-fix,period_ns,7.142
+hekla_erc-map-fix,power_mw,77.5904
+hekla_erc-map-fix,setup_slack_ns,0.193771
+hekla_erc-map-fix,synth_cells,35571
+hekla_erc-map-fix,timed_endpoints,29294
+hekla_erc-map-fix,wire_length_um,2.34186e+06
 hekla_erc-min-edges,bench_dense_pass_cycles,1264
 hekla_erc-min-edges,bench_matched_edges,1024
 hekla_erc-min-edges,bench_pass_cycles,1024
