@@ -228,3 +228,21 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0 (main and extra rules)
      - unchanged
      - ``drc-extra.rst``
+   * - release 2.1, clean ``make signoff`` of all five layouts
+     - whole sign-off --record, SIGNOFF PASS (30 checks)
+     - 0 (+0.194)
+     - 0
+     - +0.036
+     - not recorded
+     - 0
+     - 770,915
+     - ``map-fix-eco.rst``
+   * - release 2.1, release run
+     - whole sign-off --release, SIGNOFF PASS (31 checks)
+     - 0 (+0.194)
+     - 0
+     - +0.036
+     - not recorded
+     - 0
+     - 770,915
+     - ``map-fix-eco.rst``

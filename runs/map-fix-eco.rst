@@ -237,6 +237,30 @@ The mutant that survives the draw is release 2.0's, ``u_edge_list.ren[0]``
 held at 1. No bench rule was added for it (design review row E1), and it
 stands in ``signoff/pending``.
 
+Sign-off
+--------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+2a82d39, with an empty ``build/`` and 8 threads, rebuilt the frozen layout
+and releases 1.0, 1.1, 2.0 and 2.1, and ended in ``SIGNOFF PASS`` for all
+five configurations (``hekla_erc-map-fix`` with 30 checks passed, the same
+figures as above) with every project check passing, exit 0, in 124 minutes.
+Every layout came out equal in DEF to the one built here. Its rows of
+``runs/signoff.csv`` were committed at 4ea648a, and ``signoff run
+signoff/hekla_erc-map-fix.toml --release`` on this layout then passed with
+nothing open::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=77.59 period_ns=7.142 setup_slack_ns=0.19377 hold_slack_ns=0.035923 ...
+    SIGNOFF PASS hekla_erc-map-fix: 31 passed; not applicable: rebuilt, levels, faults
+
+In that run's ``make map_fix_checks`` every project check and every probe
+passed: scan shift through the eight chains, four-state reset on the
+patched RTL and the netlist, TM2.bR, current density (Metal1 worst 10.3% of
+its limit), utilisation 53.17% in the band of 52 to 56%, the clock report,
+the spare spacing, the four spare probes, the equivalence proof with the
+spares listed, the unit test and the new case on both releases.
+
 Attempts
 --------
 
@@ -255,7 +279,7 @@ Attempts
    the pins, and one inverter landed 14.5 um from ``pix_data[28]``. The
    clearance is now 45 um.
 3. The third run passed sign-off with every check but record, which needs
-   ``--record``.
+   ``--record``, and is the layout signed off above.
 
 What was not done
 -----------------
