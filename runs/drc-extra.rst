@@ -81,3 +81,22 @@ Each part's own time, from its start to its report: front, back and wells 6
 to 9 min, extra parts 1, 2, 3 and 5 8 to 16 min, part 0 1 h 30 min and part 4
 (latch-up LU.c and LU.c1) 3 h 1 min. Every report (``*.lyrdb`` in
 ``build/drc_extra/hekla_erc-140/drc``) holds no item.
+
+Release 2.1
+-----------
+
+Release 2.1's run (``make drc_extra_map_fix``, ``DRC_JOBS=4``) started at
+21:51 on its GDS of commit 2a82d39, the layout that the clean ``make
+signoff`` of that commit rebuilt equal in DEF and signed off, side by side
+with release 2.0's run, and passed with no marker in any part::
+
+    PASS  drc          3 of 3 items passed, 10966 s     (hekla_erc-map-fix-extra)
+    drc with the extra rules: 10971 s
+
+Each part's own time: front, back and wells 7 to 10 min, extra parts 1, 2,
+3 and 5 9 to 20 min, part 0 1 h 32 min and part 4 2 h 57 min. Every report
+in ``build/drc_extra/hekla_erc-map-fix/drc`` holds no item. The spare
+clusters and the new cells therefore break no rule of the extra set either.
+
+Both runs, release 2.0's and release 2.1's, end with sign-off's note that
+density was not checked. No density check was run on these layouts.

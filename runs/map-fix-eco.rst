@@ -284,7 +284,8 @@ Attempts
 What was not done
 -----------------
 
-- The kit's extra DRC rules ran on release 2.1's GDS as recorded in "The
-  kit's extra DRC rules".
+- The kit's extra DRC rules, which sign-off leaves out, ran once on
+  release 2.1's GDS and found no marker ("The kit's extra DRC rules"). The
+  deck's density rules were not run.
 - Shift-mode and typical-corner timing of the ECO's own session were not
   compared with sign-off's beyond the worst slack of each scene.
