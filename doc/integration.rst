@@ -230,6 +230,53 @@ straps below the notch also on the east edge, through the margin east of
 x = 2020.32 um. The straps above the notch end 2 um inside the outline,
 behind the obstruction, so they can be joined from the west edge only.
 
+Metal fill and density
+----------------------
+
+Every release of the block is handed off without metal fill. Its GDS holds
+the standard filler cells but no fill and no nofill shapes on any layer, and
+sign-off and the runs of the kit's extra DRC rules noted on every layout
+that density was not checked. Fill and the density rules therefore belong to
+the chip. The kit measures density over the whole chip and in windows of
+800 x 800 um stepped by 400 um, with fill counted and slits taken out. The
+block is about 2 mm on a side, so windows lie both inside it and across its
+boundary, and its own shapes count in the chip's windows like any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 26 28
+
+   * - layer
+     - whole chip
+     - any 800 x 800 um window
+     - kit rules
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%
+     - M1.j to M5.j, M1.k to M5.k, M1Fil.h to M5Fil.h, M1Fil.k to M5Fil.k
+   * - TopMetal1, TopMetal2
+     - 25% to 70%
+     - no rule
+     - TM1.c, TM1.d, TM2.c, TM2.d
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+     - AFil.g, AFil.g1, AFil.g2, AFil.g3
+   * - GatPoly
+     - at least 15%
+     - no rule
+     - GFil.g
+
+The chip's own fill run must fill the block's area, with nofill shapes drawn
+over the block where fill has to stay out. Fill must stay off the block's
+signal pins and the ends of the TopMetal2 supply straps where the chip's
+wires join them, and off the outline of each SRAM macro on Activ, GatPoly
+and Metal1 to Metal4, the layers that the macro draws itself. The windows
+must be met across the block's boundary, not in the block and the chip
+separately. Density and the full DRC must then be run again on the merged
+GDS. The block's parasitics and timing models hold no fill, so the chip's
+timing after fill must be taken from an extraction of the merged layout.
+
 Clocks and resets
 -----------------
 

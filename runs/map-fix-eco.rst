@@ -256,7 +256,7 @@ nothing open::
 
 In that run's ``make map_fix_checks`` every project check and every probe
 passed: scan shift through the eight chains, four-state reset on the
-patched RTL and the netlist, TM2.bR, current density (Metal1 worst 10.3% of
+patched RTL and the netlist, TM2.bR, current density (Metal1 worst 11.8% of
 its limit), utilisation 53.17% in the band of 52 to 56%, the clock report,
 the spare spacing, the four spare probes, the equivalence proof with the
 spares listed, the unit test and the new case on both releases.
