@@ -94,6 +94,13 @@ fi
 
 cp -r "$stages" in/stages
 
+# keys that the synthesis's hints ask of every job, such as how inferred clock gates are read
+job_keys=""
+if [[ -f $(dirname "$stages")/hints/hints.lec ]]; then
+    job_keys=$(sed -n 's/^# the job needs //p' "$(dirname "$stages")/hints/hints.lec")
+    [[ -n $job_keys ]] && echo "equiv: the synthesis's hints ask for $job_keys"
+fi
+
 # An x in the reference (a read past an array's end, say) may take any value in the netlist.
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' in/ref.findings; then
@@ -118,6 +125,7 @@ constants: {scan_en: 0}
 reset: {rst_n: 0, presetn: 0}
 reset_cycles: 4
 hints: ['in/stages']
+$job_keys
 budget_wall_s: ${EQUIV_WALL:-1800}
 threads: ${THREADS:-8}
 report_json: 'rtl.json'
@@ -133,6 +141,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: ['$cells', '$sram']
 registers: paired
+$job_keys
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
@@ -146,9 +155,18 @@ eqcheck --config layout.yaml || layout_status=$?
 
 # eqcheck passes a register that has no partner when nothing reads it, as with a spare flip-flop, so
 # the report's count of unpaired registers must be nought as well.
-python3 - layout.json in/synth.v in/net.v <<'PY' || { (( layout_status )) || layout_status=1; }
+python3 - layout.json in/synth.v in/net.v "$(grep -c 'clock_gates: as_enables' layout.yaml || true)" <<'PY' || { (( layout_status )) || layout_status=1; }
 import json, re, sys
 golden, candidate = json.load(open(sys.argv[1]))["registers"]["unpaired"]
+# A job that reads clock gates as enables leaves every gate's latch unpaired, so each side may hold
+# exactly its own gates' count.
+def gates(path):
+    return len(re.findall(r"^\s*sg13g2_s?lgcp_\d+\s", open(path).read(), re.M))
+if sys.argv[4] not in ("", "0"):
+    golden_gates, candidate_gates = gates(sys.argv[2]), gates(sys.argv[3])
+    print(f"equiv: {golden_gates} and {candidate_gates} clock gates read as enables")
+    if golden == golden_gates and candidate == candidate_gates:
+        golden = candidate = 0
 if golden or candidate:
     def registers(path):
         names = set()
