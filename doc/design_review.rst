@@ -446,3 +446,117 @@ words, the early free while the matcher's last three reads remain, an
 unpaired drop, a core reset in mid-pass, the new logic's timing off the
 ``map_valid`` input path, the bound of 0.5% on changed instances, or the
 frozen check's keep list with the old cone listed as an exception.
+
+Release 2.2: power recovery on the 140 MHz grade
+------------------------------------------------
+
+The rows below concern release 2.2, the clock gates inferred by synthesis in
+a new layout of release 2.1's RTL, with the run of release 2.2 that covers
+each. The gating was worked through release 2.1's RTL with both patches,
+the kit's Liberty and the grade's flow and records. The runs are recorded in
+"Release 2.2: power recovery by clock gating".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - F1
+     - Each enable was to be judged at placement, but placed timing runs on
+       ideal clocks, so a gate's clock pin is timed at its flip-flops' edge.
+       After the tree the pin is earlier by the gate's 0.29 to 0.47 ns and a
+       leaf buffer's 0.25 ns, 0.48 to 0.67 ns with the early derate. An
+       enable with +0.1 to +0.5 ns of placed slack would pass and then miss,
+       with its multiplexer gone and the gate barred from repair.
+     - serious
+     - Every gate's clock pin gets an ideal latency of -0.6 ns at placement,
+       and synthesis asks 0.6 ns of setup on the gating checks. The checks
+       are judged again with propagated clocks right after the tree, and a
+       group whose enable misses is left ungated by the synthesis's
+       exceptions and synthesized again.
+     - the gating reports at placement and on the tree
+       (``build/low_power/reports/4_place_gating.rpt``,
+       ``5_cts_gating_tree.rpt`` and ``5_cts_gating.rpt``), and sign-off's
+       slack at the slow corner on ``hekla_erc-low-power``
+   * - F2
+     - A gate of drive strength 1 could be left with no tree below it. The
+       APB GATE register (9 flip-flops, about 36 fF) would rise in about
+       155 ps at the typical corner against sign-off's clock-pin slew of
+       150 ps, and its fanout of 9 exceeds sign-off's limit of 8. The floor
+       of eight flip-flops for a gate was argued on cost, while a gate pays
+       for itself from two or three.
+     - serious
+     - A buffer under every gate, inserted after the tree where the builder
+       left none, and fanout and clock-pin slew checked on every gated net
+       in the flow's clock report. The smallest gated group, four
+       flip-flops, is chosen from the synthesized group sizes and stated.
+     - the clock report (``make check_clock STAGE=low_power``), and
+       sign-off's electrical and clocks checks on ``hekla_erc-low-power``
+   * - F3
+     - The saving was overstated. A gated flip-flop's data pin follows its
+       shared write bus (0.25 to 0.4 transitions a bit a cycle, 20.6 fJ
+       each), about 1.7 mW. About 203 ``pclk`` flip-flops save 1.3 uW each
+       at 50 MHz, not 3.7 uW, which is 0.5 mW less. The gates take about
+       0.3 mW. The estimate is about 68 mW, so an aim of 66 mW is out of
+       reach and the goal leaves a margin of 1 mW.
+     - serious
+     - The aim of 66 mW is dropped. The gated netlist's power is estimated
+       in synthesis with the workload's activity before layout. Holding the
+       SRAMs' ``din`` in cycles without a write is the reserve, made if that
+       estimate leaves less than 1 mW below the goal.
+     - the synthesis estimate in the run record, and sign-off's power on
+       the workload against 69.0 mW on ``hekla_erc-low-power``
+   * - F4
+     - About 50,000 um2 less in the core of 3,010,237 um2 gives a
+       utilisation of about 51.5%, not 50%, and no band was set.
+     - minor
+     - Utilisation of about 51.5%, checked against a band of 50% to 54%.
+     - ``make check_utilisation STAGE=low_power``
+   * - F5
+     - The result queue was counted among the gated flip-flops and also
+       kept on the ungated tree as port registers. ``res_data``,
+       ``res_valid`` and ``tail_valid`` are ``res_ready``'s 66 registers,
+       and only the tail entry's 64 data bits can be gated.
+     - minor
+     - The gated list names the tail entry only, and the kept set names
+       the 66 registers.
+     - the gate list by unit (``build/low_power/reports/clock_gates.csv``),
+       and sign-off's port budgets on ``res_*``
+   * - F6
+     - A change at an SRAM pin cannot be proved at its unit. Removing the
+       matcher's masked second-bank read changes ``A_MEN`` and ``A_REN``,
+       which the register-by-register proof compares at the macros, and a
+       power report by instance cannot show whether read data are used.
+     - minor
+     - An RTL change is proved at the top's ports against release 2.1 with
+       the SRAMs' models in both, or, for held ``din``, by showing that
+       ``A_DIN`` differs only where its macro is not written.
+     - the proof named in the run record for any RTL change of release 2.2,
+       none if the synthesis estimate leaves 1 mW below the goal
+   * - F7
+     - The scan probe assumed every functional enable low while the chains
+       shift, but the prefetch queue's ``fetch_valid`` and ``fifo_write``
+       are in the chains, so the enables follow the shifted data. The SRAM
+       input registers load every cycle and have no multiplexer to remove.
+       The SRAM lead is taken against the mean of all register clock pins,
+       which gating about 45% of them moves.
+     - minor
+     - The probe is the shift failing with one ``SCE`` tied low. The SRAM
+       input registers keep the ungated tree, and the lead is measured
+       against the mean of all registers within the grade's window, with
+       the gated registers' mean arrival against the others reported.
+     - ``make check_scan`` and ``make check_scan_gate_probe`` on release
+       2.2, and the clock report's SRAM lead
+
+The review found no fault in the flip-flop counts (850 in the prefetch
+queue, 966 in the edge writer's banks, 245 in the solver's input sets and
+328 SRAM input registers), the entry activity of about 3%, the clock energy
+of a flip-flop from the Liberty, the ports' cycle behaviour under inferred
+gates, sign-off's proof with gates read as enables, the crossings of gates
+driven from a synchroniser, hold at the gates, the enables of the storage
+arrays, the port budgets of enables fed from ports, the spares, or the bar
+on the gate cell.

@@ -3069,3 +3069,558 @@ Targets of release 2.1
      - scan shift through every chain, four-state reset, TopMetal2
        spacing, current density, utilisation, the clock report, spare
        spacing, and the spare exceptions with their probes
+
+Release 2.2: power recovery on the 140 MHz grade
+------------------------------------------------
+
+Release 2.2 is release 2.1 with clock gates that synthesis infers from the
+registers' enables, so that registers which hold their value no longer take
+the clock. It is a new layout of release 2.1's RTL, both patches included,
+on the updated kit, with release 2.1's outline, macro places, pins and pin
+order, and it replaces release 2.1 in the chip. The function, the clock of
+7.142 ns, the locked limits and the register map are those of release 2.1,
+and no register tells the two apart. The layout holds spare cells of the
+same kind and at the same places as release 2.1's.
+
+The layout is made by the grade's flow stages with the gating added. ``make
+low_power`` builds it in ``build/low_power``, ``make low_power_signoff``
+signs it off, and ``make low_power_checks`` runs the project checks on it.
+``make signoff`` runs all three after those of the earlier releases, which
+are still built and signed off as before, equal in DEF. The locked
+testbench with both patches and every case, the one-word map case included,
+must pass unchanged on release 2.2's RTL and netlist.
+
+The sign-off configuration ``hekla_erc-low-power`` includes the locked
+limits file ``hekla_erc-low-power.limits.toml``, which takes the grade's
+locked limits and adds a goal of at most 69.0 mW on the workload, 11% below
+release 2.1. Its frozen check starts from release 2.1's routed DEF and keeps
+the pins, the pin order and the outline.
+
+Power of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power analysis of release 2.1 (``hekla_erc-map-fix``) on the
+workload at the typical corner gives 77.590 mW. ``scripts/power_by_unit.py``
+divides its instance table by cell class and by unit. The clock tree and the
+logic shared between units are counted in the units whose registers and
+macros they serve, and every total is checked against sign-off's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - power (mW)
+     - share
+   * - flip-flops
+     - 34.906
+     - 45.0%
+   * - clock gates and tree
+     - 13.634
+     - 17.6%
+   * - SRAMs
+     - 21.028
+     - 27.1%
+   * - other logic
+     - 8.022
+     - 10.3%
+   * - total
+     - 77.590
+     - 100%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - unit
+     - flip-flops (mW)
+     - clock (mW)
+     - SRAMs (mW)
+     - other (mW)
+     - total (mW)
+     - share
+   * - ``u_map_store``
+     - 2.875
+     - 1.407
+     - 15.550
+     - 0.748
+     - 20.579
+     - 26.5%
+   * - ``u_matcher``
+     - 8.079
+     - 3.176
+     - 0
+     - 1.698
+     - 12.953
+     - 16.7%
+   * - ``u_edge_writer``
+     - 6.272
+     - 2.663
+     - 0
+     - 1.178
+     - 10.114
+     - 13.0%
+   * - ``u_edge_list``
+     - 1.543
+     - 0.642
+     - 5.478
+     - 0.097
+     - 7.760
+     - 10.0%
+   * - ``u_fitter_lane[0]``
+     - 2.779
+     - 0.960
+     - 0
+     - 1.522
+     - 5.261
+     - 6.8%
+   * - ``u_fitter_lane[1]``
+     - 2.719
+     - 0.949
+     - 0
+     - 1.425
+     - 5.094
+     - 6.6%
+   * - ``u_accumulator``
+     - 2.774
+     - 0.961
+     - 0
+     - 0.745
+     - 4.480
+     - 5.8%
+   * - ``u_pixel_input``
+     - 1.707
+     - 0.554
+     - 0
+     - 0.183
+     - 2.444
+     - 3.2%
+   * - ``u_counters``
+     - 1.742
+     - 0.637
+     - 0
+     - 0.003
+     - 2.382
+     - 3.1%
+   * - ``u_crossing_detector``
+     - 1.349
+     - 0.358
+     - 0
+     - 0.222
+     - 1.929
+     - 2.5%
+   * - ``u_map_input``
+     - 0.771
+     - 0.246
+     - 0
+     - 0.063
+     - 1.080
+     - 1.4%
+   * - the other units and the ports, each under 1 mW
+     - 2.296
+     - 1.079
+     - 0
+     - 0.138
+     - 3.514
+     - 4.5%
+   * - total
+     - 34.906
+     - 13.634
+     - 21.028
+     - 8.022
+     - 77.590
+     - 100%
+
+The other units are the result port, the sequencer, the APB registers, the
+solver, the configuration crossing, the third fitter lane and the two reset
+synchronisers. The map store's four SRAMs take 15.6 mW, a fifth of the
+block, and the edge list's two take 5.5 mW. Among the registers the matcher
+and the edge writer hold the most, 14.4 mW in their flip-flops and 5.8 mW in
+their clock.
+
+Of the 6,621 flip-flops, 3,798 hold their value through an enable
+multiplexer and take the clock on every edge. Only the three fitter lanes
+and the solver have clock gates in the RTL. At the typical corner the clock
+pin of a scan flip-flop takes about 22 fJ a cycle inside the cell and 2.9 fF
+on its net, about 3.7 uW at 140 MHz and 1.3 uW on the 50 MHz ``pclk``, so a
+flip-flop that holds costs about 70% of one that loads. Most of that cost
+lies in storage that is written rarely. The matcher's prefetch queue (34
+entries of 25 bits, 850 flip-flops) writes at most two entries a cycle, and
+the edge writer's three lane banks (14 entries of 23 bits each, 966
+flip-flops) one entry a lane, so each entry is enabled in about 3% of
+cycles.
+
+Gating the enabled registers is expected to save about 12 mW in the
+flip-flops and in their leaf nets and buffers. A gated flip-flop's data pin
+then follows its shared write bus instead of its own output, which costs
+about 1.7 mW at the workload's activity, and the gates' own clock pins take
+about 0.3 mW. The expected power is therefore about 68 mW, 1 mW inside the
+goal (Power reserve and RTL changes).
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis infers the gates from the registers' enables in the flat design,
+one gate for each group of flip-flops that share an enable. The gate cell is
+sg13g2_slgcp_1, which passes the clock while ``GATE`` or ``SCE`` is high. It
+has drive strength 1 and the library's fanout limit is 8, so synthesis
+splits a larger group into gates of three to five flip-flops, and the tree
+builder puts a buffer under each gate (Clock tree of release 2.2). The gate
+cell stays barred from every other step, placement and repair included, so
+repair cannot add a gate.
+
+The smallest gated group is four flip-flops that share an enable. A gate's
+clock pin and the buffer below it cost about as much as one or two
+flip-flops that hold, so a group of four pays for its gate, and smaller
+groups stay on their multiplexers. The figure was chosen from the group
+sizes of the synthesis. Of its 604 gates, 466 clock five flip-flops, 135
+four and 3 three, each of the three being the remainder of a larger group
+after the split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - release 2.1
+     - release 2.2
+   * - inferred clock gates
+     - none
+     - 604, clocking 2,879 flip-flops
+   * - cells
+     - 35,571
+     - 30,281
+   * - cell area with the six macros
+     - 1,505,664 um2
+     - 1,468,085 um2
+
+The figures are those of release 2.2's synthesis in the run record "Release
+2.2: power recovery by clock gating", which names its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - flip-flops behind them
+   * - ``u_edge_writer``
+     - 246
+     - 1,123
+   * - ``u_matcher``
+     - 206
+     - 1,020
+   * - ``u_accumulator``
+     - 50
+     - 245
+   * - ``u_counters``
+     - 30
+     - 146
+   * - ``u_crossing_detector``
+     - 28
+     - 138
+   * - ``u_result_port``
+     - 14
+     - 66, the tail entry's 64 data bits and 2 tile bits
+   * - ``u_sequencer``
+     - 12
+     - 60
+   * - ``u_config_cdc``
+     - 6
+     - 30
+   * - ``u_apb_regs``
+     - 7
+     - 28
+   * - ``u_pixel_input``
+     - 4
+     - 18
+   * - ``u_solver``
+     - 1
+     - 5
+   * - total
+     - 604
+     - 2,879
+
+The gate list (``build/low_power/reports/clock_gates.csv``) counts a gate in
+the unit of the first register behind it in name order. Two gates each clock
+one bit of the edge writer and four of the sequencer, and they are counted
+with the edge writer.
+
+Of release 2.1's 3,798 flip-flops with an enable, 2,876 are gated and 922
+stay on their multiplexers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - flip-flops with an enable left on multiplexers
+     - count
+     - reason
+   * - behind the four gates of the RTL
+     - 420
+     - No second gate is inferred behind a gate.
+   * - in the kept sets
+     - 287
+     - They keep the ungated tree (Registers on the ungated tree).
+   * - the APB side's counter snapshot ``u_apb_regs.counts``
+     - 144
+     - Synthesis does not gate a register where the two clocks meet.
+       ``counts`` loads its data from the ``clk`` domain.
+   * - the configuration image ``u_config_cdc.image_held``
+     - 29
+     - The same. The ``clk`` domain samples ``image_held``.
+   * - groups under four flip-flops
+     - 42
+     - The edge writer's timer (12), the sequencer's map state and tags, and
+       single control bits.
+
+Registers on the ungated tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers whose clock arrival the grade's budgets rest on keep the ungated
+tree. ``scripts/gating_sets.py`` finds them by their connections in release
+2.1's synthesized netlist and writes their names, which synthesis takes as
+exceptions to the gating. The four gates of the RTL stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - kept set
+     - registers
+     - found as, and why
+   * - SRAM inputs
+     - 328
+     - Registers whose outputs reach an SRAM input through logic alone. Their
+       nets carry the grade's binding hold (``u_map_store.din[100]`` to
+       ``A_DIN[36]``).
+   * - stream ports
+     - 318
+     - Registers that the ``pix_*`` and ``map_*`` inputs reach through logic
+       alone, and registers that reach ``pix_ready`` or ``map_ready``. The
+       port budgets count from the registers' mean clock arrival.
+   * - result port
+     - 66
+     - ``res_ready``'s registers, ``res_data``, ``res_valid`` and
+       ``tail_valid``, which hold the tightest port budget.
+   * - synchronisers
+     - 14
+     - Every stage of the synchronisers and reset synchronisers.
+   * - total
+     - 726
+     -
+
+With ``--check`` the same script fails when a register of a kept set is
+clocked through an inferred gate, through any clock buffers and inverters,
+or when the netlist holds no inferred gate. ``make low_power_gating`` runs
+it on release 2.2's synthesized and layout netlists. On a synthesis without
+the exceptions it fails with 151 port registers and 64 bits of ``res_data``
+behind gates (``make low_power_gating_probe``).
+
+Constraints of the gating synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's synthesis reads ``constraints/hekla_erc_gating.sdc`` after the
+functional constraints. No other step reads it. Synthesis keeps an enable on
+its multiplexer wherever the register's asynchronous clear lies behind a
+timing exception or an untimed input. The bounds on ``rst_n`` and
+``presetn`` and the reset's test bypass through ``test_mode`` make that
+true of every ``clk`` register, which would then stay ungated. The functional
+constraints therefore leave out the reset bounds when the variable
+``gating_synthesis`` is set, and the gating file gives ``test_mode`` and
+``scan_en`` an input delay. Both inputs are still held by case analysis.
+The layout and sign-off read the functional constraints with the reset
+bounds. The gating file also asks 0.6 ns of setup on every gating check
+(Gating checks).
+
+Gating checks
+~~~~~~~~~~~~~
+
+A gate's enable must settle before the clock reaches the gate. After the
+tree the gate's clock pin is earlier than its flip-flops' by the gate's own
+delay of 0.29 to 0.47 ns and the leaf buffer's 0.25 ns, 0.48 to 0.67 ns at
+the slow corner with the early derate. Placed timing runs on ideal clocks
+and would time the gate at its flip-flops' edge, so at placement every
+gate's clock pin gets an ideal latency of -0.6 ns. The gating checks are
+judged again with propagated clocks right after the tree and after its
+repair.
+
+An enable that misses cannot be mended in the layout, because its
+multiplexer is gone from the netlist and repair cannot add a gate. Its group
+is added to the synthesis's exceptions, so that it stays on its multiplexer,
+and the block is synthesized again. The first run had no such group (run
+record "Release 2.2: power recovery by clock gating").
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, slow corner
+     - clocks
+     - worst gating slack
+     - failing
+   * - placement
+     - ideal, gates at -0.6 ns
+     - +1.518 ns
+     - 0 of 608
+   * - clock tree, before repair
+     - propagated
+     - +0.559 ns
+     - 0 of 608
+   * - clock tree, after repair
+     - propagated
+     - +0.860 ns
+     - 0 of 608
+
+The 608 checks are those of the 604 inferred gates and the four gates of
+the RTL.
+
+Clock tree of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the grade's plan (Clock tree and SRAM lead). Every gate
+drives its flip-flops through at least one buffer. The flow puts an
+sg13g2_buf_2 under any gate that the tree builder leaves driving its
+flip-flops itself. In the first run the builder buffered 603 of the 604
+gated nets and the flow inserted one.
+
+The clock report checks every net below an inferred gate against sign-off's
+limits, a fanout of 8 and a clock-pin slew of 0.150 ns. It measures the slew
+at the slow corner, which is stricter than sign-off's typical corner.
+Gating moves 2,879 of the 6,621 flip-flops behind gates, and the tree builder
+balances gated and free branches only coarsely. The SRAM lead is therefore
+measured as for the grade, on the built tree against the mean of all
+register clock pins, and must lie within 0.6 to 1.2 ns. The report also
+states the mean arrival of the gated registers against that of the others.
+Hold at the fast corner is mended with buffers, which stay under 8% of the
+cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock report after the tree
+     - bound
+     - first run
+   * - fanout of a gated net
+     - at most 8
+     - at most 5
+   * - clock-pin slew below a gate, slow corner
+     - at most 0.150 ns
+     - at most 0.098 ns
+   * - mean arrival, gated registers less the others
+     - stated
+     - -0.007 ns
+   * - SRAM lead
+     - 0.6 to 1.2 ns
+     - 0.971 to 0.978 ns
+   * - hold buffers
+     - under 8% of the cell area
+     - given in the run record
+
+Scan chains and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan step joins the ``SCE`` pin of every inferred gate to ``scan_en``,
+as it does for the gates of the RTL, so every gate is open while the chains
+shift and follows its enable in capture. In the first run it joined all 604.
+The chains are stitched anew from release 2.2's placement and balanced.
+Chains 0 to 6 hold 912 or 913 flip-flops and chain 7 holds the 233 ``pclk``
+flip-flops.
+
+The project's scan check shifts every chain, and ``make
+check_scan_gate_probe`` ties the ``SCE`` of one inferred gate low and passes
+only when the shift then fails. A probe that holds every functional enable
+low would not do, because enables such as the prefetch queue's
+``fetch_valid`` and ``fifo_write`` are in the chains and follow the shifted
+data.
+
+The spare cells are placed again at release 2.1's planned cluster places,
+61 clusters of 610 cells, after the repair of the tree. Their cells, ties
+and exceptions are release 2.1's (Spare cells). Release 2.1's spacing check
+(``make check_spare_spacing``) and its probes apply unchanged.
+
+Utilisation
+~~~~~~~~~~~
+
+Removing the enable multiplexers, less the gates and their buffers, lowers
+the cell area after scan replacement by about 44,000 to 50,000 um2. In the
+fixed core of 3,010,237 um2 that moves the utilisation from release 2.1's
+53.17% to about 51.5%. Release 2.2's check takes the band 50% to 54% and
+measures as the grade's check does, the standard cells and the macros over
+the L-shaped core on the floorplan after scan replacement (``make
+check_utilisation STAGE=low_power``).
+
+Power reserve and RTL changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The expected margin of 1 mW below the goal is thin, so the gated netlist's
+power is estimated in synthesis with the workload's activity before layout.
+The SRAM data inputs are the reserve. The map store and the edge list load
+``din`` on every cycle, so ``A_DIN`` toggles on macros that are not being
+written, at 0.10 to 0.23 pJ a transition. Holding ``din`` in cycles without
+a write is the one RTL change planned. It is made only if the estimate
+leaves less than 1 mW below the goal of 69.0 mW, that is if it exceeds
+68.0 mW. The estimate and the decision are in the run record "Release 2.2:
+power recovery by clock gating".
+
+Any RTL change of release 2.2 is a patch applied after release 2.1's,
+changes no cycle at any port, and is named with its report in the run
+record. The register-by-register proof cannot compare a changed macro pin
+or a register whose idle value changes. Such a change is proved at the
+top's ports against release 2.1 with the SRAMs' models in both, or, for
+held ``din``, by showing that ``A_DIN`` differs only in cycles where its
+macro is not written.
+
+Equivalence
+~~~~~~~~~~~
+
+Synthesis writes gating hints beside its netlist, which name the enable that
+each inferred gate stands for. The project's proof compares release 2.2's
+layout netlist with its synthesized netlist, and that with release 2.1's
+RTL, reading every clock gate of the hints as the enable of the flip-flops
+behind it. The listed spares are taken out as in release 2.1 (``make
+low_power_equiv``). Sign-off's own equivalence and crossing checks take
+clock gates as enables and gated clocks as their master clock, so they
+compare the netlist with release 2.1's RTL directly.
+
+Targets of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - core clock
+     - 7.142 ns in func, every locked limit met at every corner with the
+       updated kit (``hekla_erc-low-power``)
+   * - power
+     - at most 69.0 mW on the workload, stated by class and by unit against
+       release 2.1's
+   * - withdrawn cells
+     - none
+   * - outline, macros, pins, pin order
+     - equal to release 2.1's
+   * - function
+     - release 2.1's testbench passes unchanged on the RTL and the netlist,
+       the netlist is equal to release 2.1's RTL, and any RTL change is
+       proved at the top's ports
+   * - clock gates
+     - inferred on every enable shared by at least four flip-flops, outside
+       the kept sets and the registers where the clocks meet, every ``SCE``
+       on ``scan_en``, a buffer under every gate, and every gating check
+       met with propagated clocks
+   * - scan chains
+     - chains 0 to 6 within two flip-flops of each other, and the shift
+       fails with one inferred gate's ``SCE`` tied low
+   * - SRAM clock lead
+     - at least 0.6 ns at every macro at the slow corner, 0.6 to 1.2 ns in
+       the clock report
+   * - hold buffers
+     - under 8% of the cell area, no delay cell
+   * - spare cells
+     - as in release 2.1, about 1% of the logic cells, every standard cell
+       within 150 um of a cluster, the macro channels included
+   * - utilisation
+     - 50% to 54%
+   * - project checks (``make low_power_checks``)
+     - scan shift through every chain and its gate probe, four-state reset,
+       TopMetal2 spacing, current density, utilisation against release
+       2.2's band, the clock report, spare spacing and the spare probes,
+       the kept sets with their probe, and the equivalence proof
