@@ -6,6 +6,7 @@ FUNC_SDC := constraints/hekla_erc_func.sdc
 SHIFT_SDC := constraints/hekla_erc_shift.sdc
 
 include tools/tools.mk
+include tools/power_estimate.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -33,7 +34,15 @@ SYNTH_CELL_LEF ?=
 export FLOW_SETTINGS CLK_PERIOD KIT_VIEWS SYNTH_CELL_LIB SYNTH_TECH_LEF SYNTH_CELL_LEF
 VIEW_FILES := $(if $(KIT_VIEWS),$(sort $(wildcard $(KIT_VIEWS)/lib/*.lib $(KIT_VIEWS)/lef/*.lef $(KIT_VIEWS)/setRC.tcl \
     $(KIT_VIEWS)/*.rules)))
-FLOW_FILES := flow/settings.tcl flow/signoff_timing.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(VIEW_FILES)
+# A release may name more files that its stages read (FLOW_EXTRA_FILES) and that its synthesis reads
+# (SYNTH_EXTRA_FILES), and more words of its synthesis command (SYNTH_EXTRA_WORDS).
+FLOW_EXTRA_FILES ?=
+SYNTH_EXTRA_FILES ?=
+SYNTH_EXTRA_WORDS ?=
+SYNTH_SDC_FILE ?= $(FUNC_SDC)
+SPARE_PLAN ?=
+export SPARE_PLAN
+FLOW_FILES := flow/settings.tcl flow/signoff_timing.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(VIEW_FILES) $(FLOW_EXTRA_FILES)
 FLOW_WORDS := $(strip $(if $(CLK_PERIOD),period $(CLK_PERIOD)))
 
 # A stage's sum changes only when the content of its inputs or its command changes, and the
@@ -56,11 +65,12 @@ all: place
 
 # synthesis
 $(STAMPS)/synth.sum: $(RTL_FILELIST) FORCE
-	$(call sum,synth,$(RTL_FILELIST) $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES) $(SYNTH_CELL_LIB) $(SYNTH_TECH_LEF) $(SYNTH_CELL_LEF),$(SYNTH_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
+	$(call sum,synth,$(RTL_FILELIST) $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES) $(SYNTH_CELL_LIB) $(SYNTH_TECH_LEF) $(SYNTH_CELL_LEF) \
+	    $(SYNTH_EXTRA_FILES),$(SYNTH_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS) $(SYNTH_EXTRA_WORDS))
 
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sum
 	@rm -rf $(BUILD)/synth
-	$(call timed,synth,SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD)/synth SYNTH_FILELIST=$(RTL_FILELIST) SYNTH_SDC=$(FUNC_SDC) $(SYNTH_CMD))
+	$(call timed,synth,SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD)/synth SYNTH_FILELIST=$(RTL_FILELIST) SYNTH_SDC=$(SYNTH_SDC_FILE) $(SYNTH_CMD))
 	@scripts/cell_counts.py $@ | tee $(BUILD)/synth/counts.txt
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -157,7 +167,8 @@ eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
 
 # sign-off, then the project's own checks, which read its power analysis, then the kit update ECO (release 1.0),
-# release 1.1, the 140 MHz grade (release 2.0) and its map-store fix (release 2.1), each with its sign-off and checks
+# release 1.1, the 140 MHz grade (release 2.0), its map-store fix (release 2.1) and its power recovery (release 2.2),
+# each with its sign-off and checks
 -include scripts/checks.mk
 
 # SIGNOFF OPEN also ends with status 0, so only the verdict line SIGNOFF PASS counts. Each step runs
@@ -175,6 +186,8 @@ signoff: final
 	    $(MAKE) --no-print-directory grade_checks || status=1; \
 	    $(MAKE) --no-print-directory map_fix_signoff || status=1; \
 	    $(MAKE) --no-print-directory map_fix_checks || status=1; \
+	    $(MAKE) --no-print-directory low_power_signoff || status=1; \
+	    $(MAKE) --no-print-directory low_power_checks || status=1; \
 	    echo "signoff: $$( ((status)) && echo FAILED || echo every step passed)"; exit $$status
 
 ifneq ($(wildcard scripts/checks.mk),)
@@ -308,7 +321,7 @@ $(HANDOFF_WORK)/model_check_%_shift.rpt: $(HANDOFF)/$(TOP)_%_shift.lib $(HANDOFF
 
 # release 1.1's views, and the grade's beside them
 .PHONY: handoff_views
-handoff: handoff_views grade_handoff map_fix_handoff
+handoff: handoff_views grade_handoff map_fix_handoff low_power_handoff
 handoff_views: $(HANDOFF_VIEWS) $(foreach corner,slow fast,$(HANDOFF_WORK)/model_check_$(corner).rpt $(HANDOFF_WORK)/model_check_$(corner)_shift.rpt)
 
 # checks on the placed design
@@ -351,7 +364,7 @@ FORCE:
 .PHONY: drc_extra drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix
 DRC_EXTRA := $(BUILD)/drc_extra
 DRC_JOBS ?= 4
-drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix
+drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix drc_extra_low_power
 
 drc_extra_frozen: CONFIG_NAME = $(TOP)
 drc_extra_frozen: final
@@ -665,3 +678,125 @@ drc_extra_map_fix:
 	    --out $(DRC_EXTRA)/$(CONFIG_NAME) 2>&1 | tee $(DRC_EXTRA)/$(CONFIG_NAME).log; \
 	    echo "drc with the extra rules: $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/$(CONFIG_NAME).log
 	@grep -q '^SIGNOFF PARTIAL' $(DRC_EXTRA)/$(CONFIG_NAME).log && ! grep -qE '^\s*(FAIL|ERROR)\b' $(DRC_EXTRA)/$(CONFIG_NAME).log
+
+# release 2.2: power recovery on the 140 MHz grade, a new layout of release 2.1's RTL with clock gates
+# inferred by synthesis, by the grade's stages in a folder of its own
+.PHONY: low_power_synth low_power_place low_power_cts low_power_route low_power low_power_gating low_power_gating_probe
+LOW_POWER := $(BUILD)/low_power
+LOW_POWER_EXCEPT := $(LOW_POWER)/gating_except.txt
+GATE_CELL := sg13g2_slgcp_1
+GATE_MIN_BITS := 4
+GATING_SDC := constraints/hekla_erc_gating.sdc
+GATING_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+LOW_POWER_VARS = $(GRADE_VARS) BUILD=$(LOW_POWER) RTL_FILELIST=$(MAP_FIX_SRC)/files.f FLOW_SETTINGS=flow/low_power.tcl \
+    SYNTH_SCRIPT=tools/synth_gating.tcl SYNTH_EXTRA_FILES="tools/synth.tcl $(GATING_SDC) $(LOW_POWER_EXCEPT)" \
+    SYNTH_EXTRA_WORDS="$(GATE_CELL) $(GATE_MIN_BITS)" SYNTH_GATE_EXCEPT=$(LOW_POWER_EXCEPT) SPARE_PLAN=$(abspath $(MAP_FIX)/spare_plan.csv) \
+    FLOW_EXTRA_FILES="flow/spares.tcl $(MAP_FIX)/spare_plan.csv"
+LOW_POWER_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LOW_POWER_VARS)
+export SYNTH_GATE_CELL := $(GATE_CELL)
+export SYNTH_GATE_MIN_BITS := $(GATE_MIN_BITS)
+export SYNTH_GATE_EXCEPT := $(LOW_POWER_EXCEPT)
+export SYNTH_GATING_SDC := $(GATING_SDC)
+
+# the registers that keep the ungated tree, found in release 2.1's synthesis
+$(STAMPS)/low_power_except.sum: $(MAP_FIX)/synth/$(TOP).v FORCE
+	$(call sum,low_power_except,$(MAP_FIX)/synth/$(TOP).v scripts/gating_sets.py eco/min_edges/netlist.py $(GATING_LIBS),python3)
+
+$(LOW_POWER_EXCEPT): $(STAMPS)/low_power_except.sum
+	@mkdir -p $(LOW_POWER)
+	python3 scripts/gating_sets.py $(MAP_FIX)/synth/$(TOP).v $(addprefix --lib ,$(GATING_LIBS)) --except $@
+
+low_power_synth: map_fix_synth
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LOW_POWER_EXCEPT)
+	$(LOW_POWER_MAKE) synth
+low_power_place: low_power_synth map_fix_patch
+	$(LOW_POWER_MAKE) place
+low_power_cts: low_power_place
+	$(LOW_POWER_MAKE) cts
+low_power_route: low_power_cts
+	$(LOW_POWER_MAKE) route
+low_power: low_power_route
+	$(LOW_POWER_MAKE) final
+
+# no register of a kept set behind an inferred gate, in the synthesis and in the layout
+low_power_gating: low_power
+	python3 scripts/gating_sets.py $(LOW_POWER)/synth/$(TOP).v $(addprefix --lib ,$(GATING_LIBS)) --check \
+	    --report $(LOW_POWER)/reports/gating_synth.txt
+	python3 scripts/gating_sets.py $(LOW_POWER)/final/$(TOP).v $(addprefix --lib ,$(GATING_LIBS)) --check \
+	    --report $(LOW_POWER)/reports/gating_final.txt --gate-list $(LOW_POWER)/reports/clock_gates.csv
+
+# The same synthesis with no register kept off the gates must fail the check.
+LOW_POWER_PROBE := $(LOW_POWER)/gating_probe
+low_power_gating_probe: low_power_synth
+	@rm -rf $(LOW_POWER_PROBE) && mkdir -p $(LOW_POWER_PROBE)
+	echo '# nothing kept' > $(LOW_POWER_PROBE)/except.txt
+	SYNTH_GATE_EXCEPT=$(LOW_POWER_PROBE)/except.txt SYNTH_TOP=$(TOP) SYNTH_OUT=$(LOW_POWER_PROBE)/synth \
+	    SYNTH_FILELIST=$(MAP_FIX_SRC)/files.f SYNTH_SDC=$(FUNC_SDC) CLK_PERIOD=$(GRADE_PERIOD) \
+	    SYNTH_CELL_LIB=$(GRADE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib SYNTH_TECH_LEF=$(GRADE_KIT)/lef/sg13g2_tech.lef \
+	    SYNTH_CELL_LEF=$(GRADE_KIT)/lef/sg13g2_stdcell.lef $(SYNTH) tools/synth_gating.tcl > $(LOW_POWER_PROBE)/synth.log 2>&1
+	! python3 scripts/gating_sets.py $(LOW_POWER_PROBE)/synth/$(TOP).v $(addprefix --lib ,$(GATING_LIBS)) --check \
+	    > $(LOW_POWER_PROBE)/check.txt
+	grep '^FAIL: .* kept set' $(LOW_POWER_PROBE)/check.txt
+
+# release 2.2's layout netlist against its synthesis, and that against release 2.1's RTL, with the
+# synthesis's gating hints and the spares taken out as the listed exception
+.PHONY: low_power_equiv low_power_signoff low_power_checks low_power_handoff image_low_power drc_extra_low_power
+low_power_equiv: low_power
+	$(call timed,low_power_equiv,SPARE_LIST=$(LOW_POWER)/final/spares.csv $(EQUIV_CMD) $(LOW_POWER)/final/$(TOP).v \
+	    $(LOW_POWER)/synth/$(TOP).v $(MAP_FIX_SRC)/files.f $(LOW_POWER)/synth/stages $(LOW_POWER)/equiv)
+
+low_power_signoff: low_power map_fix
+	signoff run signoff/$(TOP)-low-power.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/low_power_signoff.log
+	@grep -q '^SIGNOFF PASS' $(LOGS)/low_power_signoff.log
+
+# the project's checks on release 2.2, the gating exclusions with their probe, the spare probes and the
+# equivalence proof
+low_power_checks: low_power
+	status=0; \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=low_power RTL_FILELIST=$(MAP_FIX_SRC)/files.f \
+	    TB_DIR=$(MAP_FIX_SRC)/tb low_power_stage_checks || status=1; \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=low_power RTL_FILELIST=$(MAP_FIX_SRC)/files.f \
+	    TB_DIR=$(MAP_FIX_SRC)/tb SPARE_SYNTH_DIR=$(LOW_POWER)/synth map_fix_spare_probes || status=1; \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) low_power_gating low_power_gating_probe \
+	    low_power_equiv || status=1; \
+	exit $$status
+
+# release 2.2's views beside release 2.1's, its pins compared with release 2.1's, the spare and gate lists
+low_power_handoff: low_power low_power_gating
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(BUILD)/handoff_low_power \
+	    HANDOFF_WORK=$(BUILD)/handoff_work_low_power HANDOFF_SOURCE=$(LOW_POWER)/final \
+	    HANDOFF_PINS_FROM=$(MAP_FIX)/eco/$(TOP).def HANDOFF_STAMP=handoff_low_power CLK_PERIOD=$(GRADE_PERIOD) handoff_views
+	cp $(LOW_POWER)/final/spares.csv $(BUILD)/handoff_low_power/spares.csv
+	cp $(LOW_POWER)/reports/clock_gates.csv $(BUILD)/handoff_low_power/clock_gates.csv
+
+image_low_power: low_power
+	LAYOUT_DEF=$(LOW_POWER)/final/$(TOP).def LAYOUT_IMAGE=$(BUILD)/low_power.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_image.tcl
+	convert $(BUILD)/low_power.png -colors 64 doc/images/low_power.png
+
+drc_extra_low_power: CONFIG_NAME = $(TOP)-low-power
+drc_extra_low_power: low_power
+drc_extra_low_power:
+	@mkdir -p $(DRC_EXTRA)
+	sed -e '/^extra_rules *= *false/d' -e '/^name = "$(CONFIG_NAME)"$$/d' -e '/^include *=/a name = "$(CONFIG_NAME)-extra"' \
+	    signoff/$(CONFIG_NAME).toml > $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml
+	@! grep -q 'extra_rules' $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml
+	start=$$(date +%s); signoff run $(DRC_EXTRA)/$(CONFIG_NAME)-extra.toml --only drc -j $(DRC_JOBS) \
+	    --out $(DRC_EXTRA)/$(CONFIG_NAME) 2>&1 | tee $(DRC_EXTRA)/$(CONFIG_NAME).log; \
+	    echo "drc with the extra rules: $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/$(CONFIG_NAME).log
+	@grep -q '^SIGNOFF PARTIAL' $(DRC_EXTRA)/$(CONFIG_NAME).log && ! grep -qE '^\s*(FAIL|ERROR)\b' $(DRC_EXTRA)/$(CONFIG_NAME).log
+
+# release 2.2's power before layout: both releases' synthesized netlists on the activity of the workload
+# run on release 2.1's RTL (the power reserve's rule)
+.PHONY: power_vcd power_estimate_map_fix power_estimate_low_power power_estimates
+POWER_EST := $(BUILD)/power_estimate
+POWER_VCD := $(POWER_EST)/workload.vcd
+power_vcd: map_fix_src
+	$(call POWER_VCD_CMD,$(POWER_VCD),$(SIM_GATES) $(CELL_MODELS) $(addprefix $(MAP_FIX_SRC)/rtl/,$(MAP_FIX_MODULES)) \
+	    $(MAP_FIX_BENCH) +test=workload +period_ns=$(GRADE_PERIOD))
+power_estimate_map_fix: power_vcd map_fix_synth
+	$(call POWER_ESTIMATE_CMD,$(MAP_FIX)/synth/$(TOP).v,$(POWER_VCD),$(POWER_EST)/map_fix)
+power_estimate_low_power: power_vcd low_power_synth
+	$(call POWER_ESTIMATE_CMD,$(LOW_POWER)/synth/$(TOP).v,$(POWER_VCD),$(POWER_EST)/low_power)
+power_estimates: power_estimate_map_fix power_estimate_low_power
+	@paste $(POWER_EST)/map_fix/summary.txt $(POWER_EST)/low_power/summary.txt

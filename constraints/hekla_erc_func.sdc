@@ -80,11 +80,15 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 # Each reset is asserted asynchronously and reaches only its own two-stage synchroniser, so the
 # port gets a plain bound of one period of its clock and no removal check.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+# Synthesis with inferred clock gates keeps an enable on its multiplexer wherever the register's clear
+# lies behind a timing exception, so that run times the resets as plain inputs (constraints/hekla_erc_gating.sdc).
+if {![info exists ::gating_synthesis]} {
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
+    set_false_path -hold -from [get_ports presetn]
+}
 
 # clk and pclk crossings
 # Configuration, counter snapshot and handshake bits cross through two-stage synchronisers whose

@@ -139,6 +139,27 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# a buffer under every clock gate that the tree builder left driving its flip-flops itself
+if {$gate_leaf_buffer ne ""} {
+    set leaves 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $gate_leaf_buffer \
+            -buffer_name gate_leaf_$leaves -net_name gate_leaf_net_$leaves
+        incr leaves
+    }
+    puts "cts: $leaves clock gates get a leaf buffer"
+    detailed_placement
+}
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 if {$timing_reference eq "signoff"} {
@@ -147,11 +168,17 @@ if {$timing_reference eq "signoff"} {
 read_constraints
 estimate_parasitics -placement
 report_clock_latency -digits 3
+if {$gate_leaf_buffer ne ""} {
+    report_gating_checks $build/reports/5_cts_gating_tree.rpt
+}
 
 # repair
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+if {$spare_plan ne ""} {
+    source flow/spares.tcl
+}
 detailed_placement
 global_connect
 check_placement
@@ -169,5 +196,8 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 20 -digits 3 > $build/reports/5_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_cts_electrical.rpt
 report_cts -out_file $build/reports/5_cts_tree.rpt
+if {$gate_leaf_buffer ne ""} {
+    report_gating_checks $build/reports/5_cts_gating.rpt
+}
 
 save_design 5_cts

@@ -29,6 +29,19 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for their scan twins"
 
+# every clock gate open while the chains shift
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SCE]
+    if {[$enable getNet] ne $scan_enable} {
+        $enable disconnect
+        $enable connect $scan_enable
+        incr joined
+    }
+}
+puts "scan: $joined clock gates joined to scan_en"
+
 # first placement, for the order of the chains
 global_placement -density $place_density
 

@@ -81,6 +81,13 @@ set clock_max_skew 0.15
 set sram_clock_lead 0.75
 set hold_margin 0.05
 
+# clock gates
+# A release with inferred gates sets the ideal latency of their clock pins for placement, the buffer
+# that goes under every gate after the tree, and the plan of its spare clusters.
+set gate_clock_latency ""
+set gate_leaf_buffer ""
+set spare_plan ""
+
 # global and detailed routing
 # The usual cuts of 0.65 on Metal2 and 0.5 on Metal3 overflowed the mouth of the lower map channel,
 # so global routing gets every track.
@@ -188,6 +195,34 @@ proc extract_as_signoff {stage} {
         read_spef -corner $corner $folder/$corner.spef
     }
     read_constraints $folder
+}
+
+# one pin of every clock gate
+proc gate_pins {pin} {
+    lmap cell [get_cells -filter "ref_name =~ sg13g2_slgcp_*"] { get_pins -of_objects $cell -filter "lib_pin_name == $pin" }
+}
+
+# The gating check of each gate is the setup check at its enable pin: the worst ten paths, then every
+# gate's slack, failing ones first.
+proc report_gating_checks {file} {
+    set pins [gate_pins GATE]
+    set channel [open $file w]
+    set rows {}
+    foreach pin $pins {
+        lappend rows [list [get_property $pin slack_max] [get_full_name $pin]]
+    }
+    set rows [lsort -real -index 0 $rows]
+    set failing [llength [lsearch -all -inline -regexp $rows {^-}]]
+    puts $channel [format "gating checks: %d gates, worst slack %.3f ns, %d failing" [llength $pins] \
+        [lindex $rows 0 0] $failing]
+    sta::redirect_string_begin
+    report_checks -to $pins -group_path_count 10 -digits 3
+    puts $channel [sta::redirect_string_end]
+    foreach row $rows {
+        puts $channel [format "%8.3f %s" {*}$row]
+    }
+    close $channel
+    puts [format "gating checks: %d gates, worst slack %.3f ns, %d failing" [llength $pins] [lindex $rows 0 0] $failing]
 }
 
 proc save_design {stage} {

@@ -47,6 +47,21 @@ CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) CLOCK_LEAD_
 SPARE_LIST ?= $(BUILD)/map_fix/eco/spares.csv
 FLOORPLAN_VIEWS ?= FLOW_SETTINGS=flow/grade140.tcl KIT_VIEWS=$(abspath $(UPDATED_VIEWS))
 SPARE_SYNTH_DIR ?= $(BUILD)/map_fix/synth
+else ifeq ($(STAGE),low_power)
+STAGE_NETLIST ?= $(BUILD)/low_power/final/$(TOP).v
+STAGE_DEF ?= $(BUILD)/low_power/final/$(TOP).def
+STAGE_LAYOUT ?= $(BUILD)/low_power/final/$(TOP).gds
+TECH_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_stdcell.lef
+CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-low-power/ir
+# Release 2.2 has its own band, since removing the enable multiplexers lowers the area in the grade's
+# outline.
+UTILISATION_DEF ?= $(BUILD)/low_power/2_scan.def
+UTILISATION_BAND ?= 50 54
+CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) CLOCK_LEAD_RANGE="0.6 1.2" CLK_PERIOD=7.142 \
+    CLOCK_CELL_LIB=$(UPDATED_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(UPDATED_VIEWS)/IHP_rcx_patterns.rules
+SPARE_LIST ?= $(BUILD)/low_power/final/spares.csv
+FLOORPLAN_VIEWS ?= FLOW_SETTINGS=flow/low_power.tcl KIT_VIEWS=$(abspath $(UPDATED_VIEWS)) SPARE_PLAN=$(abspath $(BUILD)/map_fix/spare_plan.csv)
 else ifeq ($(STAGE),final)
 STAGE_NETLIST ?= $(BUILD)/final/$(TOP).v
 STAGE_DEF ?= $(BUILD)/final/$(TOP).def
@@ -89,9 +104,13 @@ GRADE_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spacing
 # Release 2.1 changes the RTL and the layout of the grade and adds spare cells, whose spacing is checked too.
 MAP_FIX_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spacing check_current_density check_utilisation \
     check_clock check_spare_spacing
+# Release 2.2 is a new layout of release 2.1's RTL with inferred clock gates and spares placed again, and
+# its scan shift must fail with one gate's SCE tied low.
+LOW_POWER_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spacing check_current_density \
+    check_utilisation check_clock check_spare_spacing check_scan_gate_probe
 SPARE_PROBES := check_spare_spacing_probe check_scan_spare_probe check_floorplan_spare_probe equiv_spare_probe
 .PHONY: own_checks eco_checks min_edges_stage_checks grade_stage_checks map_fix_stage_checks map_fix_spare_probes \
-    $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock check_spare_spacing $(SPARE_PROBES)
+    low_power_stage_checks check_scan_gate_probe $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock check_spare_spacing $(SPARE_PROBES)
 
 # Every check runs even when one fails, and the call fails if any did.
 own_checks:
@@ -108,6 +127,8 @@ map_fix_stage_checks: $(MAP_FIX_CHECKS)
 
 map_fix_spare_probes: $(SPARE_PROBES)
 
+low_power_stage_checks: $(LOW_POWER_CHECKS)
+
 # scan shift through all eight chains
 check_scan:
 	@mkdir -p $(CHECK_DIR)
@@ -116,6 +137,18 @@ check_scan:
 	$(call SIM_RUN,hekla_scan_tb,$(SIM_GATES) $(CELL_MODELS) $(STAGE_NETLIST) $(TB_DIR)/hekla_scan_tb.sv \
 	    $$(cat $(CHECK_DIR)/scan.args)) 2>&1 | tee $(CHECK_DIR)/scan.log
 	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan.log
+
+# The same shift with the first inferred gate's SCE tied low must fail: its flip-flops then shift only
+# where the functional enable happens to be high.
+check_scan_gate_probe: check_scan
+	awk 'BEGIN { RS = ";"; ORS = ";" } !done && /sg13g2_slgcp_1 [^(]*clockgate/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); \
+	    done = 1; print > "/dev/stderr" } { print }' $(STAGE_NETLIST) > $(CHECK_DIR)/scan_gate_probe.v 2> $(CHECK_DIR)/scan_gate_probe.gate
+	@grep -q "SCE(1'b0)" $(CHECK_DIR)/scan_gate_probe.gate || { echo "$@: no inferred gate in $(STAGE_NETLIST)"; exit 1; }
+	$(call SIM_RUN,hekla_scan_tb,$(SIM_GATES) $(CELL_MODELS) $(CHECK_DIR)/scan_gate_probe.v $(TB_DIR)/hekla_scan_tb.sv \
+	    $$(cat $(CHECK_DIR)/scan.args)) > $(CHECK_DIR)/scan_gate_probe.log 2>&1 || true
+	@! grep -q '^SCAN PASS' $(CHECK_DIR)/scan_gate_probe.log || { echo "$@: the shift passes with an SCE tied low"; exit 1; }
+	@grep -q 'SCAN FAIL' $(CHECK_DIR)/scan_gate_probe.log || { echo "$@: the shift did not end in SCAN FAIL"; exit 1; }
+	@echo "$@: passes, the shift fails with the SCE of $$(grep -o 'clockgate[^ ]*' $(CHECK_DIR)/scan_gate_probe.gate | head -1) tied low"
 
 # four-state reset on the RTL and on the netlist
 check_reset: check_reset_rtl check_reset_netlist

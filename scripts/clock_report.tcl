@@ -117,6 +117,69 @@ foreach pin $sram_pins {
     }
 }
 
+# gated branches: fanout and clock-pin slew under every inferred gate, and their arrival against the rest
+set fanout_limit 8
+set slew_limit 0.150
+set gated_pins {}
+set gated_nets 0
+set worst_fanout 0
+set worst_slew {0 -}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [string match *.u_gate [$inst getName]]} continue
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        incr gated_nets
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set worst_fanout [expr {max($worst_fanout, [llength $loads])}]
+        if {[llength $loads] > $fanout_limit} {
+            lappend faults "gated net [$net getName] drives [llength $loads] pins, over $fanout_limit"
+        }
+        foreach iterm $loads {
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+                continue
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lappend gated_pins $pin
+            set slew [get_property $pin slew_max]
+            if {$slew > [lindex $worst_slew 0]} {
+                set worst_slew [list $slew [get_full_name $pin]]
+            }
+            if {$slew > $slew_limit} {
+                lappend faults [format "clock pin %s has a slew of %.3f ns, over %.3f" [get_full_name $pin] $slew $slew_limit]
+            }
+        }
+    }
+}
+if {[llength $gated_pins]} {
+    set gated_names [dict create]
+    foreach pin $gated_pins {
+        dict set gated_names [get_full_name $pin] 1
+    }
+    set gated_times {}
+    set free_times {}
+    foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell ref_name] eq $sram || [is_gate $cell]} continue
+        if {[dict exists $gated_names [get_full_name $pin]]} {
+            lappend gated_times [arrival $pin clk]
+        } else {
+            lappend free_times [arrival $pin clk]
+        }
+    }
+    set gated_mean [expr {[tcl::mathop::+ {*}$gated_times] / [llength $gated_times]}]
+    set free_mean [expr {[tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
+    puts [format "gated %d nets, %d clock pins, fanout up to %d (limit %d), slow-corner slew up to %.3f ns at %s (limit %.3f)" \
+        $gated_nets [llength $gated_pins] $worst_fanout $fanout_limit {*}$worst_slew $slew_limit]
+    puts [format "gated clk registers %d, mean %.3f ns, %.3f to %.3f; other clk registers %d, mean %.3f ns, %.3f to %.3f; gated less other %+.3f ns" \
+        [llength $gated_times] $gated_mean [tcl::mathfunc::min {*}$gated_times] [tcl::mathfunc::max {*}$gated_times] \
+        [llength $free_times] $free_mean [tcl::mathfunc::min {*}$free_times] [tcl::mathfunc::max {*}$free_times] \
+        [expr {$gated_mean - $free_mean}]]
+}
+
 # hold buffers against the cell area, fill and macros aside
 set cell_area 0.0
 set hold_area 0.0
