@@ -681,7 +681,8 @@ drc_extra_map_fix:
 
 # release 2.2: power recovery on the 140 MHz grade, a new layout of release 2.1's RTL with clock gates
 # inferred by synthesis, by the grade's stages in a folder of its own
-.PHONY: low_power_synth low_power_place low_power_cts low_power_route low_power low_power_gating low_power_gating_probe
+.PHONY: low_power_synth low_power_place low_power_cts low_power_route low_power low_power_gating low_power_gating_synth \
+    low_power_gating_probe
 LOW_POWER := $(BUILD)/low_power
 LOW_POWER_EXCEPT := $(LOW_POWER)/gating_except.txt
 GATE_CELL := sg13g2_slgcp_1
@@ -719,9 +720,12 @@ low_power: low_power_route
 	$(LOW_POWER_MAKE) final
 
 # no register of a kept set behind an inferred gate, in the synthesis and in the layout
-low_power_gating: low_power
+low_power_gating_synth: low_power_synth
+	@mkdir -p $(LOW_POWER)/reports
 	python3 scripts/gating_sets.py $(LOW_POWER)/synth/$(TOP).v $(addprefix --lib ,$(GATING_LIBS)) --check \
 	    --report $(LOW_POWER)/reports/gating_synth.txt
+
+low_power_gating: low_power low_power_gating_synth
 	python3 scripts/gating_sets.py $(LOW_POWER)/final/$(TOP).v $(addprefix --lib ,$(GATING_LIBS)) --check \
 	    --report $(LOW_POWER)/reports/gating_final.txt --gate-list $(LOW_POWER)/reports/clock_gates.csv
 

@@ -61,12 +61,23 @@ map_fix_sources() {
     [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
+# release 2.2's gated synthesis of release 2.1's RTL, the kept sets off every inferred gate, the check
+# seen to fail on a synthesis without them, and the configuration's lock and design
+low_power_sources() {
+    local out=$1
+    make THREADS="$threads" kit_update map_fix_src low_power_gating_synth low_power_gating_probe || return 1
+    signoff run signoff/hekla_erc-low-power.toml -j "$threads" --out "$out" --only lock,design 2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
+}
+
 mkdir -p build
 step model python3 -m unittest tests/test_model.py
 step sources signoff_only build/ci_sources --only lock,design,bench,coverage,mutants
 step min_edges_sources min_edges_sources build/ci_min_edges
 step grade_sources grade_sources build/ci_grade
 step map_fix_sources map_fix_sources build/ci_map_fix
+step low_power_sources low_power_sources build/ci_low_power
 step place make THREADS="$threads" place
 step checks make THREADS="$threads" checks
 step floorplan make THREADS="$threads" check_floorplan
