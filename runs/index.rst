@@ -255,3 +255,12 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0 (main and extra rules)
      - unchanged
      - ``drc-extra.rst``
+   * - release 2.2, gated synthesis and new layout, sign-off before the record
+     - whole sign-off, 30 passed, record failed for want of rows
+     - 0 (+0.532)
+     - 0
+     - +0.050
+     - 3 edges at global route
+     - 0 (router's own count 138 at the notch)
+     - 738,150
+     - ``low-power.rst``
