@@ -328,5 +328,8 @@ Unchecked and weak
 - 173 flip-flops that load data from the other clock (``u_apb_regs.counts``
   and ``u_config_cdc.image_held``) stay on multiplexers, as synthesis gives
   no gate where the two clocks meet.
+- The spare set is release 2.1's at the same places, 427 logic spares and
+  183 tie cells. With the multiplexers gone they are 1.5% of the gated
+  synthesis's 28,676 logic cells, against about 1% planned.
 - The gated nets' slew is read at the slow corner against sign-off's
   typical-corner limit. Sign-off's own clock check passed.
