@@ -47,6 +47,22 @@ hekla_erc-eco,setup_slack_ns,0.685144
 hekla_erc-eco,synth_cells,34131
 hekla_erc-eco,timed_endpoints,28232
 hekla_erc-eco,wire_length_um,2.27371e+06
+hekla_erc-low-power,bench_dense_pass_cycles,1264
+hekla_erc-low-power,bench_matched_edges,1024
+hekla_erc-low-power,bench_pass_cycles,1024
+hekla_erc-low-power,cell_area_um2,738147
+hekla_erc-low-power,core_area_um2,4.04251e+06
+hekla_erc-low-power,die_area_um2,4.1291e+06
+hekla_erc-low-power,excepted_endpoints,2500
+hekla_erc-low-power,exceptions,20
+hekla_erc-low-power,hold_slack_ns,0.049794
+hekla_erc-low-power,max_delays_ns,67.142
+hekla_erc-low-power,period_ns,7.142
+hekla_erc-low-power,power_mw,65.8616
+hekla_erc-low-power,setup_slack_ns,0.532239
+hekla_erc-low-power,synth_cells,30275
+hekla_erc-low-power,timed_endpoints,30494
+hekla_erc-low-power,wire_length_um,2.1967e+06
 hekla_erc-map-fix,bench_dense_pass_cycles,1264
 hekla_erc-map-fix,bench_matched_edges,1024
 hekla_erc-map-fix,bench_pass_cycles,1024
