@@ -15,7 +15,9 @@ comparison against release 1.0 passed. Release 1.1 is the signed-off release.
 Release 2.0 is a faster grade of it for a core clock of 140 MHz, described
 under Release 2.0: 140 MHz speed grade. Release 2.1 succeeds release 2.0 in
 the chip, with a fault of the map store fixed and spare cells placed
-(Release 2.1: the map-store fix).
+(Release 2.1: the map-store fix). Release 2.2 succeeds release 2.1 with the
+same boundary and less power (Release 2.2: power recovery by clock
+gating).
 
 The function and the ports are described in "Hekla-ERC interface", the kit
 update in "Hekla-ERC specification", section "Kit update", and the new
@@ -918,6 +920,92 @@ chip-level check must accept their open outputs, and a chip-level
 equivalence proof must set the listed instances aside, as the block's own
 proof does. The ECO also adds one scan flip-flop to each of two chains, so
 the test patterns of release 2.0 do not fit release 2.1.
+
+Release 2.2: power recovery by clock gating
+-------------------------------------------
+
+Release 2.2 is release 2.1's RTL, synthesized with clock gates that
+synthesis infers from the registers' enables and laid out anew on the
+updated kit ("Hekla-ERC specification", section "Release 2.2: power
+recovery on the 140 MHz grade"). It is a drop-in for release 2.1. The
+outline, the places of the six macros, the supply pins, every signal pin
+with its layer, shape and place, the register map and the port budgets are
+release 2.1's, so ``pin_order.csv``, software and the chip's wiring do not
+change. The layout is new, so the top must take release 2.2's own timing
+models and clock insertion.
+
+For the chip's power budget, release 2.2 draws 65.9 mW on the workload at
+140 MHz and the typical corner (1.20 V, 25 C), as sign-off gives it. The
+activity comes from a simulation without cell delays, so glitch power is
+not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 2.1 (mW)
+     - release 2.2 (mW)
+   * - flip-flops
+     - 34.9
+     - 25.0
+   * - clock gates and tree
+     - 13.6
+     - 12.2
+   * - SRAMs
+     - 21.0
+     - 21.0
+   * - other logic
+     - 8.0
+     - 7.6
+   * - total
+     - 77.6
+     - 65.9
+
+The netlist holds 604 inferred clock gates (sg13g2_slgcp_1) beside the four
+of the RTL, and 2,879 flip-flops take their clock through the inferred
+ones. A gate passes the clock while its enable or its ``SCE`` pin is high,
+and the ``SCE`` of every gate is joined to ``scan_en``. Scan shift
+therefore needs ``scan_en`` high as before, and test pattern generation
+sees every gate open in shift. In capture each gate follows its functional
+enable. The chains were stitched anew, so release 2.1's test patterns do
+not fit release 2.2.
+
+``make handoff`` writes release 2.2's views into ``build/handoff_low_power``,
+the same set as for release 2.1 and made in the same way, with
+``spares.csv`` and the gate list ``clock_gates.csv`` beside them. The gate
+list has one inferred gate a line, with the columns ``gate`` (instance
+name), ``unit``, ``registers`` (flip-flops behind it) and
+``first_register``. The spare cells have release 2.1's names and kinds in
+release 2.1's 61 clusters, but a cell may stand up to 40 um from its place
+in release 2.1, so a metal-only change must take release 2.2's list. ``make
+low_power_handoff`` at 8481650 found every pin, its shape and its place
+equal to release 2.1's, and the models agree with the block within 10 ps at
+the slow and fast corners in both modes.
+
+Release 2.2's own figures, from its sign-off ("Release 2.2: power recovery
+by clock gating"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+   * - mean clock insertion of ``clk``, slow, typical, fast
+     - 2.09, 1.29, 0.84 ns
+   * - mean clock insertion of ``pclk``, slow, typical, fast
+     - 0.51, 0.33, 0.22 ns
+   * - port skew
+     - 0.130 ns
+   * - setup and hold slack inside the block
+     - +0.532 ns slow, +0.050 ns fast
+   * - power on the workload
+     - 65.9 mW, static drop 0.05%
+   * - scan chains
+     - chains 0, 2 and 4 of 912 flip-flops, 1, 3, 5 and 6 of 913, chain 7
+       of 233
+   * - spare cells
+     - 61 clusters of seven cells and three tie cells (427 and 183), every
+       standard cell within 128.2 um of a cluster
 
 Known limitations
 -----------------

@@ -19,7 +19,9 @@ pass (Release 1.1: minimum matched edges). Release 2.0 runs the function of
 release 1.1 at 140 MHz in a new layout (Release 2.0: 140 MHz speed grade).
 Release 2.1 fixes a fault of the map store in release 2.0 and places spare
 cells for later changes (Release 2.1: the map-store fault fixed on the
-140 MHz grade).
+140 MHz grade). Release 2.2 lowers the power of release 2.1 with clock gates
+inferred by synthesis, in a new layout that replaces release 2.1 in the chip
+(Release 2.2: power recovery on the 140 MHz grade).
 
 Tiles and passes
 ----------------
@@ -3287,10 +3289,10 @@ after the split.
      - 604, clocking 2,879 flip-flops
    * - cells
      - 35,571
-     - 30,281
-   * - cell area with the six macros
-     - 1,505,664 um2
-     - 1,468,085 um2
+     - 30,275
+   * - cell area
+     - 603,800 um2
+     - 567,471 um2
 
 The figures are those of release 2.2's synthesis in the run record "Release
 2.2: power recovery by clock gating", which names its commit.
@@ -3538,10 +3540,11 @@ and exceptions are release 2.1's (Spare cells). Release 2.1's spacing check
 Utilisation
 ~~~~~~~~~~~
 
-Removing the enable multiplexers, less the gates and their buffers, lowers
-the cell area after scan replacement by about 44,000 to 50,000 um2. In the
-fixed core of 3,010,237 um2 that moves the utilisation from release 2.1's
-53.17% to about 51.5%. Release 2.2's check takes the band 50% to 54% and
+Removing the enable multiplexers, less the gates, lowers the synthesized
+cell area by 36,329 um2 (603,800 to 567,471 um2), where the plan allowed
+about 50,000. In the fixed core of 3,010,237 um2 that moves the utilisation
+from release 2.1's 53.17% to 51.96% (the run record "Release 2.2: power
+recovery by clock gating"). Release 2.2's check takes the band 50% to 54% and
 measures as the grade's check does, the standard cells and the macros over
 the L-shaped core on the floorplan after scan replacement (``make
 check_utilisation STAGE=low_power``).

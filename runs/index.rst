@@ -262,5 +262,23 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - +0.050
      - 3 edges at global route
      - 0 (router's own count 138 at the notch)
-     - 738,150
+     - 738,147
+     - ``low-power.rst``
+   * - release 2.2, clean ``make signoff`` of all six layouts
+     - whole sign-off --record, SIGNOFF PASS (30 checks)
+     - 0 (+0.532)
+     - 0
+     - +0.050
+     - not recorded
+     - 0
+     - 738,147
+     - ``low-power.rst``
+   * - release 2.2, release run
+     - whole sign-off --release, SIGNOFF PASS (31 checks)
+     - 0 (+0.532)
+     - 0
+     - +0.050
+     - not recorded
+     - 0
+     - 738,147
      - ``low-power.rst``

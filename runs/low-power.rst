@@ -265,7 +265,7 @@ Layout
      - 51.96% (band 50 to 54%)
    * - cell area at sign-off (um2)
      - 770,915
-     - 738,150
+     - 738,147
    * - setup slack, slow corner (ns)
      - +0.194
      - +0.532
@@ -307,11 +307,32 @@ Sign-off
 
 Sign-off of ``hekla_erc-low-power`` on this layout, before its figures were
 recorded, passed every check but the record check (30 passed; record failed
-for want of the rows)::
+for want of the rows). One ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout of 8481650, with an empty ``build/`` and 8 threads, then
+rebuilt the frozen layout and releases 1.0 to 2.2 in turn, each equal in DEF
+to the layout built before, and exited 0 in 149 minutes::
 
-    figures: bench_pass_cycles=1024 bench_matched_edges=1024 synth_cells=30275 cell_area_um2=7.3815e+05
-      power_mw=65.862 period_ns=7.142 setup_slack_ns=0.53224 hold_slack_ns=0.049794
-    SIGNOFF FAIL hekla_erc-low-power (not signed off): 30 passed; failed: record
+    SIGNOFF PASS hekla_erc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hekla_erc-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hekla_erc-min-edges: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hekla_erc-140: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hekla_erc-map-fix: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hekla_erc-low-power: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: every step passed
+
+Every project check and probe passed on all six layouts in that run. Its
+release 2.2 figures went into ``runs/signoff.csv`` at d08a154::
+
+    hekla_erc-low-power,power_mw,65.8616
+    hekla_erc-low-power,setup_slack_ns,0.532239
+    hekla_erc-low-power,hold_slack_ns,0.049794
+    hekla_erc-low-power,cell_area_um2,738147
+    hekla_erc-low-power,synth_cells,30275
+
+``signoff run --release`` on ``hekla_erc-low-power`` then passed on those
+rows with nothing open::
+
+    SIGNOFF PASS hekla_erc-low-power: 31 passed; not applicable: rebuilt, levels, faults
 
 The mutant check passed with release 2.1's survivor ``u_edge_list.ren[0]``
 held at 1, which stays listed in ``signoff/pending``.
