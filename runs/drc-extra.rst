@@ -100,3 +100,20 @@ clusters and the new cells therefore break no rule of the extra set either.
 
 Both runs, release 2.0's and release 2.1's, end with sign-off's note that
 density was not checked. No density check was run on these layouts.
+
+Release 2.2
+-----------
+
+Release 2.2's run (``make drc_extra_low_power``, ``DRC_JOBS=4``) started at
+02:42 on its GDS built at c2a12c8, the layout that the clean ``make
+signoff`` at 8481650 rebuilt equal in DEF and signed off, and passed with no
+marker in any part::
+
+    PASS  drc          3 of 3 items passed, 10834 s     (hekla_erc-low-power-extra)
+    drc with the extra rules: 10837 s
+
+Every report (``*.lyrdb`` in ``build/drc_extra/hekla_erc-low-power/drc``:
+front, back, wells and extra parts 0 to 5) holds no item, so the 604 clock
+gates, their leaf buffers and the spares placed again break no rule of the
+extra set. The run ends with sign-off's note that density was not checked,
+as the others do.

@@ -282,3 +282,12 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0
      - 738,147
      - ``low-power.rst``
+   * - kit's extra DRC rules on the release 2.2 GDS
+     - drc alone with the extra rules, PASS
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 (main and extra rules)
+     - unchanged
+     - ``drc-extra.rst``
