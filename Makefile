@@ -790,6 +790,8 @@ drc_extra_low_power:
 	    echo "drc with the extra rules: $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/$(CONFIG_NAME).log
 	@grep -q '^SIGNOFF PARTIAL' $(DRC_EXTRA)/$(CONFIG_NAME).log && ! grep -qE '^\s*(FAIL|ERROR)\b' $(DRC_EXTRA)/$(CONFIG_NAME).log
 
+include eco/snapshot_error/snapshot_error.mk
+
 # release 2.2's power before layout: both releases' synthesized netlists on the activity of the workload
 # run on release 2.1's RTL (the power reserve's rule)
 .PHONY: power_vcd power_estimate_map_fix power_estimate_low_power power_estimates

@@ -560,3 +560,93 @@ gates, sign-off's proof with gates read as enables, the crossings of gates
 driven from a synchroniser, hold at the gates, the enables of the storage
 arrays, the port budgets of enables fed from ports, the spares, or the bar
 on the gate cell.
+
+Release 2.3: dropped snapshot requests answered with an error
+-------------------------------------------------------------
+
+The rows below concern release 2.3, the error answer to an ignored SNAPSHOT
+write as a metal-only ECO on release 2.2's layout, with the run of release
+2.3 that covers each. The change was worked cycle by cycle through the APB
+slave and the snapshot request of release 2.2's RTL with both patches, the
+locked testbench, the rules of release 2.2's gated netlist, the spare plan
+and sign-off's frozen check. No serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - G1
+     - A SNAPSHOT write sees SNAPSHOT_BUSY set in its setup phase, and
+       ``presetn`` holds its access phase. The error register has no reset
+       and loads on every edge, while the reset clears ``request`` and the
+       synchronised acknowledge, so the write completes after the reset
+       without an error and starts a snapshot. A rule judged in the setup
+       phase predicts an error, and a testbench written from it fails on
+       correct RTL.
+     - minor
+     - The flag is judged in the cycle before the completing access cycle,
+       which is the setup phase outside the APB reset. A transfer held over
+       ``presetn`` gets no error and starts a snapshot.
+     - the APB reset run's case of a write held over ``presetn`` while busy
+       (``make snapshot_error_bench``)
+   * - G2
+     - The error flip-flop's data pin and the request's set input move from
+       their present drivers to the spare logic, so a target that lets only
+       spares and tie cells change connection fails on the first
+       difference.
+     - minor
+     - The connections that may change are those of the used spares, their
+       tie cells and the two load pins, each listed.
+     - the ECO's connection list against release 2.2's DEF (``make
+       snapshot_error``,
+       ``build/snapshot_error/eco/reports/connections.rpt``), and sign-off's
+       frozen check with base layers, pins, pin order and outline (``make
+       snapshot_error_signoff``)
+   * - G3
+     - Spare clusters lie about 235 um apart on their lattice. Removing one
+       cluster in release 2.1's probe left 282 cells beyond 150 um (368 um
+       at worst), so the spacing check as it stands fails once the clusters
+       by the APB logic are partly used.
+     - minor
+     - Distances are measured to complete clusters, and the bound is
+       excepted with its reason only for cells whose nearest cluster is a
+       named partly used one. The check's other faults stay.
+     - the spacing check with its exception, and its probe with a cluster
+       removed (``make snapshot_error_checks``)
+   * - G4
+     - A write whose flag clears between setup and access was accepted by
+       release 2.2 and is refused by release 2.3, so the change is not
+       confined to the error answer. The locked testbench writes the
+       following request at exactly the latest time at which the
+       specification lets the flag clear, with no cycle of margin.
+     - minor
+     - The interface manual's rule and contention row state that the flag
+       is judged in the setup phase and name the changed case. The
+       testbench patch waits for SNAPSHOT_BUSY to read 0 before that
+       request.
+     - ``make snapshot_error_bench`` passing, ``make
+       snapshot_error_bench_on_2_2`` failing, and the netlist runs in
+       sign-off
+   * - G5
+     - Judging the rewired nets' hold with the router's parasitics repeats
+       the method that read hold optimistically before the mend in "The
+       flow's timing against sign-off's" (+0.198 against sign-off's
+       +0.179 ns).
+     - minor
+     - The ECO's timing uses the grade's sign-off-matched extraction and
+       port timing, as release 2.1's ECO did.
+     - sign-off's hold at the fast corner and in the shift mode (``make
+       snapshot_error_signoff``)
+
+The review found no fault in the two-term change for single, back-to-back
+and erroring transfers, the flag clearing between setup and access, a read
+of SNAPSHOT while busy, either reset alone or both in mid-handshake, the
+first cycle after each reset, the gated netlist (neither flip-flop is behind
+an inferred gate), a six-cell build from two clusters' spare kinds,
+sign-off's frozen, equivalence, structure, crossing and antenna checks on a
+metal-only layout, or the APB paths' timing.

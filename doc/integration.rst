@@ -17,7 +17,9 @@ under Release 2.0: 140 MHz speed grade. Release 2.1 succeeds release 2.0 in
 the chip, with a fault of the map store fixed and spare cells placed
 (Release 2.1: the map-store fix). Release 2.2 succeeds release 2.1 with the
 same boundary and less power (Release 2.2: power recovery by clock
-gating).
+gating). Release 2.3 succeeds release 2.2 and answers an ignored snapshot
+request with an error (Release 2.3: dropped snapshot requests answered with
+an error).
 
 The function and the ports are described in "Hekla-ERC interface", the kit
 update in "Hekla-ERC specification", section "Kit update", and the new
@@ -1006,6 +1008,48 @@ by clock gating"):
    * - spare cells
      - 61 clusters of seven cells and three tie cells (427 and 183), every
        standard cell within 128.2 um of a cluster
+
+Release 2.3: dropped snapshot requests answered with an error
+-------------------------------------------------------------
+
+Release 2.3 answers a write to SNAPSHOT that it ignores with
+``apb_pslverr`` ("Hekla-ERC interface", section "APB3 slave"). A write is
+ignored when SNAPSHOT_BUSY is set in its setup phase. It starts no
+snapshot, and the snapshot in progress completes.
+
+Software must therefore check the answer to every SNAPSHOT write. On
+``apb_pslverr`` it polls STATUS.SNAPSHOT_BUSY until it reads 0 and writes
+SNAPSHOT again, and it repeats this until a write completes without an
+error. A task whose write gets no error owns the snapshot that follows. The
+COUNTER registers and STATUS bits 0 and 3 hold that task's snapshot once
+SNAPSHOT_BUSY next reads 0, because every other write made in the meantime
+is refused. Reading SNAPSHOT_BUSY before a write does not give ownership,
+since another task may write between the read and the write. A single task
+that waits for SNAPSHOT_BUSY to read 0 before each write never gets the
+error.
+
+Drop-in for release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 changes the interface only in that answer. It is a change in
+the metal and via layers of release 2.2's layout ("Hekla-ERC specification",
+section "Release 2.3: dropped snapshot requests answered with an error"),
+and it drops into the chip in place of release 2.2. The outline, the six
+macros, the supply grid, every signal pin with its layer, shape and place,
+the pin order and the port budgets are release 2.2's, so ``pin_order.csv``
+and the chip's wiring do not change. The scan chains keep release 2.2's
+flip-flops and order, but test patterns must be made from release 2.3's
+netlist, because the logic in front of two ``pclk`` flip-flops has changed.
+
+At the boundary the change touches only the paths from ``apb_psel``,
+``apb_pwrite`` and ``apb_paddr`` into the error register and the request,
+and the clock-to-output of ``apb_pslverr``, whose flip-flop now also drives
+a spare multiplexer. Release 2.3's timing views must agree with release
+2.2's within their tolerance, and its power must stay within release 2.2's
+goal of 69.0 mW on the workload. The top takes release 2.3's own views. The
+hand-off's spare list leaves out the six spares that the change uses and
+marks clusters c11 and c12 as partly used, so a later metal-only change
+must take release 2.3's list.
 
 Known limitations
 -----------------

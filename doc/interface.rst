@@ -11,7 +11,8 @@ function, the arithmetic and the internal formats are given in the
 specification. Release 2.0, the faster grade of release 1.1, has the same
 interface with ``clk`` at 140 MHz (Release 2.0: 140 MHz speed grade, below).
 Release 2.1 fixes the map port's ready signal after one-word passes
-(Release 2.1: the map-store fix, below).
+(Release 2.1: the map-store fix, below). Release 2.3 answers a SNAPSHOT
+write that it ignores with ``apb_pslverr`` (APB3 slave, below).
 
 The parameter ``LANES`` (fitter lanes, default 3, legal 3 to 6) changes no
 port. It changes only how long ``pix_ready`` stays low after a beat with
@@ -415,6 +416,15 @@ a read-only register (STATUS or a COUNTER), which changes nothing. A read of
 SNAPSHOT returns 0 without an error. Bits outside the fields read 0 and are
 ignored on a write.
 
+In release 2.3 ``apb_pslverr`` is also high for a write to SNAPSHOT while
+SNAPSHOT_BUSY is set, and the write is refused. The flag is judged in the
+cycle before the completing access cycle, which is the setup phase for every
+transfer that the APB reset does not hold. A write held over the reset is
+judged in the last cycle before ``apb_pready`` rises, when the reset has
+cleared the flag, so it completes without an error and starts a snapshot.
+Releases 2.2 and earlier answer every SNAPSHOT write without an error
+(Contention and ordering).
+
 Registers
 ~~~~~~~~~
 
@@ -485,8 +495,10 @@ Registers
      - \-
      - wo
      - \-
-     - a write of any value requests a counter snapshot, ignored while
-       SNAPSHOT_BUSY is set, reads 0
+     - a write of any value requests a counter snapshot, reads 0. Release
+       2.3 refuses a write that finds SNAPSHOT_BUSY set in its setup phase,
+       with ``apb_pslverr``. Releases 2.2 and earlier ignore a write that
+       finds it set in its access phase, without an error.
    * - 0x014
      - MIN_EDGES
      - 10:0
@@ -726,8 +738,13 @@ counter.
        both streams.
      - Every event is counted.
    * - SNAPSHOT is written while SNAPSHOT_BUSY is set.
-     - The write is ignored without an error, and the snapshot in progress
-       completes.
+     - The snapshot in progress completes. Release 2.3 refuses the write
+       with ``apb_pslverr``, judging the flag in the write's setup phase, so
+       a write whose flag clears between setup and access is refused too.
+       Releases 2.2 and earlier answer without an error and judge the flag
+       in the access phase, so they ignore the write while the flag is set
+       there and start a snapshot for a write whose flag has cleared by
+       then.
    * - An APB transfer is started during the APB reset.
      - It does not complete while ``apb_pready`` is low.
 

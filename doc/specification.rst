@@ -3627,3 +3627,212 @@ Targets of release 2.2
        TopMetal2 spacing, current density, utilisation against release
        2.2's band, the clock report, spare spacing and the spare probes,
        the kept sets with their probe, and the equivalence proof
+
+Release 2.3: dropped snapshot requests answered with an error
+-------------------------------------------------------------
+
+Release 2.2 ignores a write to SNAPSHOT while SNAPSHOT_BUSY is set, without
+an error ("Hekla-ERC interface", section "Contention and ordering"). The
+chip's software reads the counters from two tasks, and a task whose request
+was ignored cannot tell, because reading SNAPSHOT_BUSY before the write
+races with the other task's write. Release 2.3 answers an ignored SNAPSHOT
+write with ``apb_pslverr``, as the block answers a write to a read-only
+register.
+
+Release 2.3 is a metal-only change of release 2.2's routed database, made
+with the spare cells placed there. Every cell of release 2.2, fill included,
+keeps its master and its place, and the clock, the locked limits, the power
+goal, the outline, the macros, the pins, the pin order, the scan chains and
+the clock gates are release 2.2's. ``make snapshot_error`` builds it in
+``build/snapshot_error``, ``make snapshot_error_signoff`` signs it off and
+``make snapshot_error_checks`` runs the project checks. The configuration
+``hekla_erc-snapshot-error`` takes release 2.2's locked limits through
+``hekla_erc-snapshot-error.limits.toml``. Its frozen check starts from
+release 2.2's routed DEF and keeps the base layers, pins, pin order and
+outline.
+
+The rule
+~~~~~~~~
+
+A SNAPSHOT write gets ``apb_pslverr`` exactly when it is ignored. Both are
+decided from SNAPSHOT_BUSY in the cycle before the access cycle in which the
+transfer completes, which outside the APB reset is the setup phase. The
+error register ``u_apb_regs.pslverr`` has no reset and loads on every
+``pclk`` edge from the bus of the cycle that the edge ends, which APB holds
+stable into the access phase (Reset behaviour). The request flip-flop
+``u_counters.request`` takes the write at the edge that ends the completing
+access cycle. SNAPSHOT_BUSY is ``request`` or the synchronised acknowledge
+(``u_counters.u_acknowledge_sync.q``)::
+
+   pslverr          <= psel & (error | (pwrite & (word == SNAPSHOT) & snapshot_busy))
+   snapshot_request  = write_access & (word == SNAPSHOT) & ~pslverr
+
+``error`` is release 2.2's decode error (an address outside the map, or a
+write to a read-only register), and ``write_access`` is ``psel & penable &
+pwrite & ~error``. SNAPSHOT_BUSY can clear between the two edges, when the
+handshake ends, but it never rises without a completed write. The request
+therefore takes the registered error and not the live flag. A write that
+saw the flag set must be dropped even if the flag has cleared by its access
+cycle, or the block would report an error for a snapshot that it starts.
+
+In the table, cycle 1 is the completing access cycle and cycle 0 the one
+before it. ``apb_pslverr`` in cycle 1 is loaded at the end of cycle 0, and
+the request is set at the end of cycle 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 11 11 24 22
+
+   * - case
+     - busy in cycle 0
+     - busy in cycle 1
+     - release 2.3
+     - release 2.2
+   * - write, flag set in both cycles
+     - 1
+     - 1
+     - error, ignored
+     - ignored, no error
+   * - write, flag set in setup and cleared before the access
+     - 1
+     - 0
+     - error, ignored
+     - snapshot started, no error
+   * - write, flag clear in setup
+     - 0
+     - 0
+     - snapshot started, no error
+     - the same
+   * - write held over ``presetn`` with ``apb_pready`` low while busy
+     - 0
+     - 0
+     - snapshot started, no error
+     - the same
+   * - read of SNAPSHOT while busy
+     - 1
+     - 1
+     - reads 0, no error
+     - the same
+   * - second of two back-to-back SNAPSHOT writes
+     - 1
+     - 1
+     - error, ignored
+     - ignored, no error
+
+In the held case the setup phase sees the flag set, and ``presetn`` is
+asserted before the access completes. The reset clears ``request`` and the
+acknowledge synchroniser, so the flag reads 0 while it lasts, and the error
+register keeps loading from the held bus with the flag clear. The access
+completes in the first cycle with ``apb_pready`` high, without an error, and
+the request, out of reset by then, is set at its end. A rule judged in the
+setup phase alone would predict an error here. Of two back-to-back writes,
+the first sets the request at the end of its access cycle, so the flag is
+already set in the second write's setup phase.
+
+Changed logic
+~~~~~~~~~~~~~
+
+Two terms of ``hekla_apb_regs`` change. The error register's data also
+takes a SNAPSHOT write with SNAPSHOT_BUSY set, and the request's set term
+also needs the registered error low (``eco/snapshot_error/rtl.patch``,
+applied after release 2.1's patches). Neither flip-flop is behind an
+inferred clock gate, because the error register has no enable and the
+request is a single bit, below the smallest gated group. No gate enable
+changes, and the reference model, which has no APB side, does not change.
+
+The testbench patch is applied after release 2.1's. It expects the error
+on the locked ``apb`` run's second SNAPSHOT write while busy, and waits for
+SNAPSHOT_BUSY to read 0 before the request that follows, which the locked
+run writes at exactly the latest time at which the flag may clear. The
+``apb``, ``core_reset`` and ``apb_reset`` runs gain the cases of the table
+and a SNAPSHOT write in the first cycle after each reset. ``make
+snapshot_error_bench`` runs it on release 2.3's RTL, sign-off on the
+netlist, and ``make snapshot_error_bench_on_2_2`` on release 2.2's RTL,
+where it must fail. Every other case passes unchanged.
+
+Spare cells of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 holds 61 spare clusters. Each holds an sg13g2_inv_2, nand2_1,
+nor2_1, a21oi_1, mux2_1, buf_2 or buf_4 and sdfrbpq_1, with three tie cells
+(Spare cells). The change is planned on six spares of clusters c11, near the
+APB logic by the south edge, and c12. Every input is a net that release 2.2
+already has, and ``psel`` and ``pwrite`` are tapped behind their input
+buffers::
+
+   busy_n     = nor2(u_counters.u_acknowledge_sync.q, u_counters.request)    c11
+   write_n    = nand2(psel, pwrite)                                          c12
+   busy_write = nor2(write_n, busy_n)                                        c12
+   error_n    = a21oi(A1 busy_write, A2 snapshot_decode, B1 psel_error)      c11
+   error      = inv(error_n)                                                 c11
+   set        = mux2(A0 set_term, A1 tie-low, S u_apb_regs.pslverr.Q)       c11
+
+``busy_write`` is ``psel & pwrite & snapshot_busy``. ``snapshot_decode``,
+``psel_error`` (``psel & error``) and ``set_term`` (``write_access``
+without the address decode) stand for existing nets. ``error`` drives ``D``
+of ``u_apb_regs.pslverr``, and ``set`` drives the set input of the a21oi
+that forms the request's next state. The instance and net names and the
+measured figures are given in release 2.3's run record.
+
+The ECO
+~~~~~~~
+
+No cell is added, removed, moved, resized or swapped, and the fill stays as
+it is. The tie wires of the used spares are cut, their inputs are joined to
+the tapped nets, and their outputs to the two changed load pins, whose old
+connections are removed. These are the only connections that change, and
+each is listed in ``build/snapshot_error/eco/reports/connections.rpt``.
+Repair may use only spare cells and wiring. A diode is a base layer, so antenna
+violations are mended by the router's layer changes. The changed nets are
+routed incrementally, every other wire of release 2.2 is kept, and the power
+grid does not change. The GDS layers that differ from release 2.2's are
+listed as the masks of the respin.
+
+Timing is judged at sign-off's corners with the grade's sign-off-matched
+extraction and port timing (``timing_reference`` set to ``signoff``), as in
+release 2.1's ECO, because the router's own extraction reads hold
+optimistically (run record "The flow's timing against sign-off's"). The
+``pclk`` paths have about 20 ns less the APB budgets, so the risk lies in
+hold at the fast corner and in the shift mode on the rewired nets, mended by
+routing or a spare buffer. The chains and the clock tree stay as they are.
+
+The hand-off's spare list drops the used cells and marks c11 and c12 as
+partly used. The spacing check measures every standard cell's distance to
+the nearest complete cluster. Clusters lie about 235 um apart on their
+lattice, so the 150 um bound would fail around a partly used cluster by
+construction. The bound is therefore excepted, with that reason, only for
+cells whose nearest cluster is c11 or c12, and their distances are
+reported. The check's other faults (an untied spare input, a complete
+cluster that lacks a kind) stay. The scan-chain count, the floorplan check
+and the equivalence proof take the shortened list, and each still fails
+with a spare left off it.
+
+Targets of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - function
+     - a SNAPSHOT write gets ``apb_pslverr`` exactly when it is ignored,
+       decided from SNAPSHOT_BUSY in the cycle before its completing access
+       cycle, the changed testbench fails on release 2.2's RTL and passes
+       on release 2.3's RTL and netlist, and the netlist is equal to the
+       patched RTL's synthesis with release 2.2's settings
+   * - metal only
+     - every cell of release 2.2 unchanged in master and place, fill
+       included, with only the connections of the used spares, their tie
+       cells and the two load pins changed and listed, and the changed GDS
+       layers listed
+   * - core clock, power
+     - 7.142 ns in func and every locked limit met at every corner
+       (``hekla_erc-snapshot-error``), at most 69.0 mW on the workload
+   * - outline, macros, pins, pin order, chains, clock gates
+     - equal to release 2.2's
+   * - spare cells
+     - the used cells named with their clusters, the remaining list in the
+       hand-off, and every standard cell within 150 um of a complete
+       cluster except those nearest c11 or c12, whose distances are
+       reported
