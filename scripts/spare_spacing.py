@@ -18,6 +18,8 @@ KINDS = [
     ("tie low", re.compile(r"sg13g2_tielo$")),
 ]
 BUFFER_DRIVES = 2
+COLUMNS = ("cluster", "instance", "master", "x_um", "y_um")
+STATES = ("complete", "partly_used")
 
 # LEF classes that carry no logic, and why they are not measured
 PHYSICAL_ONLY = {
@@ -139,6 +141,12 @@ def distance_to_box(x, y, box):
     return math.hypot(dx, dy)
 
 
+def box_distance(first, second):
+    dx = max(second[0] - first[2], 0.0, first[0] - second[2])
+    dy = max(second[1] - first[3], 0.0, first[1] - second[3])
+    return math.hypot(dx, dy)
+
+
 def kind_of(master):
     for kind, pattern in KINDS:
         if pattern.match(master):
@@ -151,7 +159,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("spares")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--limit", type=float, default=150.0, help="um from a cell's centre to the nearest cluster")
+    parser.add_argument("--limit", type=float, default=150.0,
+                        help="um from a cell's centre to the nearest complete cluster")
     parser.add_argument("--pin-clearance", type=float, default=20.0, help="um from any spare cell to a signal pin")
     parser.add_argument("--drop-cluster", action="append", default=[], help="measure as if this cluster were absent")
     parser.add_argument("--drop-worst", action="store_true", help="leave out the cluster whose absence hurts most")
@@ -164,8 +173,19 @@ def main():
             rows = list(csv.DictReader(stream))
     except OSError as error:
         sys.exit(f"spare_spacing: {error}")
-    if not rows or set(rows[0]) != {"cluster", "instance", "master", "x_um", "y_um"}:
-        sys.exit(f"spare_spacing: {arguments.spares} has no rows under cluster,instance,master,x_um,y_um")
+    if not rows or not set(COLUMNS) <= set(rows[0]) <= set(COLUMNS) | {"cluster_state"}:
+        sys.exit(f"spare_spacing: {arguments.spares} has no rows under {','.join(COLUMNS)}[,cluster_state]")
+
+    # cluster states, all complete in a list without the column
+    states = {}
+    for row in rows:
+        state = row.get("cluster_state", "complete")
+        if state not in STATES:
+            sys.exit(f"spare_spacing: cluster {row['cluster']} of {arguments.spares} has state '{state}', "
+                     f"not {' or '.join(STATES)}")
+        if states.setdefault(row["cluster"], state) != state:
+            sys.exit(f"spare_spacing: cluster {row['cluster']} of {arguments.spares} is both "
+                     f"{states[row['cluster']]} and {state}")
 
     listed = {row["instance"]: row for row in rows}
     twice = sorted(name for name, count in Counter(row["instance"] for row in rows).items() if count > 1)
@@ -174,7 +194,10 @@ def main():
     except OSError as error:
         sys.exit(f"spare_spacing: {error}")
     print(f"layout {arguments.def_file}: {len(components)} components, {len(pins)} signal pins")
-    print(f"spare list {arguments.spares}: {len(rows)} cells in {len({row['cluster'] for row in rows})} clusters")
+    print(f"spare list {arguments.spares}: {len(rows)} cells in {len(states)} clusters")
+    partly_used = sorted(cluster for cluster, state in states.items() if state == "partly_used")
+    if partly_used:
+        print(f"partly used clusters: {' '.join(partly_used)}")
 
     faults = []
 
@@ -205,7 +228,23 @@ def main():
             fault(f"listed spare {name} is at ({row['x_um']}, {row['y_um']}) in the list and at ({x:.3f}, {y:.3f}) "
                   f"in the layout")
         clusters[row["cluster"]].append(name)
-    unlisted = sorted(name for name in components if name.startswith("spare_") and name not in listed)
+
+    # A spare of a partly used cluster that the list leaves out has been taken into the logic, so it is
+    # measured as a standard cell and not faulted.
+    used = defaultdict(list)
+    unlisted = []
+    for name in sorted(components):
+        if not name.startswith("spare_") or name in listed:
+            continue
+        owner = next((cluster for cluster in partly_used if name.startswith(f"spare_{cluster}_")), None)
+        if owner is None:
+            unlisted.append(name)
+        else:
+            used[owner].append(name)
+    for cluster in partly_used:
+        names = used[cluster]
+        print(f"used spares of {cluster}: {len(names)}, measured as standard cells"
+              + (f": {' '.join(names)}" if names else ""))
     for name in unlisted[:10]:
         fault(f"spare {name} of the layout is not listed")
     if len(unlisted) > 10:
@@ -243,47 +282,57 @@ def main():
         boxes[cluster] = (min(b[0] for b in cell_boxes), min(b[1] for b in cell_boxes),
                           max(b[2] for b in cell_boxes), max(b[3] for b in cell_boxes))
 
-    def nearest_two(x, y, candidates):
-        first = (math.inf, None)
-        second = math.inf
-        for cluster in candidates:
-            distance = distance_to_box(x, y, boxes[cluster])
-            if distance < first[0]:
-                second = first[0]
-                first = (distance, cluster)
-            elif distance < second:
-                second = distance
-        return first, second
+    # The two nearest clusters of all and the two nearest complete ones give every cell's distances with
+    # any one cluster left out.
+    def nearest(x, y):
+        first = second = (math.inf, None)
+        complete_first = complete_second = (math.inf, None)
+        for cluster, box in boxes.items():
+            entry = (distance_to_box(x, y, box), cluster)
+            if entry < first:
+                first, second = entry, first
+            elif entry < second:
+                second = entry
+            if states[cluster] != "complete":
+                continue
+            if entry < complete_first:
+                complete_first, complete_second = entry, complete_first
+            elif entry < complete_second:
+                complete_second = entry
+        return first, second, complete_first, complete_second
 
-    # The cluster whose absence hurts most is found from each cell's two nearest clusters, without
-    # measuring again for every cluster left out.
+    # a cell counts against the bound unless its nearest cluster is partly used
+    def judged(distances, dropped=None):
+        first, second, complete_first, complete_second = distances
+        if first[1] == dropped:
+            first = second
+        if complete_first[1] == dropped:
+            complete_first = complete_second
+        return complete_first[0] if states.get(first[1]) == "complete" else 0.0
+
     dropped = list(arguments.drop_cluster)
     for name in dropped:
         if name not in boxes:
             sys.exit(f"spare_spacing: no cluster {name} in the list")
     if arguments.drop_worst:
-        worst_without = defaultdict(float)
-        farthest = 0.0
-        for name, _, x, y in measured:
-            (first, cluster), second = nearest_two(x, y, boxes)
-            worst_without[cluster] = max(worst_without[cluster], second)
-            farthest = max(farthest, first)
-        effect = {cluster: max(worst_without[cluster], farthest) for cluster in boxes}
+        all_nearest = [nearest(x, y) for _, _, x, y in measured]
+        effect = {cluster: max(judged(distances, cluster) for distances in all_nearest) for cluster in boxes}
+        farthest = max(judged(distances) for distances in all_nearest)
         chosen = max(effect, key=lambda cluster: (effect[cluster], cluster))
-        print(f"drop-worst: without cluster {chosen} the farthest cell would lie {effect[chosen]:.1f} um "
-              f"from a cluster, against {farthest:.1f} um with it")
+        print(f"drop-worst: without cluster {chosen} the farthest cell held to the bound would lie "
+              f"{effect[chosen]:.1f} um from a complete cluster, against {farthest:.1f} um with it")
         dropped.append(chosen)
     for name in dropped:
         print(f"measured as if cluster {name} ({len(clusters[name])} cells) were absent")
         for instance in clusters.pop(name):
             del listed[instance]
         del boxes[name]
-    if not boxes:
-        sys.exit("spare_spacing: no cluster left")
+    if not any(states[cluster] == "complete" for cluster in boxes):
+        sys.exit("spare_spacing: no complete cluster left")
 
     # cell kinds of each cluster
     print(f"{'cluster':<8} {'cells':>5} " + " ".join(f"{kind:>9}" for kind, _ in KINDS)
-          + f" {'served':>7} {'farthest':>8}  box (um)")
+          + f" {'served':>7} {'farthest':>8}  {'state':<11} box (um)")
     kind_counts = {}
     for cluster, names in clusters.items():
         counts = Counter()
@@ -295,21 +344,24 @@ def main():
                 drives.add(components[name][0])
         kind_counts[cluster] = (counts, drives)
 
-    # distance of every measured cell
+    # distance of every measured cell to the nearest complete cluster
     distances = []
     served = defaultdict(list)
     for name, master, x, y in measured:
-        (distance, cluster), _ = nearest_two(x, y, boxes)
-        distances.append((distance, name, master, x, y, cluster))
+        (_, cluster), _, (distance, complete), _ = nearest(x, y)
+        distances.append((distance, name, master, x, y, complete, cluster))
         served[cluster].append(distance)
 
     for cluster in sorted(clusters):
         counts, drives = kind_counts[cluster]
         box = boxes[cluster]
         print(f"{cluster:<8} {len(clusters[cluster]):>5} " + " ".join(f"{counts[kind]:>9}" for kind, _ in KINDS)
-              + f" {len(served[cluster]):>7} {max(served[cluster], default=0):>8.1f}"
-              + f"  ({box[0]:.1f}, {box[1]:.1f}) ({box[2]:.1f}, {box[3]:.1f})")
+              + f" {len(served[cluster]):>7} {max(served[cluster], default=0):>8.1f}  {states[cluster]:<11}"
+              + f" ({box[0]:.1f}, {box[1]:.1f}) ({box[2]:.1f}, {box[3]:.1f})")
         missing = [kind for kind, _ in KINDS if counts[kind] == 0]
+        if states[cluster] == "partly_used":
+            taken = {kind_of(components[name][0]) for name in used[cluster]}
+            missing = [kind for kind in missing if kind not in taken]
         if missing:
             fault(f"cluster {cluster} has no {', no '.join(missing)}")
 
@@ -368,24 +420,46 @@ def main():
     values = sorted(entry[0] for entry in distances)
     percentile = values[max(0, math.ceil(0.99 * len(values)) - 1)]
     print(f"worst {min(arguments.worst, len(distances))} cells:")
-    for distance, name, master, x, y, cluster in distances[:arguments.worst]:
-        print(f"  {distance:7.1f} um  {name} ({master}) at ({x:.1f}, {y:.1f}), nearest cluster {cluster}")
+    for distance, name, master, x, y, complete, cluster in distances[:arguments.worst]:
+        print(f"  {distance:7.1f} um  {name} ({master}) at ({x:.1f}, {y:.1f}), nearest complete cluster {complete}"
+              + (f", nearest cluster {cluster} partly used" if cluster != complete else ""))
     edges = [25 * k for k in range(int(max(values[-1], arguments.limit) // 25) + 2)]
     histogram = Counter(min(int(value // 25), len(edges) - 2) for value in values)
-    print("distance to the nearest cluster (um): cells")
+    print("distance to the nearest complete cluster (um): cells")
     for index in range(len(edges) - 1):
         print(f"  {edges[index]:>4} to {edges[index + 1]:>4}: {histogram[index]}")
     print(f"distance: max {values[-1]:.1f} um, 99th percentile {percentile:.1f} um, median "
           f"{values[len(values) // 2]:.1f} um, limit {arguments.limit:g} um")
-    beyond = [entry for entry in distances if entry[0] > arguments.limit]
+
+    # Complete clusters lie a lattice step (about 235 um) apart, so the cells around a partly used cluster
+    # lie beyond the bound by construction. Only the cells whose nearest cluster is partly used are excepted.
+    excepted = [entry for entry in distances if states[entry[6]] == "partly_used"]
+    excepted_beyond = [entry for entry in excepted if entry[0] > arguments.limit]
+    for cluster in sorted({entry[6] for entry in excepted}):
+        nearest_here = [entry for entry in excepted if entry[6] == cluster]
+        step = min((box_distance(boxes[cluster], boxes[other]), other) for other in boxes
+                   if states[other] == "complete")
+        print(f"partly used cluster {cluster}: nearest cluster of {len(nearest_here)} cells, which lie at most "
+              f"{nearest_here[0][0]:.1f} um from a complete cluster (nearest complete cluster {step[1]}, "
+              f"{step[0]:.1f} um away)")
+    if excepted:
+        named = ", ".join(cluster for cluster in partly_used if cluster in boxes)
+        print(f"excepted: {len(excepted_beyond)} of the {len(excepted)} cells nearest a partly used cluster ({named}) "
+              f"lie over {arguments.limit:g} um from a complete cluster, farthest {excepted[0][1]} at "
+              f"{excepted[0][0]:.1f} um, because a metal-only change used part of their cluster and the next "
+              f"complete one is a lattice step away")
+    beyond = [entry for entry in distances if entry[0] > arguments.limit and states[entry[6]] == "complete"]
     if beyond:
         fault(f"{len(beyond)} cells lie over {arguments.limit:g} um from the nearest cluster, "
               f"worst {beyond[0][1]} at {beyond[0][0]:.1f} um")
 
     if faults:
         sys.exit(f"spare_spacing: {len(faults)} faults")
-    print(f"spare_spacing: passes, {len(listed)} spares in {len(clusters)} clusters, every one of "
-          f"{len(measured)} cells within {arguments.limit:g} um of a cluster")
+    summary = (f"spare_spacing: passes, {len(listed)} spares in {len(clusters)} clusters, every one of "
+               f"{len(measured)} cells within {arguments.limit:g} um of a complete cluster")
+    if excepted_beyond:
+        summary += f" except {len(excepted_beyond)} nearest a partly used cluster"
+    print(summary)
 
 
 if __name__ == "__main__":
