@@ -167,8 +167,8 @@ eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
 
 # sign-off, then the project's own checks, which read its power analysis, then the kit update ECO (release 1.0),
-# release 1.1, the 140 MHz grade (release 2.0), its map-store fix (release 2.1) and its power recovery (release 2.2),
-# each with its sign-off and checks
+# release 1.1, the 140 MHz grade (release 2.0), its map-store fix (release 2.1), its power recovery (release 2.2) and its
+# snapshot error (release 2.3), each with its sign-off and checks
 -include scripts/checks.mk
 
 # SIGNOFF OPEN also ends with status 0, so only the verdict line SIGNOFF PASS counts. Each step runs
@@ -188,6 +188,8 @@ signoff: final
 	    $(MAKE) --no-print-directory map_fix_checks || status=1; \
 	    $(MAKE) --no-print-directory low_power_signoff || status=1; \
 	    $(MAKE) --no-print-directory low_power_checks || status=1; \
+	    $(MAKE) --no-print-directory snapshot_error_signoff || status=1; \
+	    $(MAKE) --no-print-directory snapshot_error_checks || status=1; \
 	    echo "signoff: $$( ((status)) && echo FAILED || echo every step passed)"; exit $$status
 
 ifneq ($(wildcard scripts/checks.mk),)
@@ -321,7 +323,7 @@ $(HANDOFF_WORK)/model_check_%_shift.rpt: $(HANDOFF)/$(TOP)_%_shift.lib $(HANDOFF
 
 # release 1.1's views, and the grade's beside them
 .PHONY: handoff_views
-handoff: handoff_views grade_handoff map_fix_handoff low_power_handoff
+handoff: handoff_views grade_handoff map_fix_handoff low_power_handoff snapshot_error_handoff
 handoff_views: $(HANDOFF_VIEWS) $(foreach corner,slow fast,$(HANDOFF_WORK)/model_check_$(corner).rpt $(HANDOFF_WORK)/model_check_$(corner)_shift.rpt)
 
 # checks on the placed design
@@ -364,7 +366,8 @@ FORCE:
 .PHONY: drc_extra drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix
 DRC_EXTRA := $(BUILD)/drc_extra
 DRC_JOBS ?= 4
-drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix drc_extra_low_power
+drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix drc_extra_low_power \
+    drc_extra_snapshot_error
 
 drc_extra_frozen: CONFIG_NAME = $(TOP)
 drc_extra_frozen: final

@@ -71,6 +71,18 @@ low_power_sources() {
     [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
+# release 2.3's sources: the snapshot error and its bench on top of release 2.1's patches, the changed
+# bench on release 2.2's RTL, where it must fail, and on release 2.3's, and the configuration's lock,
+# design and bench
+snapshot_error_sources() {
+    local out=$1
+    make kit_update map_fix_src snapshot_error_src || return 1
+    make snapshot_error_bench snapshot_error_bench_on_2_2 || return 1
+    signoff run signoff/hekla_erc-snapshot-error.toml -j "$threads" --out "$out" --only lock,design,bench 2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
+}
+
 mkdir -p build
 step model python3 -m unittest tests/test_model.py
 step sources signoff_only build/ci_sources --only lock,design,bench,coverage,mutants
@@ -78,6 +90,7 @@ step min_edges_sources min_edges_sources build/ci_min_edges
 step grade_sources grade_sources build/ci_grade
 step map_fix_sources map_fix_sources build/ci_map_fix
 step low_power_sources low_power_sources build/ci_low_power
+step snapshot_error_sources snapshot_error_sources build/ci_snapshot_error
 step place make THREADS="$threads" place
 step checks make THREADS="$threads" checks
 step floorplan make THREADS="$threads" check_floorplan
