@@ -95,3 +95,19 @@ hekla_erc-min-edges,setup_slack_ns,0.685152
 hekla_erc-min-edges,synth_cells,34964
 hekla_erc-min-edges,timed_endpoints,29282
 hekla_erc-min-edges,wire_length_um,2.36654e+06
+hekla_erc-snapshot-error,bench_dense_pass_cycles,1264
+hekla_erc-snapshot-error,bench_matched_edges,1024
+hekla_erc-snapshot-error,bench_pass_cycles,1024
+hekla_erc-snapshot-error,cell_area_um2,738147
+hekla_erc-snapshot-error,core_area_um2,4.04251e+06
+hekla_erc-snapshot-error,die_area_um2,4.1291e+06
+hekla_erc-snapshot-error,excepted_endpoints,2500
+hekla_erc-snapshot-error,exceptions,20
+hekla_erc-snapshot-error,hold_slack_ns,0.049796
+hekla_erc-snapshot-error,max_delays_ns,67.142
+hekla_erc-snapshot-error,period_ns,7.142
+hekla_erc-snapshot-error,power_mw,65.8618
+hekla_erc-snapshot-error,setup_slack_ns,0.532239
+hekla_erc-snapshot-error,synth_cells,30396
+hekla_erc-snapshot-error,timed_endpoints,30494
+hekla_erc-snapshot-error,wire_length_um,2.19786e+06
