@@ -629,9 +629,10 @@ and sign-off's frozen check. No serious fault was found.
        is judged in the setup phase and name the changed case. The
        testbench patch waits for SNAPSHOT_BUSY to read 0 before that
        request.
-     - ``make snapshot_error_bench`` passing, ``make
-       snapshot_error_bench_on_2_2`` failing, and the netlist runs in
-       sign-off
+     - ``make snapshot_error_bench`` on release 2.3's RTL, ``make
+       snapshot_error_bench_on_2_2``, which passes only when the changed
+       testbench fails on release 2.2's RTL in a snapshot case, and the
+       netlist runs in sign-off
    * - G5
      - Judging the rewired nets' hold with the router's parasitics repeats
        the method that read hold optimistically before the mend in "The

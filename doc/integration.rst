@@ -1042,14 +1042,119 @@ flip-flops and order, but test patterns must be made from release 2.3's
 netlist, because the logic in front of two ``pclk`` flip-flops has changed.
 
 At the boundary the change touches only the paths from ``apb_psel``,
-``apb_pwrite`` and ``apb_paddr`` into the error register and the request,
-and the clock-to-output of ``apb_pslverr``, whose flip-flop now also drives
-a spare multiplexer. Release 2.3's timing views must agree with release
-2.2's within their tolerance, and its power must stay within release 2.2's
-goal of 69.0 mW on the workload. The top takes release 2.3's own views. The
-hand-off's spare list leaves out the six spares that the change uses and
-marks clusters c11 and c12 as partly used, so a later metal-only change
-must take release 2.3's list.
+``apb_pwrite``, ``apb_penable`` and ``apb_paddr`` into the error register
+and the request, and the clock-to-output of ``apb_pslverr``, whose
+flip-flop now also drives a spare multiplexer. Release 2.3's power must
+stay within release 2.2's goal of 69.0 mW on the workload. The top takes
+release 2.3's own views. The hand-off's spare list leaves out the six spares that the
+change uses and marks clusters c11 and c12 as partly used, so a later
+metal-only change must take release 2.3's list.
+
+Views and figures of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes release 2.3's views into
+``build/handoff_snapshot_error``, the same set as for release 2.2 and made
+in the same way, with ``spares.csv`` and ``clock_gates.csv`` beside them
+(``make snapshot_error_handoff`` alone). On the layout built at a3277a6 it
+found every pin, its shape and its place equal to release 2.2's, so
+``pin_order.csv`` serves both, and the gate list equal to release 2.2's.
+The models agree with the block within 10 ps at the slow and fast corners
+in both modes.
+
+The spare list keeps release 2.2's columns and adds ``cluster_state``,
+which reads ``complete`` or ``partly_used``. It lists 604 cells. Cluster c11
+keeps its nand2, buffer, scan flip-flop and three tie cells, and c12 its
+inverter, a21oi, mux2, buffer, scan flip-flop and three tie cells.
+
+Against release 2.2's models, the figures at the APB ports that the change
+touches move as follows, in the functional models. The shift models show
+the same differences. Setup and hold are the times that the block needs at
+its pin, and the output figures the clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - slow, release 2.2
+     - slow, release 2.3
+     - fast, release 2.2
+     - fast, release 2.3
+   * - ``apb_psel`` setup
+     - 1.6570
+     - 1.8671
+     - 0.6002
+     - 0.6667
+   * - ``apb_psel`` hold
+     - -0.1451
+     - -0.4000
+     - -0.0341
+     - -0.1253
+   * - ``apb_penable`` setup
+     - 1.2235
+     - 1.3469
+     - 0.4341
+     - 0.4717
+   * - ``apb_paddr[2]`` setup
+     - 3.0132
+     - 3.1380
+     - 1.1345
+     - 1.1728
+   * - ``apb_paddr[2]`` hold
+     - -0.5199
+     - -0.5603
+     - -0.1666
+     - -0.1831
+   * - ``apb_pslverr`` late
+     - 1.0729
+     - 1.2105
+     - 0.4376
+     - 0.4859
+   * - ``apb_pslverr`` early
+     - 1.0576
+     - 1.1736
+     - 0.4323
+     - 0.4746
+
+The setup times grow by up to 0.21 ns and the clock-to-output of
+``apb_pslverr`` by up to 0.14 ns, well within the APB budget of 9 ns in the
+20 ns ``pclk`` period. Every other figure of the model check agrees with
+release 2.2's within 2 ps. These are the stream ports, ``apb_pwdata``,
+``apb_prdata`` and ``apb_pready``, the clock insertion and the reset arcs.
+The model check reports a sample of the ports, and ``apb_pwrite`` is not
+among them.
+
+For the chip's power budget, release 2.3 draws 65.9 mW on the workload at
+140 MHz and the typical corner, as release 2.2 does. Release 2.3's own
+figures, from its sign-off with the configuration of 724f968 ("Release 2.3: the
+snapshot error as a metal-only ECO"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.3
+   * - mean clock insertion of ``clk``, slow, typical, fast
+     - 2.09, 1.29, 0.84 ns
+   * - mean clock insertion of ``pclk``, slow, typical, fast
+     - 0.51, 0.33, 0.22 ns
+   * - port skew
+     - 0.130 ns
+   * - setup and hold slack inside the block
+     - +0.532 ns slow, +0.050 ns fast
+   * - power on the workload
+     - 65.9 mW, static drop 0.05%
+   * - scan chains
+     - chains 0, 2 and 4 of 912 flip-flops, 1, 3, 5 and 6 of 913, chain 7
+       of 233, as in release 2.2
+   * - spare cells
+     - 604 cells in 61 clusters, c11 and c12 partly used; every standard
+       cell within 150 um of a complete cluster except 710 cells nearest c11
+       or c12, which lie 264.4 um away at most
+
+The clean ``make signoff`` from 9041707 signed this layout off again with
+the other releases (SIGNOFF PASS for all seven), and rebuilt it equal in DEF
+("Release 2.3: the snapshot error as a metal-only ECO").
 
 Known limitations
 -----------------

@@ -3772,7 +3772,8 @@ buffers::
 without the address decode) stand for existing nets. ``error`` drives ``D``
 of ``u_apb_regs.pslverr``, and ``set`` drives the set input of the a21oi
 that forms the request's next state. The instance and net names and the
-measured figures are given in release 2.3's run record.
+measured figures are given in the run record "Release 2.3: the snapshot
+error as a metal-only ECO".
 
 The ECO
 ~~~~~~~

@@ -291,3 +291,13 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0 (main and extra rules)
      - unchanged
      - ``drc-extra.rst``
+   * - release 2.3, metal-only ECO on release 2.2
+     - whole sign-off, SIGNOFF PASS in the clean run at 9041707 (30 checks)
+       and at release (31 checks)
+     - 0 (+0.532)
+     - 0
+     - +0.050
+     - not recorded
+     - 0 (router's own count 138 at the notch)
+     - 738,147
+     - ``snapshot-error-eco.rst``
