@@ -117,3 +117,20 @@ front, back, wells and extra parts 0 to 5) holds no item, so the 604 clock
 gates, their leaf buffers and the spares placed again break no rule of the
 extra set. The run ends with sign-off's note that density was not checked,
 as the others do.
+
+Release 2.3
+-----------
+
+Release 2.3's run (``make drc_extra_snapshot_error``, ``DRC_JOBS=4``) started
+at 07:33 on its GDS built at a3277a6, the layout that the clean ``make
+signoff`` at 9041707 rebuilt equal in DEF and signed off, and ran beside that
+clean run. It passed with no marker in any part::
+
+    PASS  drc          3 of 3 items passed, 13272 s     (hekla_erc-snapshot-error-extra)
+    drc with the extra rules: 13277 s
+
+Every report (``*.lyrdb`` in ``build/drc_extra/hekla_erc-snapshot-error/drc``:
+front, back, wells and extra parts 0 to 5) holds no item, so the six joined
+spares and the 19 rerouted nets break no rule of the extra set. Part 4 took
+3 h 35 min against 2 h 55 min for release 2.2, since the clean run shared
+the cores. The run ends with sign-off's note that density was not checked.
