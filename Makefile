@@ -42,6 +42,12 @@ SYNTH_EXTRA_WORDS ?=
 SYNTH_SDC_FILE ?= $(FUNC_SDC)
 SPARE_PLAN ?=
 export SPARE_PLAN
+# A release may take another release's netlist (SYNTH_NETLIST), its own floorplan and clock tree scripts,
+# and files that only its clock tree stage reads (CTS_EXTRA_FILES), such as a spare plan made from its placement.
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+CTS_SCRIPT ?= flow/cts.tcl
+CTS_EXTRA_FILES ?=
 FLOW_FILES := flow/settings.tcl flow/signoff_timing.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(VIEW_FILES) $(FLOW_EXTRA_FILES)
 FLOW_WORDS := $(strip $(if $(CLK_PERIOD),period $(CLK_PERIOD)))
 
@@ -76,11 +82,11 @@ $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sum
 synth: $(BUILD)/synth/$(TOP).v
 
 # layout stages, each from the database of the one before
-$(STAMPS)/floorplan.sum: $(BUILD)/synth/$(TOP).v FORCE
-	$(call sum,floorplan,$< flow/floorplan.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
+$(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call sum,floorplan,$< $(FLOORPLAN_SCRIPT) $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sum
-	$(call timed,floorplan,$(PNR_CMD) flow/floorplan.tcl)
+	$(call timed,floorplan,SYNTH_NETLIST=$(SYNTH_NETLIST) $(PNR_CMD) $(FLOORPLAN_SCRIPT))
 
 $(STAMPS)/scan.sum: $(BUILD)/1_floorplan.odb FORCE
 	$(call sum,scan,$(BUILD)/1_floorplan.def flow/scan.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
@@ -101,10 +107,10 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sum
 	$(call timed,place,$(PNR_CMD) flow/place.tcl)
 
 $(STAMPS)/cts.sum: $(BUILD)/4_place.odb FORCE
-	$(call sum,cts,$(BUILD)/4_place.def flow/cts.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
+	$(call sum,cts,$(BUILD)/4_place.def $(CTS_SCRIPT) $(FLOW_FILES) $(CTS_EXTRA_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
-	$(call timed,cts,$(PNR_CMD) flow/cts.tcl)
+	$(call timed,cts,$(PNR_CMD) $(CTS_SCRIPT))
 
 $(STAMPS)/route.sum: $(BUILD)/5_cts.odb $(BUILD)/reports/5_cts_clock.rpt FORCE
 	$(call sum,route,$(BUILD)/5_cts.def flow/route.tcl $(FLOW_FILES) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
@@ -168,7 +174,7 @@ final: $(BUILD)/final/$(TOP).gds $(BUILD)/reports/final_clock.rpt
 
 # sign-off, then the project's own checks, which read its power analysis, then the kit update ECO (release 1.0),
 # release 1.1, the 140 MHz grade (release 2.0), its map-store fix (release 2.1), its power recovery (release 2.2) and its
-# snapshot error (release 2.3), each with its sign-off and checks
+# snapshot error (release 2.3), each with its sign-off and checks, and the compact derivative (release 3.0)
 -include scripts/checks.mk
 
 # SIGNOFF OPEN also ends with status 0, so only the verdict line SIGNOFF PASS counts. Each step runs
@@ -190,6 +196,8 @@ signoff: final
 	    $(MAKE) --no-print-directory low_power_checks || status=1; \
 	    $(MAKE) --no-print-directory snapshot_error_signoff || status=1; \
 	    $(MAKE) --no-print-directory snapshot_error_checks || status=1; \
+	    $(MAKE) --no-print-directory compact_signoff || status=1; \
+	    $(MAKE) --no-print-directory compact_checks || status=1; \
 	    echo "signoff: $$( ((status)) && echo FAILED || echo every step passed)"; exit $$status
 
 ifneq ($(wildcard scripts/checks.mk),)
@@ -263,6 +271,12 @@ HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_SOURCE ?= $(MIN_EDGES)/eco
 HANDOFF_PINS_FROM ?= $(ECO)/$(TOP).def
 HANDOFF_STAMP ?= handoff
+# A layout with new pins leaves HANDOFF_PINS_FROM empty, and its pin order is written without a comparison.
+# A die other than the L takes its own scripts for the views and the pin order, which go into its sum
+# beside the ones that they run.
+HANDOFF_SCRIPT ?= flow/handoff.tcl
+HANDOFF_PIN_ORDER ?= scripts/pin_order.py
+HANDOFF_OWN_SCRIPTS = $(filter-out flow/handoff.tcl scripts/pin_order.py,$(HANDOFF_SCRIPT) $(HANDOFF_PIN_ORDER))
 export HANDOFF_SOURCE
 export HANDOFF_DIR = $(HANDOFF)
 export HANDOFF_WORK_DIR = $(HANDOFF_WORK)
@@ -273,9 +287,10 @@ HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner)
     $(HANDOFF)/pin_order.csv
 
 $(STAMPS)/$(HANDOFF_STAMP).sum: $(HANDOFF_SOURCE)/$(TOP).gds FORCE
-	@test -f $(HANDOFF_PINS_FROM) || { echo "handoff: no layout at $(HANDOFF_PINS_FROM) to compare the pins with"; exit 1; }
+	@test -z "$(HANDOFF_PINS_FROM)" -o -f "$(HANDOFF_PINS_FROM)" || \
+	    { echo "handoff: no layout at $(HANDOFF_PINS_FROM) to compare the pins with"; exit 1; }
 	$(call sum,$(HANDOFF_STAMP),$(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_SOURCE)/$(TOP).gds $(HANDOFF_PINS_FROM) $(KIT_FILES) flow/handoff.tcl \
-	    scripts/pin_order.py $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
+	    scripts/pin_order.py $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES) $(HANDOFF_OWN_SCRIPTS),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 # The timing model takes the drivers of the top, so the block's own guesses of them are left out.
 $(HANDOFF_WORK)/$(TOP)_func.sdc $(HANDOFF_WORK)/$(TOP)_shift.sdc &: $(STAMPS)/$(HANDOFF_STAMP).sum
@@ -286,7 +301,7 @@ $(HANDOFF_WORK)/$(TOP)_func.sdc $(HANDOFF_WORK)/$(TOP)_shift.sdc &: $(STAMPS)/$(
 # parasitics: one nominal extraction, and sign-off's slow and fast capacitance as a scaled unit
 # The open extractor runs here, as in sign-off, because the router's own gives a few percent more capacitance.
 $(HANDOFF)/$(TOP)_typ.spef: $(HANDOFF_WORK)/$(TOP)_func.sdc
-	$(call timed,handoff_extract,HANDOFF_CORNER=nominal openroad -exit -no_splash -threads $(THREADS) flow/handoff.tcl)
+	$(call timed,handoff_extract,HANDOFF_CORNER=nominal openroad -exit -no_splash -threads $(THREADS) $(HANDOFF_SCRIPT))
 
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_fast := 0.88
@@ -296,23 +311,23 @@ $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_%.spe
 
 # timing models, one session a corner and mode, the slow one with the views that no corner changes
 $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(HANDOFF)/$(TOP)_slow.spef
-	$(call timed,handoff_slow,HANDOFF_CORNER=slow $(PNR_CMD) flow/handoff.tcl)
+	$(call timed,handoff_slow,HANDOFF_CORNER=slow $(PNR_CMD) $(HANDOFF_SCRIPT))
 
 $(HANDOFF)/$(TOP)_typ.lib $(HANDOFF)/$(TOP)_fast.lib: $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef
-	$(call timed,handoff_$*,HANDOFF_CORNER=$* $(PNR_CMD) flow/handoff.tcl)
+	$(call timed,handoff_$*,HANDOFF_CORNER=$* $(PNR_CMD) $(HANDOFF_SCRIPT))
 
 $(HANDOFF)/$(TOP)_slow_shift.lib $(HANDOFF)/$(TOP)_shift.sdc &: $(HANDOFF)/$(TOP)_slow.spef
-	$(call timed,handoff_slow_shift,HANDOFF_CORNER=slow HANDOFF_MODE=shift $(PNR_CMD) flow/handoff.tcl)
+	$(call timed,handoff_slow_shift,HANDOFF_CORNER=slow HANDOFF_MODE=shift $(PNR_CMD) $(HANDOFF_SCRIPT))
 
 $(HANDOFF)/$(TOP)_typ_shift.lib $(HANDOFF)/$(TOP)_fast_shift.lib: $(HANDOFF)/$(TOP)_%_shift.lib: $(HANDOFF)/$(TOP)_%.spef
-	$(call timed,handoff_$*_shift,HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_CMD) flow/handoff.tcl)
+	$(call timed,handoff_$*_shift,HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_CMD) $(HANDOFF_SCRIPT))
 
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_WORK)/$(TOP)_func.sdc
 	cp $(HANDOFF_SOURCE)/$(TOP).gds $@
 
 # An ECO may move no pin, so the pin order must equal release 1.0's, and the grade's release 1.1's.
 $(HANDOFF)/pin_order.csv: $(HANDOFF_WORK)/$(TOP)_func.sdc
-	python3 scripts/pin_order.py $(HANDOFF_SOURCE)/$(TOP).def $@ --frozen $(HANDOFF_PINS_FROM)
+	python3 $(HANDOFF_PIN_ORDER) $(HANDOFF_SOURCE)/$(TOP).def $@ $(if $(HANDOFF_PINS_FROM),--frozen $(HANDOFF_PINS_FROM))
 
 # the models against the block's own timing, at the slow and fast corners, in both modes
 $(HANDOFF_WORK)/model_check_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_func.sdc scripts/model_check.tcl
@@ -323,7 +338,7 @@ $(HANDOFF_WORK)/model_check_%_shift.rpt: $(HANDOFF)/$(TOP)_%_shift.lib $(HANDOFF
 
 # release 1.1's views, and the grade's beside them
 .PHONY: handoff_views
-handoff: handoff_views grade_handoff map_fix_handoff low_power_handoff snapshot_error_handoff
+handoff: handoff_views grade_handoff map_fix_handoff low_power_handoff snapshot_error_handoff compact_handoff
 handoff_views: $(HANDOFF_VIEWS) $(foreach corner,slow fast,$(HANDOFF_WORK)/model_check_$(corner).rpt $(HANDOFF_WORK)/model_check_$(corner)_shift.rpt)
 
 # checks on the placed design
@@ -367,7 +382,7 @@ FORCE:
 DRC_EXTRA := $(BUILD)/drc_extra
 DRC_JOBS ?= 4
 drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix drc_extra_low_power \
-    drc_extra_snapshot_error
+    drc_extra_snapshot_error drc_extra_compact
 
 drc_extra_frozen: CONFIG_NAME = $(TOP)
 drc_extra_frozen: final
@@ -794,6 +809,7 @@ drc_extra_low_power:
 	@grep -q '^SIGNOFF PARTIAL' $(DRC_EXTRA)/$(CONFIG_NAME).log && ! grep -qE '^\s*(FAIL|ERROR)\b' $(DRC_EXTRA)/$(CONFIG_NAME).log
 
 include eco/snapshot_error/snapshot_error.mk
+include flow/compact.mk
 
 # release 2.2's power before layout: both releases' synthesized netlists on the activity of the workload
 # run on release 2.1's RTL (the power reserve's rule)

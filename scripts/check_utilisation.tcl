@@ -6,9 +6,9 @@ read_def $layout
 
 set block [ord::get_db_block]
 
-# core of the L
+# core of the rectangle or the L
 # The outline is the die polygon with every edge moved in by the margin that the rows leave, so the
-# core is the die bounding box less both margins, less the notch.
+# core is the die bounding box less both margins, less the notch of an L.
 set points [[$block getDieAreaPolygon] getPoints]
 set corners {}
 for {set index 0} {$index < [$points size]} {incr index} {
@@ -30,17 +30,24 @@ foreach row [$block getRows] {
 }
 set margin_x [expr {$row_x0 - $die_x0}]
 set margin_y [expr {$row_y0 - $die_y0}]
-if {[llength $corners] != 6} {
-    error "check_utilisation: the die outline has [llength $corners] corners, not the 6 of an L"
+switch [llength $corners] {
+    4 {
+        set notch_area 0.0
+    }
+    6 {
+        foreach corner [list [list $die_x0 $die_y0] [list $die_x1 $die_y0] [list $die_x0 $die_y1] [list $die_x1 $die_y1]] {
+            if {$corner ni $corners} { set outer $corner }
+        }
+        foreach corner $corners {
+            lassign $corner x y
+            if {$x > $die_x0 && $x < $die_x1 && $y > $die_y0 && $y < $die_y1} { set inner $corner }
+        }
+        set notch_area [expr {abs([lindex $outer 0] - [lindex $inner 0]) * abs([lindex $outer 1] - [lindex $inner 1])}]
+    }
+    default {
+        error "check_utilisation: the die outline has [llength $corners] corners, neither the 4 of a rectangle nor the 6 of an L"
+    }
 }
-foreach corner [list [list $die_x0 $die_y0] [list $die_x1 $die_y0] [list $die_x0 $die_y1] [list $die_x1 $die_y1]] {
-    if {$corner ni $corners} { set outer $corner }
-}
-foreach corner $corners {
-    lassign $corner x y
-    if {$x > $die_x0 && $x < $die_x1 && $y > $die_y0 && $y < $die_y1} { set inner $corner }
-}
-set notch_area [expr {abs([lindex $outer 0] - [lindex $inner 0]) * abs([lindex $outer 1] - [lindex $inner 1])}]
 set core_area [expr {($die_x1 - $die_x0 - 2 * $margin_x) * ($die_y1 - $die_y0 - 2 * $margin_y) - $notch_area}]
 
 set cell_area 0.0

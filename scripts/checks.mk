@@ -77,6 +77,22 @@ CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) CLOCK_LEAD_
     CLOCK_CELL_LIB=$(UPDATED_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(UPDATED_VIEWS)/IHP_rcx_patterns.rules
 SPARE_LIST ?= $(BUILD)/snapshot_error/eco/spares.csv
 FLOORPLAN_VIEWS ?= FLOW_SETTINGS=flow/low_power.tcl KIT_VIEWS=$(abspath $(UPDATED_VIEWS)) SPARE_PLAN=$(abspath $(BUILD)/map_fix/spare_plan.csv)
+else ifeq ($(STAGE),compact)
+STAGE_NETLIST ?= $(BUILD)/compact/final/$(TOP).v
+STAGE_DEF ?= $(BUILD)/compact/final/$(TOP).def
+STAGE_LAYOUT ?= $(BUILD)/compact/final/$(TOP).gds
+TECH_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_stdcell.lef
+CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-compact/ir
+# Release 3.0 sizes its rectangle for 64% from release 2.3's netlist, so the band is read on its own scan
+# stage.
+UTILISATION_DEF ?= $(BUILD)/compact/2_scan.def
+UTILISATION_BAND ?= 63.4 66
+CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) CLOCK_LEAD_RANGE="0.6 1.2" CLK_PERIOD=7.142 \
+    CLOCK_CELL_LIB=$(UPDATED_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(UPDATED_VIEWS)/IHP_rcx_patterns.rules
+SPARE_LIST ?= $(BUILD)/compact/final/spares.csv
+FLOORPLAN_VIEWS ?= FLOW_SETTINGS=flow/compact.tcl KIT_VIEWS=$(abspath $(UPDATED_VIEWS)) SPARE_PLAN=$(abspath $(BUILD)/compact/spare_plan.csv)
+SPARE_SYNTH_DIR ?= $(BUILD)/snapshot_error/synth
 else ifeq ($(STAGE),final)
 STAGE_NETLIST ?= $(BUILD)/final/$(TOP).v
 STAGE_DEF ?= $(BUILD)/final/$(TOP).def
@@ -126,9 +142,11 @@ LOW_POWER_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spa
 # Release 2.3 changes the RTL and joins six spares in metal, so it gets release 2.2's checks with the
 # spacing measured to complete clusters.
 SNAPSHOT_ERROR_CHECKS := $(LOW_POWER_CHECKS)
+# Release 3.0 lays release 2.3's netlist out anew with release 2.2's gating and its own spares.
+COMPACT_CHECKS := $(LOW_POWER_CHECKS)
 SPARE_PROBES := check_spare_spacing_probe check_scan_spare_probe check_floorplan_spare_probe equiv_spare_probe
 .PHONY: own_checks eco_checks min_edges_stage_checks grade_stage_checks map_fix_stage_checks map_fix_spare_probes \
-    low_power_stage_checks snapshot_error_stage_checks check_scan_gate_probe $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock check_spare_spacing $(SPARE_PROBES)
+    low_power_stage_checks snapshot_error_stage_checks compact_stage_checks check_scan_gate_probe $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock check_spare_spacing $(SPARE_PROBES)
 
 # Every check runs even when one fails, and the call fails if any did.
 own_checks:
@@ -148,6 +166,8 @@ map_fix_spare_probes: $(SPARE_PROBES)
 low_power_stage_checks: $(LOW_POWER_CHECKS)
 
 snapshot_error_stage_checks: $(SNAPSHOT_ERROR_CHECKS)
+
+compact_stage_checks: $(COMPACT_CHECKS)
 
 # scan shift through all eight chains
 check_scan:

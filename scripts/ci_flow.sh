@@ -83,6 +83,15 @@ snapshot_error_sources() {
     [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
+# release 3.0's configuration: its lock, with the die goal, and its design, release 2.3's sources
+compact_sources() {
+    local out=$1
+    make kit_update map_fix_src snapshot_error_src || return 1
+    signoff run signoff/hekla_erc-compact.toml -j "$threads" --out "$out" --only lock,design 2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
+}
+
 mkdir -p build
 step model python3 -m unittest tests/test_model.py
 step sources signoff_only build/ci_sources --only lock,design,bench,coverage,mutants
@@ -91,6 +100,7 @@ step grade_sources grade_sources build/ci_grade
 step map_fix_sources map_fix_sources build/ci_map_fix
 step low_power_sources low_power_sources build/ci_low_power
 step snapshot_error_sources snapshot_error_sources build/ci_snapshot_error
+step compact_sources compact_sources build/ci_compact
 step place make THREADS="$threads" place
 step checks make THREADS="$threads" checks
 step floorplan make THREADS="$threads" check_floorplan
