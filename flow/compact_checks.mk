@@ -106,6 +106,22 @@ $(COMPACT_REPORTS)/spares.csv: $(COMPACT_FINAL)/spares.csv
 
 compact_spare_list: $(COMPACT_REPORTS)/spares.csv
 
+# the result port's registers near the east pins, and each chain's last flip-flop near its scan_out pin
+.PHONY: compact_port_distance compact_port_distance_probe
+COMPACT_PORT_DISTANCE = $(PYTHON_EXE) scripts/port_distance.py $(COMPACT_FINAL)/$(TOP).def --ports 'res_*'
+compact_port_distance:
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	$(COMPACT_PORT_DISTANCE) --limit 300 --scan-limit 300 2>&1 | tee $(COMPACT_CHECK_DIR)/port_distance.log
+
+# The same measure must fail at limits below the layout's own distances.
+compact_port_distance_probe:
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	if $(COMPACT_PORT_DISTANCE) --limit 50 --scan-limit 100 > $(COMPACT_CHECK_DIR)/port_distance_probe.log 2>&1; then \
+	    echo "$@: the measure passes at 50 and 100 um"; exit 1; fi
+	@grep -q '^FAULT .* from the nearest res_\* pin' $(COMPACT_CHECK_DIR)/port_distance_probe.log
+	@grep -q '^FAULT the chain of scan_out' $(COMPACT_CHECK_DIR)/port_distance_probe.log
+	@echo "$@: passes, the measure fails at 50 um for the result registers and 100 um for the chains' ends"
+
 # Every check runs even when one fails, and the call fails if any did.
 compact_checks:
 	start=$$(date +%s); status=0; \
@@ -114,6 +130,7 @@ compact_checks:
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) STAGE=compact RTL_FILELIST=$(SNAPSHOT_ERROR_SRC)/files.f \
 	    TB_DIR=$(SNAPSHOT_ERROR_SRC)/tb SPARE_SYNTH_DIR=$(SNAPSHOT_ERROR)/synth $(COMPACT_SPARE_PROBES) || status=1; \
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) compact_gating compact_gating_probe compact_floorplan \
-	    compact_floorplan_probe compact_equiv compact_bench compact_bench_netlist || status=1; \
+	    compact_floorplan_probe compact_port_distance compact_port_distance_probe compact_equiv compact_bench compact_bench_netlist \
+	    || status=1; \
 	echo "compact_checks: $$( ((status)) && echo FAILED || echo every check passed) in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
