@@ -651,3 +651,100 @@ first cycle after each reset, the gated netlist (neither flip-flop is behind
 an inferred gate), a six-cell build from two clusters' spare kinds,
 sign-off's frozen, equivalence, structure, crossing and antenna checks on a
 metal-only layout, or the APB paths' timing.
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+The rows below concern release 3.0, release 2.3's netlist laid out anew in a
+rectangle at 64% utilisation with the map port on the north edge, with the
+run of release 3.0 that covers each. The review took the outline
+arithmetic against the macro LEF and the records of releases 2.0 to 2.3,
+the flow's pin placement, the SRAM read and clock paths, routing over the
+macros, the grid, power, scan and the run time of the rebuild. The runs are
+recorded in the "Release 3.0 run record".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - H1
+     - The project places pins at 4.8 um, so the 69 map pins need 331 um
+       of the north edge, while the corridor between the map pairs' halos
+       was planned at about 171 um. About 29 pins would stand over a map
+       macro, which blocks Metal1 to Metal4, with only the margin above
+       it, so they could not reach the map port. The L split these pins
+       over the notch's two edges.
+     - serious
+     - Every map pin stands over the corridor. The pins are placed at
+       2.4 um (five Metal2 tracks) and centred on the corridor, 163.2 um of
+       pins in 179.52 um.
+     - the floorplan check of release 3.0, which names each map pin's
+       place against the corridor (``make compact_checks``), and
+       sign-off's routing check and port budgets on ``map_*``
+       (``hekla_erc-compact``)
+   * - H2
+     - Detailed routing was to start only with no global-route overflow,
+       but every signed-off L layout of this netlist had some (15 tracks
+       in release 2.0, 3 gcell edges in release 2.2) with every layer's
+       capacity in use. At about 52% local density that gate would stop
+       the work or force a change that the L never needed.
+     - serious
+     - Detailed routing starts with overflow no worse than the L's, none
+       at a channel's mouth or in the corridor, and placed timing nearly
+       met. The detailed route must end clean, and the router's markers
+       are counted.
+     - the global-route figures of both arrangements (``make
+       compact_groute`` and ``make compact_stack_groute``) in the run
+       record, and sign-off's routing check on ``hekla_erc-compact``
+   * - H3
+     - The margins take about 68,500 um2, so at 63% utilisation the die
+       would be about 2,555,000 um2, over the locked 2,540,000 um2. The
+       bound allows 63.4% at the least.
+     - minor
+     - The utilisation band is 63.4% to 66%.
+     - the utilisation check against that band (``make compact_checks``),
+       and sign-off's goal on ``die_area_um2``
+   * - H4
+     - The read capture registers were to meet in the corridor. The
+       ``A_DOUT`` delay table ends at 64 fF, and a capture there would hang
+       up to about 780 um of wire on each output.
+     - minor
+     - The capture registers stay in the channels at the macros' pins.
+     - sign-off's slew and capacitance checks on the ``A_DOUT`` nets, and
+       the SRAM read path's slack at the slow corner
+       (``hekla_erc-compact``)
+   * - H5
+     - One example arrangement put the edge-list pair along the south edge
+       under the hub, where the 103 south pins and the ``clk`` entry are.
+     - minor
+     - The second arrangement stacks the four map macros in the northwest
+       instead. An arrangement with a macro on the south edge must keep
+       those pins clear of it.
+     - the floorplan check's pins by edge (``make compact_checks``)
+   * - H6
+     - Eight chains within two flip-flops of each other cannot be had with
+       the ``pclk`` chain at 233 flip-flops against 912 or 913.
+     - minor
+     - Chains 0 to 6 are balanced within two flip-flops, and chain 7
+       holds the 233 ``pclk`` flip-flops.
+     - the scan-chain report and the shift simulation (``make
+       compact_checks``)
+   * - H7
+     - ``make signoff`` took 187 minutes at release 2.3, and each earlier
+       new layout added 25 to 30 minutes. Building the second arrangement
+       there as well would lengthen every clean sign-off further.
+     - minor
+     - The second arrangement is a run record, built up to the global
+       route only, and ``make signoff`` builds only the chosen layout.
+     - the run time of the clean ``make signoff``, in the run record
+
+The review found no fault in the macro area (6 x 784.48 x 191.34 um), the
+numerator and the core at 64%, the locked bound against the L's die, static
+drop and current density on the smaller grid, power against the goal, the
+SRAM clock lead on shorter branches, or the path from the map read to the
+matcher, which is shorter than in the L.

@@ -19,7 +19,9 @@ the chip, with a fault of the map store fixed and spare cells placed
 same boundary and less power (Release 2.2: power recovery by clock
 gating). Release 2.3 succeeds release 2.2 and answers an ignored snapshot
 request with an error (Release 2.3: dropped snapshot requests answered with
-an error).
+an error). Release 3.0 is release 2.3's netlist laid out anew in a
+rectangle for a chip that places the rasterizer north of the block, with
+new pins and a new outline (Release 3.0: the compact derivative).
 
 The function and the ports are described in "Hekla-ERC interface", the kit
 update in "Hekla-ERC specification", section "Kit update", and the new
@@ -1155,6 +1157,139 @@ snapshot error as a metal-only ECO"):
 The clean ``make signoff`` from 9041707 signed this layout off again with
 the other releases (SIGNOFF PASS for all seven), and rebuilt it equal in DEF
 ("Release 2.3: the snapshot error as a metal-only ECO").
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 is for a chip that places the rasterizer north of the block
+instead of in the notch. It is release 2.3's netlist laid out anew in a
+rectangle at 64% utilisation ("Hekla-ERC specification", section "Release
+3.0: the compact derivative"). The function, the register map, the clocks,
+the port budgets and the constraints at the boundary are release 2.3's
+("Hekla-ERC interface", section "Release 3.0: the compact derivative"), so
+software written for release 2.3 runs unchanged. The outline, the places of
+the six macros and every pin's place are new, so release 3.0 is not a
+drop-in for release 2.3. The top takes release 3.0's own LEF, pin order,
+timing models and clock insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.3
+     - release 3.0
+   * - outline
+     - L of 2030.40 x 2033.64 um, the northeast quarter cut out
+     - rectangle of 1788.96 x 1409.94 um
+   * - die area
+     - 3,096,827 um2
+     - 2,522,326 um2
+   * - map port
+     - inner edges of the notch, Metal3 and Metal2 at 4.8 um
+     - north edge over the corridor, Metal2 at 2.4 um
+   * - other signal pins
+     - ``pix_*`` west, ``res_*`` east, the rest south
+     - the same edges at new places
+   * - supply pins
+     - 45 TopMetal2 straps
+     - 31 TopMetal2 straps
+   * - scan chains
+     - release 2.2's
+     - stitched anew, so test patterns are made from release 3.0's netlist
+   * - spare cells
+     - 61 clusters, c11 and c12 partly used
+     - 50 clusters, every one complete
+   * - sign-off configuration
+     - ``hekla_erc-snapshot-error``
+     - ``hekla_erc-compact``
+
+Outline and pins of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline has no notch, so the abstract needs no ``OVERLAP`` polygon and
+every placer sees the block as it is. The abstract in the hand-off gives the
+outline, every pin and the obstructions.
+
+The rasterizer meets the map port on the north edge. All 69 ``map_*`` pins
+stand there on Metal2 at a pitch of 2.4 um, on every fifth Metal2 track,
+from x 813.12 to 976.32 um, over the corridor between the two map buffers'
+macros. The rest of the north edge lies above the map macros and carries no
+pins, so the rasterizer's wires must reach the pins within that span and at
+that pitch. All signal pins stand on the edges as follows, with the
+centres of the first and last pin of each group from the final DEF of
+``make compact``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 10 8 38
+
+   * - edge
+     - ports
+     - layer
+     - pins
+     - span of the pin centres (um)
+   * - north
+     - ``map_*``
+     - Metal2
+     - 69
+     - x 813.12 to 976.32, at 2.4 um
+   * - west
+     - ``pix_*``
+     - Metal3
+     - 69
+     - y 312.06 to 638.40, at 4.8 um on the Metal3 tracks
+   * - east
+     - ``res_*``
+     - Metal3
+     - 66
+     - y 96.18 to 407.82, at 4.8 um on the Metal3 tracks
+   * - south
+     - ``apb_*``
+     - Metal2
+     - 81
+     - x 479.04 to 863.04, at 4.8 um
+   * - south
+     - ``pclk``, ``presetn``, ``clk``, ``rst_n``
+     - Metal2
+     - 4
+     - x 882.72 to 912.48, about 10 um apart
+   * - south
+     - ``scan_*``, ``test_mode``
+     - Metal2
+     - 18
+     - x 927.84 to 1009.44, at 4.8 um
+
+``pin_order.csv`` keeps release 1.1's columns. It is written from release
+3.0's layout and compared with no earlier release, because every pin has
+moved.
+
+``VDD`` and ``VSS`` are pins on TopMetal2 only, the block's horizontal
+straps of release 2.2's grid laid out on the rectangle. They are 5 um wide
+at a pitch of 90 um for each net, 15 for ``VDD`` at y = 78.84 + 90 k and 16
+for ``VSS`` at y = 33.84 + 90 k, and each runs from x 10.08 to 1778.88 um.
+The chip joins them with TopMetal2 straps of the same width and height that
+continue the pins.
+
+Hand-off of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact_handoff`` writes release 3.0's views into
+``build/handoff_compact``, the same set as for release 2.3 and made in the
+same way: GDS, abstract LEF, netlist, the functional and shift-mode SDC,
+and for each corner the SPEF and the functional and shift-mode timing
+models. ``pin_order.csv``, ``spares.csv`` and ``clock_gates.csv`` stand
+beside them. The spare list has release 2.3's columns, with
+``cluster_state`` reading ``complete`` for every cluster, so a later
+metal-only change must take release 3.0's list. ``make compact_models``
+compares the six timing models port by port with release 2.3's, and the
+comparison is given in the "Release 3.0 run record".
+
+The limitations below that come from the notch do not apply to release
+3.0. These are the ``OVERLAP`` polygon, the supply straps that can be
+joined from the west edge only, and the 138 markers where the map pins met
+the notch. The detailed route of ``make compact`` ends with no marker of
+the router.
 
 Known limitations
 -----------------

@@ -12,7 +12,9 @@ specification. Release 2.0, the faster grade of release 1.1, has the same
 interface with ``clk`` at 140 MHz (Release 2.0: 140 MHz speed grade, below).
 Release 2.1 fixes the map port's ready signal after one-word passes
 (Release 2.1: the map-store fix, below). Release 2.3 answers a SNAPSHOT
-write that it ignores with ``apb_pslverr`` (APB3 slave, below).
+write that it ignores with ``apb_pslverr`` (APB3 slave, below). Release 3.0
+has release 2.3's interface in a rectangular outline with new pin places
+(Release 3.0: the compact derivative, below).
 
 The parameter ``LANES`` (fitter lanes, default 3, legal 3 to 6) changes no
 port. It changes only how long ``pix_ready`` stays low after a beat with
@@ -882,3 +884,95 @@ The ECO adds two scan flip-flops, one in each of two chains, so release
 2.0's test patterns do not fit release 2.1. The spare flip-flops that the
 ECO places are in no chain ("Hekla-ERC specification", section "Release 2.1:
 the map-store fault fixed on the 140 MHz grade").
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 is release 2.3 laid out anew as a rectangle, for a chip that
+places the rasterizer north of the block. Its function, ports, register
+map and port budgets, and the behaviour of the streams and of the APB3
+slave, cycle for cycle, are those of release 2.3, the error answer to an
+ignored SNAPSHOT write included. No register tells the two apart, and
+software written for release 2.3 runs unchanged. At the boundary only the
+outline and the places of the pins differ ("Hekla-ERC specification",
+section "Release 3.0: the compact derivative").
+
+The outline is a rectangle of 1788.96 x 1409.94 um with no notch. The
+signal pins stand on its edges as follows, with the centres of the first
+and last pin of each group in micrometres from the southwest corner, as in
+the final DEF of ``make compact``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 9 20 27
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - pitch
+     - span
+   * - ``map_*``
+     - 69
+     - north
+     - Metal2
+     - 2.4 um
+     - x 813.12 to 976.32
+   * - ``pix_*``
+     - 69
+     - west
+     - Metal3
+     - 4.8 um on the Metal3 tracks
+     - y 312.06 to 638.40
+   * - ``res_*``
+     - 66
+     - east
+     - Metal3
+     - 4.8 um on the Metal3 tracks
+     - y 96.18 to 407.82
+   * - ``apb_*``
+     - 81
+     - south
+     - Metal2
+     - 4.8 um
+     - x 479.04 to 863.04
+   * - ``pclk``, ``presetn``, ``clk``, ``rst_n``
+     - 4
+     - south
+     - Metal2
+     - about 10 um
+     - x 882.72 to 912.48
+   * - ``scan_*``, ``test_mode``
+     - 18
+     - south
+     - Metal2
+     - 4.8 um
+     - x 927.84 to 1009.44
+
+The map pins lie over the corridor between the two map buffers' macros, and
+the north edge carries no other pins. The pixel and result pins are
+snapped to the Metal3 tracks, so neighbours stand 4.62 or 5.04 um apart.
+The budgets under Port timing apply unchanged, and only the sides in that
+table differ. The map port is on the north edge, and the clocks and resets
+stand on the south edge at the die's centre.
+
+``VDD`` and ``VSS`` are pins on TopMetal2 only, the block's horizontal
+straps, 5 um wide at a pitch of 90 um for each net and running from x 10.08
+to 1778.88 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - strap centres (um)
+     - straps
+   * - ``VDD``
+     - y = 78.84 + 90 k, k = 0 to 14
+     - 15
+   * - ``VSS``
+     - y = 33.84 + 90 k, k = 0 to 15
+     - 16
+
+The scan chains are stitched anew from release 3.0's placement, so their
+lengths differ from release 2.3's and release 2.3's test patterns do not
+fit.

@@ -21,7 +21,9 @@ Release 2.1 fixes a fault of the map store in release 2.0 and places spare
 cells for later changes (Release 2.1: the map-store fault fixed on the
 140 MHz grade). Release 2.2 lowers the power of release 2.1 with clock gates
 inferred by synthesis, in a new layout that replaces release 2.1 in the chip
-(Release 2.2: power recovery on the 140 MHz grade).
+(Release 2.2: power recovery on the 140 MHz grade). Release 3.0 lays out
+release 2.3's netlist anew in a rectangle with the map port on the north
+edge (Release 3.0: the compact derivative).
 
 Tiles and passes
 ----------------
@@ -3837,3 +3839,390 @@ Targets of release 2.3
        hand-off, and every standard cell within 150 um of a complete
        cluster except those nearest c11 or c12, whose distances are
        reported
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+The next alignment ASIC places the rasterizer north of the block instead of
+in a notch and carries more logic on a die of the same size, so it takes
+Hekla-ERC as a rectangle at a higher utilisation. Release 3.0 is that
+derivative. Its function, clocks, locked limits, power goal, register map,
+ports and port budgets are release 2.3's ("Hekla-ERC interface", section
+"Release 3.0: the compact derivative"). The outline, the macro places and the
+pins are new. Releases 1.0 to 2.3 stay as they are, and their layouts must
+still be rebuilt equal in DEF.
+
+The netlist is release 2.3's RTL with its patches through release 2.2's
+gated synthesis, the netlist that ``make snapshot_error_synth`` writes.
+Release 3.0 makes no RTL change. A change would be made only where a placed
+timing report shows a path that neither the floorplan nor the layout can
+close. It would be a patch applied after release 2.3's that changes no cycle
+at any port and keeps the 15-cycle bound of the fitter path and the
+accumulator's add of one edge a cycle. It would be named with its report in
+the run record and proved equal to release 2.3 register by register, or at
+the top's ports where it moves a register. Release 2.3's locked testbench,
+with its three patches and every case, must pass unchanged on the RTL and on
+the final netlist.
+
+``make compact`` builds the layout in ``build/compact`` with the grade's
+stages and release 2.2's gating, and ``make compact_checks`` runs the
+project checks on it. The sign-off configuration ``hekla_erc-compact``
+includes the locked limits file ``hekla_erc-compact.limits.toml``, which
+takes release 2.3's locked limits and adds a goal of at most 2,540,000 um2
+on ``die_area_um2``. It has no frozen check, because the outline, the pins
+and the placement are new.
+
+Outline of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle sized for a utilisation of 64%. Utilisation is
+counted as before, the standard cells after synthesis with every flip-flop
+at the area of its scan twin, plus the macros, over the core. The core's
+width is set by the floorplan: two macro widths, a halo of 10 um beside each
+and a corridor of 180 um between them, snapped down to the 0.48 um site. Its
+height follows from the core needed at 64%, rounded up to whole rows of
+3.78 um. The margins are those of the L, 21 sites (10.08 um) west and east
+and three rows (11.34 um) south and north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, flip-flops at the area of their scan twins
+     - 665,642 um2
+   * - macros (6 x 784.48 x 191.34 um)
+     - 900,614 um2
+   * - core needed at 64%
+     - 2,447,275 um2
+   * - core width, 2 x (784.48 + 10) + 180 um snapped down to the site
+     - 1768.80 um
+   * - core height, 2,447,275 um2 over the width rounded up to rows
+     - 1387.26 um (367 rows)
+   * - core area
+     - 2,453,785 um2
+   * - utilisation at the floorplan
+     - 63.83%
+   * - die
+     - 1788.96 x 1409.94 um, 2,522,326 um2
+
+The figures are those of the floorplan stage of ``make compact``. The
+margins take about 68,500 um2. The locked bound of 2,540,000 um2 lies 18%
+below the L's die of 3,096,827 um2 and holds the utilisation at 63.4% or
+more, so the project's utilisation check takes the band 63.4% to 66%. It
+measures the rectangular core on the floorplan after scan replacement, as
+release 2.2's check does.
+
+Floorplan of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two map buffers stand side by side along the north edge, one facing
+pair each, and the edge-list pair stands below the east map pair. No macro
+is rotated. R0 faces a macro's pins south and MX north, so bank 1 of each
+map pair stands above bank 0, and the edge list's buffer 1 stands above its
+buffer 0. Coordinates are in micrometres from the southwest corner of the
+die, as the floorplan stage of ``make compact`` places the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance (``u_sram.u_macro`` under)
+     - lower left
+     - orientation
+     - pins face
+   * - ``u_map_store.g_buffer[0].g_bank[1]``
+     - (10.08, 1205.82)
+     - R0
+     - south
+   * - ``u_map_store.g_buffer[0].g_bank[0]``
+     - (10.08, 952.56)
+     - MX
+     - north
+   * - ``u_map_store.g_buffer[1].g_bank[1]``
+     - (994.08, 1205.82)
+     - R0
+     - south
+   * - ``u_map_store.g_buffer[1].g_bank[0]``
+     - (994.08, 952.56)
+     - MX
+     - north
+   * - ``u_edge_list.g_buffer[1]``
+     - (994.08, 756.00)
+     - R0
+     - south
+   * - ``u_edge_list.g_buffer[0]``
+     - (994.08, 502.74)
+     - MX
+     - north
+
+The places are snapped down to the row grid, so a channel asked at 60 um
+comes out at 61.92 um from macro edge to macro edge and holds ten rows of
+cells inside the halos, as in the L. The east map pair and the edge-list
+pair stand back to back, where no pins face. The n-well spacing rule
+(NW.b1) asks 1.8 um between them, which the row grid makes 5.22 um. The two
+map channels lie at the same height and open into the corridor from the
+west and the east. The edge list's channel opens west into the hub.
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - size
+   * - channel of each facing pair (macro edge to macro edge)
+     - 61.92 um
+   * - east map pair to edge-list pair, back to back
+     - 5.22 um
+   * - halo around every macro, free of rows
+     - 10 um
+   * - corridor between the map pairs' halos (x 804.56 to 984.08)
+     - 179.52 um
+
+The map port's registers and the write buses sit in the corridor by the map
+pins, and the matcher in the hub below it. The read
+capture registers stay in the channels at the macros' pins. The ``A_DOUT``
+delay table ends at 64 fF, and a capture in the corridor would hang up to
+about 780 um of wire on each output. The pixel input, the detector, the
+fitter lanes and the edge writer run from the west edge toward the hub in
+the order of the data flow. The accumulator, the solver and the result port
+take the area below the edge-list pair, and the result port's 66 registers
+must stand within about 300 um of the east pins.
+
+Every macro blocks Metal1 to Metal4, and only the margin lies between a map
+macro and the north edge, so every map pin must stand over the corridor.
+
+Arrangements and routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two arrangements of the macros were placed, given their clock trees and
+routed globally on this outline. One is the pairs described above. In the
+other (stack), the four map macros stand one above the other in the
+northwest with the corridor east of them, and the edge-list pair stands in
+the northeast. Neither puts a macro near the south edge, whose 103 pins and
+``clk`` entry must stay clear of every macro.
+
+The pairs were kept. At global route the stack needs 11.6% more wire and
+misses setup on nine paths from the map store into the matcher, by up to
+1.19 ns, while the pairs meet setup by +0.54 ns (``make compact_groute``
+and ``make compact_stack_groute``). The comparison is given in the "Release
+3.0 run record". The stack is a run record only. It is never routed in
+detail, and ``make signoff`` builds only the pairs.
+
+Detailed routing starts only when the global route's overflow is no worse
+than that of the signed-off L layouts (15 tracks in release 2.0, 3 gcell
+edges in release 2.2), none of it lies at a channel's mouth or in the
+corridor, and placed timing is nearly met. The detailed route must end
+clean, and the router's own markers are counted. In ``make compact`` the
+global route ends with no overflow and the detailed route with no marker of
+the router and no antenna violation. The L's 138 markers lay between the
+map pins and the notch's obstruction, so they do not arise without the
+notch.
+
+Pins of release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+The ports, their names and widths are release 2.3's. Places are those of
+the pin centres in the final DEF of ``make compact``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 8 9 22 28
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - pitch
+     - span
+   * - ``map_*``
+     - 69
+     - north
+     - Metal2
+     - 2.4 um (five Metal2 tracks)
+     - x 813.12 to 976.32
+   * - ``pix_*``
+     - 69
+     - west
+     - Metal3
+     - 4.8 um on the Metal3 tracks
+     - y 312.06 to 638.40
+   * - ``res_*``
+     - 66
+     - east
+     - Metal3
+     - 4.8 um on the Metal3 tracks
+     - y 96.18 to 407.82
+   * - ``apb_*``
+     - 81
+     - south
+     - Metal2
+     - 4.8 um
+     - x 479.04 to 863.04
+   * - ``pclk``, ``presetn``, ``clk``, ``rst_n``
+     - 4
+     - south
+     - Metal2
+     - about 10 um
+     - x 882.72 to 912.48 (``clk`` at 902.40)
+   * - ``scan_*``, ``test_mode``
+     - 18
+     - south
+     - Metal2
+     - 4.8 um
+     - x 927.84 to 1009.44
+
+At the project's pitch of 4.8 um the 69 map pins would need 331 um of edge,
+more than the corridor holds. They stand on every fifth Metal2 track
+instead, centred on the corridor, 8.56 um and 7.76 um inside its ends. The
+north edge carries no other pins. The Metal3 pins of the west and east
+edges are snapped to the 0.42 um Metal3 tracks, so neighbours stand 4.62 or
+5.04 um apart. The pixel pins are centred on the west edge below the west
+map pair's halo, and the result pins on the east edge below the edge-list
+pair's. On the south edge the APB pins end west of the die's centre (x
+894.48), the clocks and resets stand at it, and the test pins begin east of
+it.
+
+The grid keeps release 2.2's scheme (Power grid), laid out again on the
+rectangle, with the block's supply pins on TopMetal2 ("Hekla-ERC
+interface", section "Release 3.0: the compact derivative").
+
+Clock tree of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the south edge. A trunk buffer stands above the pin,
+halfway to the root, and the root buffer stands at the die's centre
+(894.48, 704.97) in the hub below the corridor. The tree builder takes the
+registers from the root. Once that tree is built, the clock pins of the six
+SRAMs leave it for a branch of their own. The two map pairs hang on a
+splitter in the corridor between their channels, and the edge-list pair on
+a relay at its channel's west mouth. Each pair has its own buffer in its
+channel, between its two clock pins. Delay buffers ahead of a pair's buffer,
+and that buffer's size, aim the pair 0.95 ns ahead of the registers' mean
+at the placement estimate. The lead must lie within 0.6 to 1.2 ns at every
+macro, measured on the built tree at the slow corner as for release 2.2.
+Every later step leaves the branch as it is.
+
+The clock gates keep release 2.2's plan (Gating checks, Clock tree of
+release 2.2). Every gate's clock pin takes an ideal latency of -0.6 ns at
+placement, every gate drives its flip-flops through a buffer, every
+``SCE`` is joined to ``scan_en``, the gating checks are judged with
+propagated clocks after the tree and after its repair, and the kept sets
+stay off the gates.
+
+In ``make compact`` the branch took one delay buffer ahead of each map pair
+and two ahead of the edge-list pair, with an sg13g2_buf_4 as each pair's
+buffer. The flow put a buffer under one gate that the tree builder had left
+bare. The 608 gating checks passed with a worst slack of +1.398 ns at
+placement, +0.533 ns on the tree before repair and +1.031 ns after it.
+The table gives the clock reports of ``make compact`` after the tree and on
+the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock report, slow corner
+     - bound
+     - after the tree
+     - final layout
+   * - SRAM lead
+     - 0.6 to 1.2 ns
+     - 0.941 to 0.981 ns
+     - 0.928 to 0.989 ns
+   * - mean insertion of the ``clk`` registers
+     - stated
+     - 1.973 ns
+     - 1.884 ns
+   * - fanout of a gated net
+     - at most 8
+     - at most 5
+     - at most 5
+   * - clock-pin slew below a gate
+     - at most 0.150 ns
+     - at most 0.097 ns
+     - at most 0.105 ns
+   * - mean arrival, gated registers less the others
+     - stated
+     - -0.002 ns
+     - -0.008 ns
+   * - hold buffers
+     - under 8% of the cell area
+     - 116, 0.15%
+     - 128, 0.16%
+
+Scan chains and spare cells of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight chains are stitched from release 3.0's placement in the grade's
+radial order, so each ends at the flip-flop nearest its ``scan_out`` pin.
+Chains 0 to 6 take the ``clk`` flip-flops in sectors around the scan pins
+and must stay within two flip-flops of each other. Chain 7 holds the 233
+``pclk`` flip-flops. In ``make compact`` chains 0, 2 and 4 hold 912
+flip-flops and chains 1, 3, 5 and 6 hold 913.
+
+The spare cells follow release 2.1's plan (Spare cells) on release 3.0's own
+placement. ``make compact_plan`` runs ``eco/map_fix/plan_spares.py`` on
+``build/compact/4_place.def``, and the clusters are placed at the clock-tree
+stage after repair. The plan gives 50 clusters, 9 of them in the three
+macro channels, with 350 spare cells and 150 tie cells, and puts every
+standard cell within 138.6 um of a cluster's centre
+(``build/logs/compact_plan.log``). The spacing check must find every
+standard cell within 150 um of a cluster, the macro channels and the
+corridor included. The hand-off's spare list has release 2.3's columns, with
+every cluster complete.
+
+Targets of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - function
+     - release 2.3's locked testbench passes unchanged on the RTL and the
+       final netlist, the netlist is equal to release 2.3's RTL, and any
+       RTL change is proved as above
+   * - core clock
+     - 7.142 ns in func, 20 ns on ``pclk`` and 40 ns in shift, every locked
+       limit of release 2.3 met at every corner with the updated kit
+       (``hekla_erc-compact``)
+   * - port budgets
+     - release 2.3's: ``pix_*`` 3.5 ns, ``map_*`` 3.1 ns, ``res_*`` 4.8 ns,
+       ``apb_*`` 9 ns
+   * - power
+     - at most 69.0 mW on the workload, stated by class against release
+       2.3's
+   * - outline
+     - a rectangle, die at most 2,540,000 um2, utilisation 63.4% to 66%
+   * - macros
+     - the six 512 x 64 macros in R0 or MX facing their channels, the read
+       captures in the channels at the macros' pins
+   * - pins
+     - every map pin on the north edge over the corridor, pixel pins west,
+       result pins east, APB, clocks, resets and test pins south, the
+       result port's 66 registers within about 300 um of the east pins
+   * - routing
+     - signals on Metal1 to Metal5, global-route overflow no worse than the
+       L's and none at a channel's mouth or in the corridor before detailed
+       routing, a clean detailed route with the router's markers counted
+   * - power grid
+     - Metal5, TopMetal1 and TopMetal2 within the DC current limits, static
+       drop at most 3%
+   * - clock gates
+     - release 2.2's plan, every ``SCE`` on ``scan_en``, a buffer under
+       every gate, every gating check met with propagated clocks
+   * - scan chains
+     - chains 0 to 6 within two flip-flops of each other, and the shift
+       fails with one inferred gate's ``SCE`` tied low
+   * - SRAM clock lead
+     - 0.6 to 1.2 ns at every macro at the slow corner on the built tree
+   * - hold buffers
+     - under 8% of the cell area, no delay cell
+   * - spare cells
+     - release 2.1's plan on release 3.0's placement, about 1% of the logic
+       cells, every standard cell within 150 um of a cluster
+   * - project checks (``make compact_checks``)
+     - scan shift through every chain and its gate probe, four-state reset,
+       TopMetal2 spacing, current density, utilisation against the band,
+       the clock report, spare spacing and the spare probes, the kept sets,
+       the floorplan check with its probe, the equivalence proof, and
+       release 2.3's testbench on the final netlist
