@@ -4224,5 +4224,6 @@ Targets of release 3.0
      - scan shift through every chain and its gate probe, four-state reset,
        TopMetal2 spacing, current density, utilisation against the band,
        the clock report, spare spacing and the spare probes, the kept sets,
-       the floorplan check with its probe, the equivalence proof, and
-       release 2.3's testbench on the final netlist
+       the floorplan check with its probe, the port distances with their
+       probe, the equivalence proof, and release 2.3's testbench on the
+       final netlist
