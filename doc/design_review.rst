@@ -657,11 +657,11 @@ Release 3.0: the compact derivative
 
 The rows below concern release 3.0, release 2.3's netlist laid out anew in a
 rectangle at 64% utilisation with the map port on the north edge, with the
-run of release 3.0 that covers each. The review took the outline
-arithmetic against the macro LEF and the records of releases 2.0 to 2.3,
-the flow's pin placement, the SRAM read and clock paths, routing over the
-macros, the grid, power, scan and the run time of the rebuild. The runs are
-recorded in the "Release 3.0 run record".
+run of release 3.0 that covers each. The review took the outline arithmetic
+against the macro LEF and the records of releases 2.0 to 2.3, the flow's pin
+placement, the SRAM read and clock paths, routing over the macros, the grid,
+power, scan and the run time of the rebuild. The runs are recorded in the
+run record "Release 3.0: the compact derivative in a rectangle".
 
 .. list-table::
    :header-rows: 1

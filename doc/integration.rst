@@ -1276,14 +1276,14 @@ Hand-off of release 3.0
 
 ``make compact_handoff`` writes release 3.0's views into
 ``build/handoff_compact``, the same set as for release 2.3 and made in the
-same way: GDS, abstract LEF, netlist, the functional and shift-mode SDC,
-and for each corner the SPEF and the functional and shift-mode timing
-models. ``pin_order.csv``, ``spares.csv`` and ``clock_gates.csv`` stand
-beside them. The spare list has release 2.3's columns, with
-``cluster_state`` reading ``complete`` for every cluster, so a later
-metal-only change must take release 3.0's list. ``make compact_models``
-compares the six timing models port by port with release 2.3's, and the
-comparison is given in the "Release 3.0 run record".
+same way: GDS, abstract LEF, netlist, the functional and shift-mode SDC, and
+for each corner the SPEF and the functional and shift-mode timing models.
+``pin_order.csv``, ``spares.csv`` and ``clock_gates.csv`` stand beside them.
+The spare list has release 2.3's columns, with ``cluster_state`` reading
+``complete`` for every cluster, so a later metal-only change must take
+release 3.0's list. ``make compact_models`` compares the six timing models
+port by port with release 2.3's, and the comparison is given in the run
+record "Release 3.0: the compact derivative in a rectangle".
 
 The limitations below that come from the notch do not apply to release
 3.0. These are the ``OVERLAP`` polygon, the supply straps that can be

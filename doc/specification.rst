@@ -4002,10 +4002,11 @@ the northeast. Neither puts a macro near the south edge, whose 103 pins and
 
 The pairs were kept. At global route the stack needs 11.6% more wire and
 misses setup on nine paths from the map store into the matcher, by up to
-1.19 ns, while the pairs meet setup by +0.54 ns (``make compact_groute``
-and ``make compact_stack_groute``). The comparison is given in the "Release
-3.0 run record". The stack is a run record only. It is never routed in
-detail, and ``make signoff`` builds only the pairs.
+1.19 ns, while the pairs meet setup by +0.54 ns (``make compact_groute`` and
+``make compact_stack_groute``). The comparison is given in the run record
+"Release 3.0: the compact derivative in a rectangle". The stack is a run
+record only. It is never routed in detail, and ``make signoff`` builds only
+the pairs.
 
 Detailed routing starts only when the global route's overflow is no worse
 than that of the signed-off L layouts (15 tracks in release 2.0, 3 gcell

@@ -301,3 +301,21 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - 0 (router's own count 138 at the notch)
      - 738,147
      - ``snapshot-error-eco.rst``
+   * - release 3.0, new layout in a rectangle, sign-off before the record
+     - whole sign-off, 29 passed, record failed for want of rows
+     - 0 (+0.485)
+     - 0
+     - +0.064
+     - 0 at global route
+     - 0 (router's own count 0)
+     - 735,042
+     - ``compact.rst``
+   * - release 3.0, global route of the stacked arrangement
+     - global route only
+     - -1.19, 9 endpoints failing from the map store into the matcher
+     - not recorded
+     - -0.045 at a port, before the routed repair
+     - 0 at the end, 14,001 tracks on the first routes
+     - not run
+     - not recorded
+     - ``compact.rst``
