@@ -272,8 +272,12 @@ The shorter wires take 0.684 mW off the logic, mostly in the map store
 (-0.359 mW) and the matcher (-0.231 mW). The tree costs 0.567 mW more. It has
 1,441 buffers against 1,403 for the same 6,621 sinks, and the branches of
 the edge list (+0.129 mW), the edge writer (+0.118 mW) and the accumulator
-(+0.096 mW) gain most. Why the builder needs more buffers on the smaller die
-was not traced. Power did not fall as the plan expected, and stays 3.1 mW
+(+0.096 mW) gain most. The tree's nets are shorter (155.5 mm of clock wire
+against 164.9 mm in the routed DEFs), but the builder used 427 sg13g2_buf_8
+against 342 and fewer of the smaller buffers (514 sg13g2_buf_4 against 552,
+500 sg13g2_buf_2 against 509), and the larger buffers' internal power
+outweighs the shorter wire. Why it sized up on this placement was not
+traced. Power did not fall as the plan expected, and stays 3.1 mW
 under the goal.
 
 Hand-off
