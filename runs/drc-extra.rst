@@ -134,3 +134,21 @@ front, back, wells and extra parts 0 to 5) holds no item, so the six joined
 spares and the 19 rerouted nets break no rule of the extra set. Part 4 took
 3 h 35 min against 2 h 55 min for release 2.2, since the clean run shared
 the cores. The run ends with sign-off's note that density was not checked.
+
+Release 3.0
+-----------
+
+Release 3.0's run (``make drc_extra_compact``, ``DRC_JOBS=4``) started at
+12:23 on its GDS built at f1e58dc on 8 threads, beside the clean ``make
+signoff`` at that commit. The check takes its own copy of the GDS, and the
+layout rebuilt afterwards on 4 and again on 8 threads came out equal in DEF
+to the one it read. It passed with no marker in any part::
+
+    PASS  drc          3 of 3 items passed, 6024 s     (hekla_erc-compact-extra)
+    drc with the extra rules: 6028 s
+
+Every report (``*.lyrdb`` in ``build/drc_extra/hekla_erc-compact/drc``:
+front, back, wells and extra parts 0 to 5) holds no item. The rectangle's
+2,522,326 um2 of die took 1 h 40 min against 3 h 41 min for release 2.3 on
+the L, with part 4 again the longest at about 1 h 36 min. The run ends with
+sign-off's note that density was not checked.
