@@ -31,6 +31,22 @@ hekla_erc-140,setup_slack_ns,0.230875
 hekla_erc-140,synth_cells,35399
 hekla_erc-140,timed_endpoints,29282
 hekla_erc-140,wire_length_um,2.33084e+06
+hekla_erc-compact,bench_dense_pass_cycles,1264
+hekla_erc-compact,bench_matched_edges,1024
+hekla_erc-compact,bench_pass_cycles,1024
+hekla_erc-compact,cell_area_um2,735042
+hekla_erc-compact,core_area_um2,2.45379e+06
+hekla_erc-compact,die_area_um2,2.52233e+06
+hekla_erc-compact,excepted_endpoints,2500
+hekla_erc-compact,exceptions,20
+hekla_erc-compact,hold_slack_ns,0.064381
+hekla_erc-compact,max_delays_ns,67.142
+hekla_erc-compact,period_ns,7.142
+hekla_erc-compact,power_mw,65.9199
+hekla_erc-compact,setup_slack_ns,0.484714
+hekla_erc-compact,synth_cells,30396
+hekla_erc-compact,timed_endpoints,30494
+hekla_erc-compact,wire_length_um,1.99425e+06
 hekla_erc-eco,bench_dense_pass_cycles,1264
 hekla_erc-eco,bench_matched_edges,1024
 hekla_erc-eco,bench_pass_cycles,1024
