@@ -322,8 +322,25 @@ Sign-off and checks
 -------------------
 
 Sign-off of ``hekla_erc-compact`` passed 29 checks and failed only the
-record, for want of its row in ``runs/signoff.csv``. Every goal passed, with
-``die_area_um2`` at 2,522,326. ``make compact_checks`` passed in 234 s:
+record, for want of its row in ``runs/signoff.csv``. The clean ``make
+signoff SIGNOFF_FLAGS=--record`` from a checkout of f1e58dc with an empty
+``build/`` on 8 threads then built all eight layouts, each equal in DEF to
+the one built before, gave ``SIGNOFF PASS`` for every one (29 checks for
+``hekla_erc-compact``) and passed every project check, with exit status 0
+in 234 minutes against 187 for release 2.3's seven layouts (design review
+row H7). In it release 3.0's layout stages took 5 minutes, its sign-off
+16 minutes (952 s) and its checks 262 s. The extra DRC shared the cores for
+the run's first 100 minutes. Its row went into ``runs/signoff.csv`` at
+edcc688, and ``signoff run --release`` on ``hekla_erc-compact`` then passed
+with 30 checks and nothing open::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hekla_erc-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every goal passed, with ``die_area_um2`` at 2,522,326. ``make
+compact_checks`` passed in 234 s on the build, and in 262 s in the clean
+run:
 
 .. list-table::
    :header-rows: 1
