@@ -1,12 +1,9 @@
 from dataclasses import dataclass, field
 
-BEATS_PER_PASS = 1024
-RECORD_LIMIT = 1024
 SEARCH_LIMIT = 256
 SUM_BITS = 36
 COUNTER_MAX = 0xFFFF
 MIN_EDGES_RESET = 1
-MIN_EDGES_MAX = 0x7FF
 
 COUNTER_NAMES = (
     "tiles",
@@ -35,12 +32,50 @@ class Geometry:
     centre: int
 
 
-ROW = Geometry(column=False, lines=64, length=128, words=16, centre=4096)
-COLUMN = Geometry(column=True, lines=128, length=64, words=8, centre=2048)
+# tiles of 128 pixels by 64 lines (releases 1.0 to 3.0) or 128 lines (release 4.0)
+@dataclass(frozen=True)
+class TileFormat:
+    lines: int
+    row: Geometry
+    column: Geometry
+    beats: int
+    records: int
+    min_edges_bits: int
+
+    @property
+    def min_edges_max(self):
+        return (1 << self.min_edges_bits) - 1
+
+    def geometry(self, tag):
+        return self.column if tag & 1 else self.row
 
 
-def geometry(tag):
-    return COLUMN if tag & 1 else ROW
+def tile_format(lines):
+    if lines % 8 or not 8 <= lines <= 128:
+        raise ModelError(f"tiles of {lines} lines are not supported (a multiple of 8, at most 128)")
+    beats = 16 * lines
+    return TileFormat(
+        lines=lines,
+        row=Geometry(column=False, lines=lines, length=128, words=16, centre=4096),
+        column=Geometry(column=True, lines=128, length=lines, words=lines // 8, centre=32 * lines),
+        beats=beats,
+        records=beats,
+        min_edges_bits=beats.bit_length(),
+    )
+
+
+TILE_64 = tile_format(64)
+TILE_128 = tile_format(128)
+
+ROW = TILE_64.row
+COLUMN = TILE_64.column
+BEATS_PER_PASS = TILE_64.beats
+RECORD_LIMIT = TILE_64.records
+MIN_EDGES_MAX = TILE_64.min_edges_max
+
+
+def geometry(tag, tile=TILE_64):
+    return tile.geometry(tag)
 
 
 def wrap(value, bits):
@@ -127,8 +162,8 @@ def judged_pairs(beat_in_line, length, last_beat_of_line):
     return range(first, last + 1)
 
 
-def detect_pass(beats, tag, threshold):
-    shape = geometry(tag)
+def detect_pass(beats, tag, threshold, tile=TILE_64):
+    shape = tile.geometry(tag)
     beats_per_line = shape.length // 8
     crossings = []
     pixels = []
@@ -156,10 +191,10 @@ def detect_pass(beats, tag, threshold):
 # map store
 
 class MapPass:
-    def __init__(self, tag, words):
+    def __init__(self, tag, words, tile=TILE_64):
         self.tag = tag
         self.words = list(words)
-        self.shape = geometry(tag)
+        self.shape = tile.geometry(tag)
 
     def byte(self, line, pixel):
         index = line * self.shape.words + pixel // 8
@@ -288,13 +323,13 @@ class StreamPass:
     tag_error: bool
 
 
-def split_passes(beats):
+def split_passes(beats, tile=TILE_64):
     passes = []
     current = []
     expected = 0
     for number, (tag, last, data) in enumerate(beats):
         current.append((tag, data))
-        if not last and len(current) < BEATS_PER_PASS:
+        if not last and len(current) < tile.beats:
             continue
         first_tag = current[0][0]
         passes.append(StreamPass(
@@ -302,7 +337,7 @@ def split_passes(beats):
             tag=first_tag,
             beats=[data for _, data in current],
             first_beat=number + 1 - len(current),
-            framing_error=len(current) != BEATS_PER_PASS or not last,
+            framing_error=len(current) != tile.beats or not last,
             tag_error=first_tag != expected or any(t != first_tag for t, _ in current),
         ))
         expected = (expected + 1) & 3
@@ -348,33 +383,33 @@ class Outcome:
 
 # A configuration is (threshold, gate) or (threshold, gate, min_edges), with MIN_EDGES at its reset value
 # when it is left out.
-def pass_config(config):
+def pass_config(config, tile=TILE_64):
     threshold, gate, *rest = config
     min_edges = rest[0] if rest else MIN_EDGES_RESET
-    if not 0 <= min_edges <= MIN_EDGES_MAX:
-        raise ModelError(f"MIN_EDGES {min_edges} does not fit in 11 bits")
+    if not 0 <= min_edges <= tile.min_edges_max:
+        raise ModelError(f"MIN_EDGES {min_edges} does not fit in {tile.min_edges_bits} bits")
     return threshold, gate, min_edges
 
 
-def run_segment(pixel_beats, map_beats, configs):
+def run_segment(pixel_beats, map_beats, configs, tile=TILE_64):
     counters = [0] * 9
 
     def count(index, amount=1):
         counters[index] = saturate(counters[index] + amount)
 
-    pixel_passes, pending_pixel = split_passes(pixel_beats)
-    map_stream, pending_map = split_passes(map_beats)
+    pixel_passes, pending_pixel = split_passes(pixel_beats, tile)
+    map_stream, pending_map = split_passes(map_beats, tile)
     if len(configs) < len(pixel_passes):
         raise ModelError("one configuration is needed for every pixel pass")
 
     faults = []
     reports = []
     for stream_pass in pixel_passes:
-        threshold, gate, min_edges = pass_config(configs[stream_pass.index])
+        threshold, gate, min_edges = pass_config(configs[stream_pass.index], tile)
         report = PassReport(stream_pass.tag, threshold, gate, min_edges,
                             framing_error=stream_pass.framing_error,
                             tag_error=stream_pass.tag_error)
-        for crossing in detect_pass(stream_pass.beats, stream_pass.tag, threshold):
+        for crossing in detect_pass(stream_pass.beats, stream_pass.tag, threshold, tile):
             report.crossings += 1
             if crossing.dropped_at_line_end:
                 report.line_drops += 1
@@ -383,7 +418,7 @@ def run_segment(pixel_beats, map_beats, configs):
             if not crossing.fit.kept:
                 report.fit_drops += 1
                 continue
-            if report.records == RECORD_LIMIT:
+            if report.records == tile.records:
                 report.overflow_drops += 1
                 continue
             position = 64 * (crossing.pair - 2) + crossing.fit.offset
@@ -401,7 +436,7 @@ def run_segment(pixel_beats, map_beats, configs):
 
     map_passes = []
     for stream_pass in map_stream:
-        map_passes.append(MapPass(stream_pass.tag, stream_pass.beats))
+        map_passes.append(MapPass(stream_pass.tag, stream_pass.beats, tile))
         count(FRAMING_ERRORS, int(stream_pass.framing_error))
         count(TAG_ERRORS, int(stream_pass.tag_error))
         if stream_pass.framing_error or stream_pass.tag_error:

@@ -1,4 +1,7 @@
+import filecmp
+import subprocess
 import sys
+import tempfile
 import unittest
 from pathlib import Path
 
@@ -8,6 +11,10 @@ sys.path.insert(0, str(ROOT / "model"))
 import hekla_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
+LONG_CASES = ROOT / "tests" / "cases_tile128"
+LONG_CASE_NAMES = ["clustered", "column_far", "config_change", "dense_end", "drops", "edges_2048", "framing",
+                   "last_line", "late_tag", "map_one_word", "min_edges", "min_edges_2048", "one_beat",
+                   "sparse_stall", "suu_max", "workload"]
 
 
 def blank_pass(tag, last_at=1023, length=1024):
@@ -24,8 +31,8 @@ def blank_tiles(count, first_tag=0):
 # A pass whose first lines each hold one sharp rising edge, with the database edge exactly where the
 # fitter puts it, so that every record is a matched edge with r = 0. The edge moves along the line from
 # line to line, which keeps den above zero.
-def matched_pass(tag, edges, threshold=128):
-    shape = model.geometry(tag)
+def matched_pass(tag, edges, threshold=128, tile=model.TILE_64):
+    shape = tile.geometry(tag)
     pixels = []
     entries = []
     for line in range(shape.lines):
@@ -41,15 +48,16 @@ def matched_pass(tag, edges, threshold=128):
     for line, pixel, offset in entries:
         bytes_of_map[line * shape.length + pixel] = 0xC0 | offset
     pack = lambda values: [sum(values[8 * w + k] << (8 * k) for k in range(8)) for w in range(len(values) // 8)]
-    return ([(tag, int(k == 1023), word) for k, word in enumerate(pack(pixels))],
-            [(tag, int(k == 1023), word) for k, word in enumerate(pack(bytes_of_map))])
+    last = tile.beats - 1
+    return ([(tag, int(k == last), word) for k, word in enumerate(pack(pixels))],
+            [(tag, int(k == last), word) for k, word in enumerate(pack(bytes_of_map))])
 
 
-def matched_tiles(counts):
+def matched_tiles(counts, tile=model.TILE_64):
     pixels = []
     maps = []
     for number, edges in enumerate(counts):
-        pixel_pass, map_pass = matched_pass(number & 3, edges)
+        pixel_pass, map_pass = matched_pass(number & 3, edges, tile=tile)
         pixels += pixel_pass
         maps += map_pass
     return pixels, maps
@@ -323,49 +331,237 @@ class OneWordMapTest(unittest.TestCase):
         self.assertEqual(counters[model.UNPAIRED], 0)
 
 
+def read_words(path):
+    return [int(line, 16) for line in path.read_text().split()]
+
+
+def sum_fields(sums):
+    return [value & ((1 << model.SUM_BITS) - 1) for value in (sums.n, sums.su, sums.suu, sums.sr, sums.sur)]
+
+
+# results, counters and sums of a case folder as the model computes them from its input files
+def replay(folder):
+    info = read_info(folder / "info.txt")
+    tile = model.tile_format(int(dict(info).get("lines", 64)))
+    pixel = read_beats(folder / "pix.hex")
+    maps = read_beats(folder / "map.hex")
+    configs = [(int(line[:2], 16), int(line[2:], 16)) for line in (folder / "cfg.hex").read_text().split()]
+    if (folder / "min.hex").exists():
+        limits = read_words(folder / "min.hex")
+        assert len(limits) == len(configs)
+        configs = [config + (limit,) for config, limit in zip(configs, limits)]
+
+    bounds = [[0, 0, 0]]
+    results_before = [0]
+    for key, value in info:
+        if key == "reset":
+            pix_first, map_first, result_first = (int(v) for v in value.split())
+            passes_before = len(model.split_passes(pixel[:pix_first], tile)[0])
+            bounds.append([pix_first, map_first, passes_before])
+            results_before.append(result_first)
+    bounds.append([len(pixel), len(maps), len(configs)])
+
+    outcomes = []
+    for start, stop in zip(bounds, bounds[1:]):
+        outcomes.append(model.run_segment(pixel[start[0]:stop[0]], maps[start[1]:stop[1]],
+                                          configs[start[2]:stop[2]], tile))
+    return info, results_before, outcomes
+
+
 class CaseFilesTest(unittest.TestCase):
+    def check_case(self, folder):
+        info, results_before, outcomes = replay(folder)
+        values = dict(info)
+        self.assertEqual(len(outcomes), int(values["segments"]))
+        results = []
+        passes = []
+        for outcome, result_first in zip(outcomes, results_before):
+            self.assertEqual(len(results), result_first)
+            self.assertEqual(outcome.timing_dependent, [])
+            results += outcome.results
+            passes += outcome.passes
+        self.assertEqual(results, read_words(folder / "res.hex"))
+        self.assertEqual(outcomes[-1].counters, read_words(folder / "cnt.hex"))
+        self.assertEqual(int(values["tiles"]), len(results))
+        self.assertEqual(values["records"].split(), [str(r.records) for r in passes])
+        self.assertEqual(values["matched"].split(), [str(r.matched) for r in passes])
+
+        sums = {int(key[5:]): [int(v, 16) for v in value.split()] for key, value in info if key.startswith("sums.")}
+        if "lines" in values:
+            self.assertEqual(sums, {k: sum_fields(r.sums) for k, r in enumerate(passes) if r.sums})
+        else:
+            self.assertEqual(sums, {})
+
     def test_cases_reproduce(self):
         folders = sorted(p for p in CASES.iterdir() if p.is_dir())
         self.assertEqual(len(folders), 11)
         for folder in folders:
             with self.subTest(case=folder.name):
-                pixel = read_beats(folder / "pix.hex")
-                maps = read_beats(folder / "map.hex")
-                configs = [(int(line[:2], 16), int(line[2:], 16)) for line in (folder / "cfg.hex").read_text().split()]
-                if (folder / "min.hex").exists():
-                    limits = [int(line, 16) for line in (folder / "min.hex").read_text().split()]
-                    self.assertEqual(len(limits), len(configs))
-                    configs = [config + (limit,) for config, limit in zip(configs, limits)]
-                expected = [int(line, 16) for line in (folder / "res.hex").read_text().split()]
-                counters = [int(line, 16) for line in (folder / "cnt.hex").read_text().split()]
-                info = read_info(folder / "info.txt")
+                self.check_case(folder)
 
-                bounds = [[0, 0, 0]]
-                results_before = [0]
-                for key, value in info:
-                    if key == "reset":
-                        pix_first, map_first, result_first = (int(v) for v in value.split())
-                        passes_before = len(model.split_passes(pixel[:pix_first])[0])
-                        bounds.append([pix_first, map_first, passes_before])
-                        results_before.append(result_first)
-                self.assertEqual(len(bounds), int(dict(info)["segments"]))
-                bounds.append([len(pixel), len(maps), len(configs)])
+    def test_long_cases_reproduce(self):
+        names = sorted(p.name for p in LONG_CASES.iterdir() if p.is_dir())
+        self.assertEqual(names, LONG_CASE_NAMES)
+        for name in names:
+            with self.subTest(case=name):
+                self.assertEqual(read_info(LONG_CASES / name / "info.txt")[0], ("lines", "128"))
+                self.check_case(LONG_CASES / name)
 
-                results = []
-                passes = []
-                for start, stop, result_first in zip(bounds, bounds[1:], results_before):
-                    self.assertEqual(len(results), result_first)
-                    outcome = model.run_segment(pixel[start[0]:stop[0]], maps[start[1]:stop[1]],
-                                                configs[start[2]:stop[2]])
-                    self.assertEqual(outcome.timing_dependent, [])
-                    results += outcome.results
-                    passes += outcome.passes
-                self.assertEqual(results, expected)
-                self.assertEqual(outcome.counters, counters)
-                values = dict(info)
-                self.assertEqual(int(values["tiles"]), len(expected))
-                self.assertEqual(values["records"].split(), [str(r.records) for r in passes])
-                self.assertEqual(values["matched"].split(), [str(r.matched) for r in passes])
+
+class RegenerationTest(unittest.TestCase):
+    def check_regeneration(self, lines, folder):
+        with tempfile.TemporaryDirectory() as scratch:
+            subprocess.run([sys.executable, str(ROOT / "model" / "make_cases.py"), "--lines", str(lines),
+                            "--out", scratch], check=True, stdout=subprocess.DEVNULL)
+            made = Path(scratch)
+            names = sorted(p.name for p in made.iterdir())
+            self.assertEqual(names, sorted(p.name for p in folder.iterdir() if p.is_dir()))
+            for name in names:
+                files = sorted(p.name for p in (made / name).iterdir())
+                self.assertEqual(files, sorted(p.name for p in (folder / name).iterdir()), name)
+                match, mismatch, errors = filecmp.cmpfiles(made / name, folder / name, files, shallow=False)
+                self.assertEqual((mismatch, errors), ([], []), name)
+
+    def test_release_cases_regenerate(self):
+        self.check_regeneration(64, CASES)
+
+    def test_long_cases_regenerate(self):
+        self.check_regeneration(128, LONG_CASES)
+
+
+# release 4.0: tiles of 128 lines
+class LongTileTest(unittest.TestCase):
+    tile = model.TILE_128
+
+    def test_formats(self):
+        self.assertEqual(model.tile_format(64), model.TILE_64)
+        self.assertEqual((model.ROW, model.COLUMN), (model.TILE_64.row, model.TILE_64.column))
+        self.assertEqual((model.COLUMN.lines, model.COLUMN.length, model.COLUMN.words, model.COLUMN.centre),
+                         (128, 64, 8, 2048))
+        self.assertEqual((model.BEATS_PER_PASS, model.RECORD_LIMIT, model.MIN_EDGES_MAX), (1024, 1024, 0x7FF))
+        for shape in (self.tile.row, self.tile.column):
+            self.assertEqual((shape.lines, shape.length, shape.words, shape.centre), (128, 128, 16, 4096))
+        self.assertEqual((self.tile.beats, self.tile.records, self.tile.min_edges_bits, self.tile.min_edges_max),
+                         (2048, 2048, 12, 0xFFF))
+        for lines in (0, 60, 136, 256):
+            with self.assertRaises(model.ModelError):
+                model.tile_format(lines)
+
+    def test_min_edges_twelve_bits(self):
+        self.assertEqual(model.pass_config((128, 128, 0x800), self.tile), (128, 128, 2048))
+        self.assertEqual(model.pass_config((128, 128, 0xFFF), self.tile)[2], 4095)
+        with self.assertRaises(model.ModelError):
+            model.pass_config((128, 128, 0x1000), self.tile)
+        with self.assertRaises(model.ModelError):
+            model.pass_config((128, 128, 0x800))
+
+    def test_last_flag_on_beat_2047(self):
+        beats = [(tag, int(k == 2047), 0) for tag in range(4) for k in range(2048)]
+        outcome = model.run_segment(beats, beats, [(150, 128)] * 4, self.tile)
+        self.assertEqual(outcome.counters[model.FRAMING_ERRORS], 0)
+        self.assertEqual(outcome.results, [0x1000000000000000, 0x5000000000000000])
+        short = [(0, int(k == 1023), 0) for k in range(1024)] + [(1, int(k == 2047), 0) for k in range(2048)]
+        outcome = model.run_segment(short, beats[:4096], [(150, 128)] * 2, self.tile)
+        self.assertEqual(outcome.counters[model.FRAMING_ERRORS], 1)
+        self.assertEqual(outcome.results, [0x3000000000000000])
+
+    def test_records_end_at_2048(self):
+        # every pair a crossing: four line-end drops a line and 123 fitted runs
+        beats = [(tag, int(k == 2047), 0x00FF00FF00FF00FF) for tag in range(2) for k in range(2048)]
+        maps = [(tag, last, 0) for tag, last, _ in beats]
+        reports = model.run_segment(beats, maps, [(150, 128)] * 2, self.tile).passes
+        for report in reports:
+            self.assertEqual((report.line_drops, report.runs, report.records, report.overflow_drops),
+                             (4 * 128, 123 * 128, 2048, 123 * 128 - 2048))
+
+    def test_windows(self):
+        self.assertEqual(model.window_start(3 * 64, 127, self.tile.row), 2032)
+        self.assertEqual(model.window_start(126 * 64, 127, self.tile.row), 2047)
+        self.assertEqual(model.window_start(100 * 64, 5, self.tile.column), 92)
+
+    def test_min_edges_at_128_lines(self):
+        # one matched edge on each of the first lines, so n = 100, 128, 128 and 127
+        pixels, maps = matched_tiles([100, 128, 128, 127], self.tile)
+        configs = [(128, 128, limit) for limit in (100, 128, 128, 128)]
+        outcome = model.run_segment(pixels, maps, configs, self.tile)
+        self.assertEqual([r.matched for r in outcome.passes], [100, 128, 128, 127])
+        self.assertEqual([word >> 60 & 1 for word in outcome.results], [0, 1])
+        for report in outcome.passes:
+            positions = [model.record_fields(word)[0] for word in report.record_words]
+            self.assertEqual(report.sums.su, sum(positions) - 4096 * len(positions))
+
+
+class SumBoundTest(unittest.TestCase):
+    def test_fit_reaches_the_line_start(self):
+        # a fit may land anywhere in its run, so a record at pair 2 can lie at P = 0 (u = -4096)
+        fit = model.fit_run([125, 131, 132, 119, 133, 125], 128)
+        self.assertTrue(fit.kept)
+        self.assertEqual(fit.offset, 0)
+
+    def test_line_end_rule_bounds_the_sums(self):
+        # Pair p fits within its run, 64 (p - 2) <= P <= 64 (p + 4) - 1, so each line adds at most its 16
+        # largest |u| and a pass of 2,048 edges at most 128 times their squares.
+        reach = sorted((max(4096 - 64 * (p - 2), 64 * (p + 4) - 1 - 4096) for p in range(2, 125)), reverse=True)
+        self.assertEqual(reach[:4], [4096, 4095, 4032, 4031])
+        suu = 128 * sum(u * u for u in reach[:16])
+        self.assertLess(suu, 2048 * 3968 ** 2)
+        self.assertLess(suu, 1 << (model.SUM_BITS - 1))
+        for bound in (2048, 2048 * 4096, 2048 * 256, 2048 * 4096 * 256):
+            self.assertLess(bound, 1 << (model.SUM_BITS - 1))
+
+
+class LimitCaseTest(unittest.TestCase):
+    def sums(self, name):
+        info = read_info(LONG_CASES / name / "info.txt")
+        return [[model.wrap(int(v, 16), model.SUM_BITS) for v in value.split()]
+                for key, value in info if key.startswith("sums.")]
+
+    def test_suu_max(self):
+        passes = self.sums("suu_max")
+        self.assertEqual(len(passes), 2)
+        for n, su, suu, sr, sur in passes:
+            self.assertEqual(n, 2048)
+            self.assertEqual(suu, 29314503680)
+            self.assertLess(suu, 2048 * 3968 ** 2)
+            self.assertGreater(suu, 1 << 34)
+        self.assertFalse(model.unpack_result(read_words(LONG_CASES / "suu_max" / "res.hex")[0])["degenerate"])
+
+    def test_edges_2048(self):
+        passes = self.sums("edges_2048")
+        self.assertEqual([n for n, *_ in passes], [2048] * 6)
+        self.assertEqual(passes[0][0] * passes[1][0], 1 << 22)
+        words = [model.unpack_result(w) for w in read_words(LONG_CASES / "edges_2048" / "res.hex")]
+        self.assertEqual([w["degenerate"] | w["invalid"] for w in words], [0, 0, 0])
+
+    def test_min_edges_2048(self):
+        folder = LONG_CASES / "min_edges_2048"
+        self.assertEqual((folder / "min.hex").read_text().split(), ["800"] * 4)
+        self.assertEqual(dict(read_info(folder / "info.txt"))["matched"].split(), ["2048", "2048", "2047", "2048"])
+        self.assertEqual([model.unpack_result(w)["degenerate"] for w in read_words(folder / "res.hex")], [0, 1])
+
+    def test_last_line(self):
+        _, _, (outcome,) = replay(LONG_CASES / "last_line")
+        maps = read_beats(LONG_CASES / "last_line" / "map.hex")[:2048]
+        map_pass = model.MapPass(0, [data for _, _, data in maps], model.TILE_128)
+        row = outcome.passes[0]
+        words = set()
+        starts = set()
+        for word in row.record_words:
+            position, line, _ = model.record_fields(word)
+            if line == 127:
+                match = model.match_record(word, map_pass, row.gate)
+                self.assertEqual(match.outcome, "matched")
+                words.add(2032 + match.candidate // 8)
+                starts.add(model.window_start(position, line, map_pass.shape))
+        self.assertEqual(words, set(range(2032, 2048)))
+        self.assertIn(2047, starts)
+
+    def test_column_far(self):
+        _, _, (outcome,) = replay(LONG_CASES / "column_far")
+        column = outcome.passes[1]
+        self.assertGreater(column.matched, 100)
+        self.assertTrue(all(model.record_fields(word)[0] > 4096 for word in column.record_words))
+        self.assertGreater(column.sums.su, 0)
 
 
 if __name__ == "__main__":
