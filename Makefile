@@ -137,19 +137,22 @@ GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edg
 # The stream reads a relative LEF path from the DEF's folder, so a grade's updated views go in by full path.
 STREAM_LEFS := $(if $(KIT_VIEWS),$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef,\
     $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef)
+# A derivative on other macros names their master (STREAM_SRAM).
+STREAM_SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 	$(call timed,stream,python3 scripts/stream_gds.py $< $@ --top $(TOP) \
 	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
 	    $(addprefix --lef ,$(STREAM_LEFS)) \
-	    --lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	    --cells $(PLATFORM)/gds/sg13g2_stdcell.gds --cells $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    --lef $(PLATFORM)/lef/$(STREAM_SRAM).lef \
+	    --cells $(PLATFORM)/gds/sg13g2_stdcell.gds --cells $(PLATFORM)/gds/$(STREAM_SRAM).gds \
 	    --allow-empty '$(GDS_EMPTY)')
 
 # clock tree figures; the call fails when the SRAMs leave their window or hold cells take 8% of the area
 CLOCK_LEAD_RANGE ?=
+CLOCK_SRAM ?=
 CLOCK_ENV := $(if $(KIT_VIEWS),CLOCK_TECH_LEF=$(KIT_VIEWS)/lef/sg13g2_tech.lef CLOCK_CELL_LEF=$(KIT_VIEWS)/lef/sg13g2_stdcell.lef \
     CLOCK_CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(KIT_VIEWS)/IHP_rcx_patterns.rules) \
-    CLOCK_LEAD_RANGE="$(CLOCK_LEAD_RANGE)"
+    CLOCK_LEAD_RANGE="$(CLOCK_LEAD_RANGE)" CLOCK_SRAM="$(CLOCK_SRAM)"
 $(BUILD)/reports/5_cts_clock.rpt: $(BUILD)/5_cts.odb
 	$(CLOCK_ENV) LAYOUT_DEF=$(BUILD)/5_cts.def $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $@.log
 	mv $@.log $@
@@ -198,6 +201,8 @@ signoff: final
 	    $(MAKE) --no-print-directory snapshot_error_checks || status=1; \
 	    $(MAKE) --no-print-directory compact_signoff || status=1; \
 	    $(MAKE) --no-print-directory compact_checks || status=1; \
+	    $(MAKE) --no-print-directory tile128_signoff || status=1; \
+	    $(MAKE) --no-print-directory tile128_checks || status=1; \
 	    echo "signoff: $$( ((status)) && echo FAILED || echo every step passed)"; exit $$status
 
 ifneq ($(wildcard scripts/checks.mk),)
@@ -277,6 +282,9 @@ HANDOFF_STAMP ?= handoff
 HANDOFF_SCRIPT ?= flow/handoff.tcl
 HANDOFF_PIN_ORDER ?= scripts/pin_order.py
 HANDOFF_OWN_SCRIPTS = $(filter-out flow/handoff.tcl scripts/pin_order.py,$(HANDOFF_SCRIPT) $(HANDOFF_PIN_ORDER))
+# A layout on other macros names the scripts that its own ones run (HANDOFF_EXTRA_FILES) and its model check.
+HANDOFF_EXTRA_FILES ?=
+MODEL_CHECK_SCRIPT ?= scripts/model_check.tcl
 export HANDOFF_SOURCE
 export HANDOFF_DIR = $(HANDOFF)
 export HANDOFF_WORK_DIR = $(HANDOFF_WORK)
@@ -290,7 +298,7 @@ $(STAMPS)/$(HANDOFF_STAMP).sum: $(HANDOFF_SOURCE)/$(TOP).gds FORCE
 	@test -z "$(HANDOFF_PINS_FROM)" -o -f "$(HANDOFF_PINS_FROM)" || \
 	    { echo "handoff: no layout at $(HANDOFF_PINS_FROM) to compare the pins with"; exit 1; }
 	$(call sum,$(HANDOFF_STAMP),$(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_SOURCE)/$(TOP).gds $(HANDOFF_PINS_FROM) $(KIT_FILES) flow/handoff.tcl \
-	    scripts/pin_order.py $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES) $(HANDOFF_OWN_SCRIPTS),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
+	    scripts/pin_order.py $(FLOW_FILES) $(SHIFT_SDC) $(TOOL_FILES) $(HANDOFF_OWN_SCRIPTS) $(HANDOFF_EXTRA_FILES),$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_WORDS))
 
 # The timing model takes the drivers of the top, so the block's own guesses of them are left out.
 $(HANDOFF_WORK)/$(TOP)_func.sdc $(HANDOFF_WORK)/$(TOP)_shift.sdc &: $(STAMPS)/$(HANDOFF_STAMP).sum
@@ -330,15 +338,15 @@ $(HANDOFF)/pin_order.csv: $(HANDOFF_WORK)/$(TOP)_func.sdc
 	python3 $(HANDOFF_PIN_ORDER) $(HANDOFF_SOURCE)/$(TOP).def $@ $(if $(HANDOFF_PINS_FROM),--frozen $(HANDOFF_PINS_FROM))
 
 # the models against the block's own timing, at the slow and fast corners, in both modes
-$(HANDOFF_WORK)/model_check_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_func.sdc scripts/model_check.tcl
-	$(call timed,model_check_$*,HANDOFF_CORNER=$* $(PNR_CMD) scripts/model_check.tcl)
+$(HANDOFF_WORK)/model_check_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_func.sdc $(MODEL_CHECK_SCRIPT)
+	$(call timed,model_check_$*,HANDOFF_CORNER=$* $(PNR_CMD) $(MODEL_CHECK_SCRIPT))
 
-$(HANDOFF_WORK)/model_check_%_shift.rpt: $(HANDOFF)/$(TOP)_%_shift.lib $(HANDOFF)/$(TOP)_shift.sdc scripts/model_check.tcl
-	$(call timed,model_check_$*_shift,HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_CMD) scripts/model_check.tcl)
+$(HANDOFF_WORK)/model_check_%_shift.rpt: $(HANDOFF)/$(TOP)_%_shift.lib $(HANDOFF)/$(TOP)_shift.sdc $(MODEL_CHECK_SCRIPT)
+	$(call timed,model_check_$*_shift,HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_CMD) $(MODEL_CHECK_SCRIPT))
 
 # release 1.1's views, and the grade's beside them
 .PHONY: handoff_views
-handoff: handoff_views grade_handoff map_fix_handoff low_power_handoff snapshot_error_handoff compact_handoff
+handoff: handoff_views grade_handoff map_fix_handoff low_power_handoff snapshot_error_handoff compact_handoff tile128_handoff
 handoff_views: $(HANDOFF_VIEWS) $(foreach corner,slow fast,$(HANDOFF_WORK)/model_check_$(corner).rpt $(HANDOFF_WORK)/model_check_$(corner)_shift.rpt)
 
 # checks on the placed design
@@ -382,7 +390,7 @@ FORCE:
 DRC_EXTRA := $(BUILD)/drc_extra
 DRC_JOBS ?= 4
 drc_extra: drc_extra_frozen drc_extra_eco drc_extra_min_edges drc_extra_grade140 drc_extra_map_fix drc_extra_low_power \
-    drc_extra_snapshot_error drc_extra_compact
+    drc_extra_snapshot_error drc_extra_compact drc_extra_tile128
 
 drc_extra_frozen: CONFIG_NAME = $(TOP)
 drc_extra_frozen: final
@@ -810,6 +818,7 @@ drc_extra_low_power:
 
 include eco/snapshot_error/snapshot_error.mk
 include flow/compact.mk
+include derivative/tile128/tile128.mk
 
 # release 2.2's power before layout: both releases' synthesized netlists on the activity of the workload
 # run on release 2.1's RTL (the power reserve's rule)

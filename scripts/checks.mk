@@ -93,6 +93,25 @@ CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) CLOCK_LEAD_
 SPARE_LIST ?= $(BUILD)/compact/final/spares.csv
 FLOORPLAN_VIEWS ?= FLOW_SETTINGS=flow/compact.tcl KIT_VIEWS=$(abspath $(UPDATED_VIEWS)) SPARE_PLAN=$(abspath $(BUILD)/compact/spare_plan.csv)
 SPARE_SYNTH_DIR ?= $(BUILD)/snapshot_error/synth
+else ifeq ($(STAGE),tile128)
+STAGE_NETLIST ?= $(BUILD)/tile128/final/$(TOP).v
+STAGE_DEF ?= $(BUILD)/tile128/final/$(TOP).def
+STAGE_LAYOUT ?= $(BUILD)/tile128/final/$(TOP).gds
+TECH_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(UPDATED_VIEWS)/lef/sg13g2_stdcell.lef
+SRAM_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+SRAM_MODEL ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+CURRENT_DIR ?= $(BUILD)/signoff/$(TOP)-tile128/ir
+# Release 4.0 sizes its rectangle for 64% from its own gated synthesis, so the band is read on its own
+# scan stage.
+UTILISATION_DEF ?= $(BUILD)/tile128/2_scan.def
+UTILISATION_BAND ?= 63.4 66
+CLOCK_VIEWS ?= CLOCK_TECH_LEF=$(TECH_LEF) CLOCK_CELL_LEF=$(CELL_LEF) CLOCK_LEAD_RANGE="0.6 1.2" \
+    CLOCK_SRAM=RM_IHPSG13_1P_1024x64_c2_bm_bist \
+    CLOCK_CELL_LIB=$(UPDATED_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLOCK_RULES=$(UPDATED_VIEWS)/IHP_rcx_patterns.rules
+SPARE_LIST ?= $(BUILD)/tile128/final/spares.csv
+FLOORPLAN_VIEWS ?= FLOW_SETTINGS=flow/tile128.tcl KIT_VIEWS=$(abspath $(UPDATED_VIEWS)) SPARE_PLAN=$(abspath $(BUILD)/tile128/spare_plan.csv)
+SPARE_SYNTH_DIR ?= $(BUILD)/tile128/synth
 else ifeq ($(STAGE),final)
 STAGE_NETLIST ?= $(BUILD)/final/$(TOP).v
 STAGE_DEF ?= $(BUILD)/final/$(TOP).def
@@ -112,10 +131,11 @@ TECH_LEF ?= $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF ?= $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEF ?= $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODEL ?= $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 CELL_MODELS ?= $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+    $(SRAM_MODEL)
 
 # inputs fixed by their own stage
 UTILISATION_DEF ?= $(BUILD)/2_scan.def
@@ -144,9 +164,11 @@ LOW_POWER_CHECKS := check_scan check_reset_rtl check_reset_netlist check_tm2_spa
 SNAPSHOT_ERROR_CHECKS := $(LOW_POWER_CHECKS)
 # Release 3.0 lays release 2.3's netlist out anew with release 2.2's gating and its own spares.
 COMPACT_CHECKS := $(LOW_POWER_CHECKS)
+# Release 4.0 is a new RTL, synthesis and layout with release 2.2's gating and its own spares.
+TILE128_CHECKS := $(LOW_POWER_CHECKS)
 SPARE_PROBES := check_spare_spacing_probe check_scan_spare_probe check_floorplan_spare_probe equiv_spare_probe
 .PHONY: own_checks eco_checks min_edges_stage_checks grade_stage_checks map_fix_stage_checks map_fix_spare_probes \
-    low_power_stage_checks snapshot_error_stage_checks compact_stage_checks check_scan_gate_probe $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock check_spare_spacing $(SPARE_PROBES)
+    low_power_stage_checks snapshot_error_stage_checks compact_stage_checks tile128_stage_checks check_scan_gate_probe $(OWN_CHECKS) check_reset_rtl check_reset_netlist check_clock check_spare_spacing $(SPARE_PROBES)
 
 # Every check runs even when one fails, and the call fails if any did.
 own_checks:
@@ -168,6 +190,8 @@ low_power_stage_checks: $(LOW_POWER_CHECKS)
 snapshot_error_stage_checks: $(SNAPSHOT_ERROR_CHECKS)
 
 compact_stage_checks: $(COMPACT_CHECKS)
+
+tile128_stage_checks: $(TILE128_CHECKS)
 
 # scan shift through all eight chains
 check_scan:

@@ -1,5 +1,4 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set hold_share_limit 0.08
 
 # views of the installed kit, or of the kit update for the ECO layout
@@ -9,6 +8,9 @@ proc view {name default} {
     }
     return $default
 }
+
+# release 4.0 names its 1024 x 64 macro
+set sram [view CLOCK_SRAM RM_IHPSG13_1P_512x64_c2_bm_bist]
 
 # The 140 MHz grade plans a larger lead and names its own window.
 set lead_range [view CLOCK_LEAD_RANGE {0.6 0.8}]

@@ -210,7 +210,15 @@ def main():
     parser.add_argument("reference", help="Liberty model taken as the reference")
     parser.add_argument("model", help="Liberty model compared with it, same corner and mode")
     parser.add_argument("--out", help="write the table here as well as the summary to stdout")
+    parser.add_argument("--new-arc", action="append", default=[], metavar="PORT:KIND:CLOCK",
+                        help="an arc that only the model may have, such as an input that the reference leaves unread")
     args = parser.parse_args()
+    expected = set()
+    for text in args.new_arc:
+        parts = text.split(":")
+        if len(parts) != 3:
+            sys.exit(f"compare_models: --new-arc {text} is not PORT:KIND:CLOCK")
+        expected.add(tuple(parts))
 
     try:
         reference_ports, reference_arcs = read_model(args.reference)
@@ -237,9 +245,15 @@ def main():
     rows.sort(key=lambda row: (-abs(row[0]), row[1]))
 
     unmatched = []
+    added = []
     for port, kind, clock in missing:
         side = "reference" if (port, kind, clock) in reference_arcs else "model"
+        if side == "model" and (port, kind, clock) in expected:
+            added.append(f"{port:<18} {kind:<6} {clock:<8} only in the model, as expected")
+            continue
         unmatched.append(f"{port:<18} {kind:<6} {clock:<8} only in the {side}")
+    for port, kind, clock in sorted(expected - {key for key in missing if key not in reference_arcs}):
+        unmatched.append(f"{port:<18} {kind:<6} {clock:<8} expected only in the model, but not so")
     unmatched += [f"{port:<18} port only in the reference" for port in only_reference]
     unmatched += [f"{port:<18} port only in the model" for port in only_model]
     unmatched += [f"{port:<18} port {reference_ports[port]} in the reference, {model_ports[port]} in the model"
@@ -268,7 +282,7 @@ def main():
     for difference, (port, kind, clock), before, after, before_points, after_points in rows:
         lines.append(f"{port:<18} {kind:<6} {clock:<8} {before:9.4f} {after:9.4f} {difference * 1000:+10.1f}  "
                      f"{point_text(before_points):<16} {point_text(after_points)}")
-    lines += unmatched + ["", summary]
+    lines += added + unmatched + ["", summary]
 
     if args.out:
         with open(args.out, "w") as out:
