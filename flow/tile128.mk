@@ -3,11 +3,11 @@
 .PHONY: tile128_place tile128_plan tile128_cts tile128_groute tile128_route tile128 \
     tile128_alt_place tile128_alt_cts tile128_alt_groute
 TILE128_ALT := $(BUILD)/tile128_alt
-TILE128_NETLIST := $(TILE128)/synth/$(TOP).v
+TILE128_SYNTH_NETLIST := $(TILE128)/synth/$(TOP).v
 
 # The layout takes the synthesis's own variables, so that the netlist's sum stays as synthesis left it.
 # $(call tile128_vars,FOLDER,SETTINGS)
-tile128_vars = $(TILE128_VARS) BUILD=$(1) FLOW_SETTINGS=$(2) SYNTH_NETLIST=$(TILE128_NETLIST) \
+tile128_vars = $(TILE128_VARS) BUILD=$(1) FLOW_SETTINGS=$(2) SYNTH_NETLIST=$(TILE128_SYNTH_NETLIST) \
     FLOORPLAN_SCRIPT=flow/tile128_floorplan.tcl CTS_SCRIPT=flow/tile128_cts.tcl SPARE_PLAN=$(abspath $(1)/spare_plan.csv) \
     FLOW_EXTRA_FILES="flow/low_power.tcl flow/grade140.tcl flow/compact.tcl $(if $(filter flow/tile128.tcl,$(2)),,flow/tile128.tcl)" \
     CTS_EXTRA_FILES="flow/spares.tcl $(1)/spare_plan.csv" CLOCK_SRAM=$(TILE128_SRAM) STREAM_SRAM=$(TILE128_SRAM)
