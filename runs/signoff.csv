@@ -127,3 +127,19 @@ hekla_erc-snapshot-error,setup_slack_ns,0.532239
 hekla_erc-snapshot-error,synth_cells,30396
 hekla_erc-snapshot-error,timed_endpoints,30494
 hekla_erc-snapshot-error,wire_length_um,2.19786e+06
+hekla_erc-tile128,bench_dense_pass_cycles,2528
+hekla_erc-tile128,bench_matched_edges,2048
+hekla_erc-tile128,bench_pass_cycles,2048
+hekla_erc-tile128,cell_area_um2,745020
+hekla_erc-tile128,core_area_um2,3.53693e+06
+hekla_erc-tile128,die_area_um2,3.61781e+06
+hekla_erc-tile128,excepted_endpoints,2540
+hekla_erc-tile128,exceptions,20
+hekla_erc-tile128,hold_slack_ns,0.049857
+hekla_erc-tile128,max_delays_ns,68.695
+hekla_erc-tile128,period_ns,8.695
+hekla_erc-tile128,power_mw,56.9302
+hekla_erc-tile128,setup_slack_ns,1.18703
+hekla_erc-tile128,synth_cells,31421
+hekla_erc-tile128,timed_endpoints,31058
+hekla_erc-tile128,wire_length_um,2.06021e+06
