@@ -748,3 +748,149 @@ numerator and the core at 64%, the locked bound against the L's die, static
 drop and current density on the smaller grid, power against the goal, the
 SRAM clock lead on shorter branches, or the path from the map read to the
 matcher, which is shorter than in the L.
+
+Release 4.0: the long-tile derivative
+-------------------------------------
+
+The rows below concern release 4.0, release 2.3's function on tiles of
+128 x 128 pixels with six 1024 x 64 macros, laid out by release 3.0's plan
+at 8.695 ns, with the run of release 4.0 that covers each. The review took
+the plan against the kit's views of both macros, the specification's
+matcher, accumulator, solver, registers and throughput rules, the patches
+of releases 1.1 to 2.3, and release 3.0's floorplan script and run record.
+It found two serious faults and five minor ones. The runs are recorded in
+the run record "Release 4.0: the long-tile derivative on 1024 x 64 macros".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - I1
+     - The plan set the tile length by a parameter of the RTL, which edits
+       ``rtl/`` after the RTL freeze and the locked testbench under
+       ``tb/``. Release 1.1's patch alone has 70 hunks that apply to
+       ``rtl/`` by context (the accumulator's ``[10:0] column_n`` among
+       them), so releases 1.1 to 3.0 would no longer build. Sign-off's
+       testbench cannot override a parameter either, so the derivative's
+       testbench would run 64-line tiles.
+     - serious
+     - ``rtl/``, ``tb/`` and the locked cases stay as they are. The
+       derivative's RTL and testbench are patches applied after release
+       2.3's to a copy in its build folder, with a design description of
+       its own. The model takes the line count as a parameter whose default
+       writes every existing case byte for byte.
+     - ``signoff lock`` on ``hekla_erc-tile128``, the model's tests
+       (``python3 -m unittest tests/test_model.py``), which regenerate
+       ``tests/cases`` byte for byte at 64 lines and
+       ``tests/cases_tile128`` at 128, and the clean ``make signoff``,
+       which rebuilds releases 1.0 to 3.0 equal in DEF beside release 4.0
+   * - I2
+     - The plan widened the sums to 37 bits for ``Suu`` = 2^35, which needs
+       2,048 edges at ``u`` = -4,096. The line-end rule keeps every crossing
+       pair two pixels from its line's ends, and a line gives one record a
+       pair at most, so ``Suu`` stays below 2,048 x 3,968^2 (0.94 x 2^35),
+       inside the signed 36-bit range. The limit case of the plan could not
+       be driven from the ports.
+     - serious
+     - The specification derives each sum's bound from the line-end rule.
+       The 36-bit add stays, and only the copied fields widen (``n`` to 12
+       bits). The limit case is the largest ``Suu`` that the ports can
+       produce, records at both ends of every line, checked exactly against
+       the model.
+     - the ``clustered`` run with ``suu_max`` on the RTL and the final
+       netlist (``make tile128_bench``, ``make tile128_bench_netlist``), the
+       model's tests of the sum bound and of ``suu_max``, and the bound
+       table of "Hekla-ERC specification", section "Sums and widths of
+       release 4.0"
+   * - I3
+     - The plan started detailed routing only with no global-route
+       overflow, the gate that row H2 replaced.
+     - minor
+     - Release 3.0's rule holds. The overflow must be no worse than the
+       signed-off layouts', with none at a channel's mouth or in the
+       corridor, and is reported. None is expected at about 41% local
+       density.
+     - the global-route figures of both arrangements (``make
+       tile128_groute``, ``make tile128_alt_groute``) in the run record
+       "Release 4.0: the long-tile derivative on 1024 x 64 macros", and
+       sign-off's routing check on ``hekla_erc-tile128`` in the clean
+       ``make signoff``
+   * - I4
+     - The power estimate took the slow corner's energy ratios of the two
+       macros (22% more a read, 30% more a write). Sign-off measures power
+       at the typical corner, where the 1024 x 64 takes 33% more a read and
+       39% more a write.
+     - minor
+     - The estimate is about 62 mW, under the goal of 69.0 mW.
+     - sign-off's power on the workload (``hekla_erc-tile128``) in the
+       clean ``make signoff``, stated by class against release 3.0's in the
+       run record
+   * - I5
+     - Release 2.3's testbench already has sign-off's maximum of twelve
+       runs, which must stay under 40 s together. Every counterpart at 128
+       lines doubles its cycles, and the new cases add more.
+     - minor
+     - The new cases go into the existing runs, and the total time of the
+       first working testbench is measured and recorded against 40 s.
+     - sign-off's testbench check on ``hekla_erc-tile128`` in the clean
+       ``make signoff``, and the times of both it and ``make
+       tile128_bench`` in the run record
+   * - I6
+     - The limit cases named a record on line 127 of a column pass, which
+       releases 1.0 to 3.0 already had. The limits that move are line 127
+       of the row pass and column-pass records beyond pixel 63.
+     - minor
+     - The cases cover row-pass line 127 (map words 2,032 to 2,047 and the
+       wrap of the bank address) and column-pass records beyond pixel 63
+       (``W`` = 16, ``u`` > 0).
+     - the ``dense_end`` run with ``last_line`` and the ``clustered`` run
+       with ``column_far`` on the RTL and the final netlist (``make
+       tile128_bench``, ``make tile128_bench_netlist``), and the model's
+       tests of both cases
+   * - I7
+     - A 12-bit MIN_EDGES changes more than its field. Bits 31:12 of a
+       write are ignored, a write of 0x800 stores 2,048, the configuration
+       image grows by one bit, sign-off's allowance for an unread
+       ``apb_pwdata[11]`` no longer holds, and the ``pclk`` chain is no
+       longer 233 flip-flops.
+     - minor
+     - The specification and the interface manual state each of these, and
+       the balance rule of the chains covers chains 0 to 6 only.
+     - the register table of "Hekla-ERC interface", section "Release 4.0:
+       the long-tile derivative", the ``apb`` run and the
+       ``config_change`` run with ``min_edges_2048``, sign-off's structure
+       check of ``hekla_erc-tile128`` with its list of unread inputs, and
+       the scan-chain report and shift simulation of ``make
+       tile128_checks``
+
+The reference model shows the premise of I2, that the line-end rule keeps
+``|u|`` at most 3,968 for every edge, to be wrong. The fit of a record may
+land anywhere in its six-pixel run, so a record of pair 2 can lie at ``P``
+= 0 (``u`` = -4,096) and one of pair 124 at ``P`` = 8,191 (``u`` =
++4,095). The bound on the sums still holds, because a line
+gives at most one record a pair. The largest ``Suu`` of 2,048 edges is
+30,740,513,792 (0.895 x 2^35), inside the signed 36-bit sums and below the
+review's 2,048 x 3,968^2, so the fix of I2 stands ("Hekla-ERC
+specification", section "Sums and widths of release 4.0").
+
+The review found no fault in the 1024 x 64 read at 8.695 ns with a lead of
+0.6 to 1.2 ns (about 0.8 to 1.4 ns left), the lead of about 1.35 ns that
+7.142 ns would need, the macro and outline arithmetic (528 rows, 63.9%,
+about 3,611,000 um2 of die, with 63.4% still inside the locked bound), the
+pin fit, the memory sizes, the buffer hand-over and the prefetch bound at
+passes of 2,048 cycles, the solver's widths and time, or one-beat passes,
+framing at beat 2,047, resets, configuration changes and the counter
+snapshot.
+
+The derivative's first gated synthesis has 679,803 um2 of cells with every
+flip-flop at the area of its scan twin, against the estimate of about
+672,000 um2 that the review checked, so the outline has 529 rows and a die
+of 3,617,814 um2 at 63.99%. With that numerator 63.4% would round up to 534
+rows and 3,651,625 um2, just over the locked bound, which sign-off's goal on
+the die area holds ("Hekla-ERC specification", section "Outline of release
+4.0").

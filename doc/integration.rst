@@ -21,7 +21,10 @@ gating). Release 2.3 succeeds release 2.2 and answers an ignored snapshot
 request with an error (Release 2.3: dropped snapshot requests answered with
 an error). Release 3.0 is release 2.3's netlist laid out anew in a
 rectangle for a chip that places the rasterizer north of the block, with
-new pins and a new outline (Release 3.0: the compact derivative).
+new pins and a new outline (Release 3.0: the compact derivative). Release
+4.0 is release 2.3's function on tiles of 128 x 128 pixels with six
+1024 x 64 SRAMs, laid out by release 3.0's plan in a taller rectangle at
+115 MHz (Release 4.0: the long-tile derivative).
 
 The function and the ports are described in "Hekla-ERC interface", the kit
 update in "Hekla-ERC specification", section "Kit update", and the new
@@ -1290,6 +1293,179 @@ The limitations below that come from the notch do not apply to release
 joined from the west edge only, and the 138 markers where the map pins met
 the notch. The detailed route of ``make compact`` ends with no marker of
 the router.
+
+Release 4.0: the long-tile derivative
+-------------------------------------
+
+Release 4.0 is for the next inspector, whose sensor gives tiles of 128 x 128
+pixels, in an alignment ASIC that places the rasterizer north of the block
+as release 3.0's does. It is release 2.3's function with the tile's line
+count doubled, on six 1024 x 64 SRAM macros, laid out by release 3.0's plan
+in a taller rectangle with ``clk`` at 115 MHz ("Hekla-ERC specification",
+section "Release 4.0: the long-tile derivative"). It is not a drop-in for
+release 3.0, because its sources must send passes of 2,048 beats and words,
+its outline is taller and its pixel and result pins stand at other heights.
+The top takes release 4.0's own LEF, pin order, timing models and clock
+insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - release 3.0
+     - release 4.0
+   * - tile, beats and map words a pass
+     - 128 x 64 pixels, 1,024
+     - 128 x 128 pixels, 2,048
+   * - core clock
+     - 7.142 ns (140 MHz)
+     - 8.695 ns (115 MHz)
+   * - SRAM macros
+     - six RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um
+     - six RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x 336.46 um
+   * - outline
+     - rectangle of 1788.96 x 1409.94 um
+     - rectangle of 1788.96 x 2022.30 um
+   * - die area
+     - 2,522,326 um2
+     - 3,617,814 um2
+   * - map port
+     - north edge over the corridor, Metal2 at 2.4 um
+     - the same
+   * - other signal pins
+     - ``pix_*`` west, ``res_*`` east, the rest south
+     - the same edges, the pixel and result pins at heights that follow the
+       macros
+   * - supply pins
+     - 31 TopMetal2 straps
+     - 44 TopMetal2 straps
+   * - MIN_EDGES
+     - 11 bits
+     - 12 bits
+   * - scan chains
+     - 912 or 913 flip-flops in chains 0 to 6, 233 in chain 7
+     - 927 or 928 flip-flops in chains 0 to 6, 235 in chain 7
+   * - spare cells
+     - 50 clusters, every one complete
+     - 57 clusters, every one complete
+   * - sign-off configuration
+     - ``hekla_erc-compact``
+     - ``hekla_erc-tile128``
+
+Counts and widths of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's image source sends each pass as 2,048 beats, 128 lines of 16
+beats on both passes, and marks beat 2,047 with ``pix_last``. The
+rasterizer sends the 2,048 map words of the same pass in the same order and
+marks word 2,047 with ``map_last``. A source built for release 3.0's passes
+of 1,024 beats gives a framing error on every pass and sets SYNC_LOST. A
+pass holds up to 2,048 records, and OVERFLOW_DROPS counts the ones beyond.
+At the sustained rate a pass takes 2,048 cycles, 17.8 us at 115 MHz, so a
+result leaves every 4,096 cycles (35.6 us). The result word, its fields and
+their saturation are release 2.3's ("Hekla-ERC interface", section "Release
+4.0: the long-tile derivative").
+
+MIN_EDGES takes bits 11:0, so ``apb_pwdata[11]`` is now read and a write of
+0x800 stores 2,048. Software that relied on bit 11 being dropped must write
+the value it means. Every other register, the port budgets in ns and the
+constraints at the boundary are release 2.3's, with ``clk`` at 8.695 ns in
+place of release 3.0's 7.142 ns. The neighbours on the pixel, map and
+result streams run on the same 115 MHz clock.
+
+Outline, pins and macros of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle of 1788.96 x 2022.30 um with no notch, as wide
+as release 3.0's and taller by 612.36 um, so the abstract needs no
+``OVERLAP`` polygon. The abstract in the hand-off gives the outline, every
+pin and the obstructions.
+
+The pins follow release 3.0's map (Outline and pins of release 3.0). The
+corridor keeps its place on a die of the same width, so the 69 ``map_*``
+pins stand where release 3.0's stand, on Metal2 at a pitch of 2.4 um over
+the corridor between the two map buffers' macros. The rest of the north
+edge, above the map macros, carries no pins. The south edge is release
+3.0's. The ``pix_*`` and ``res_*`` pins are centred below the macros of
+their side, so they stand higher than in release 3.0. All signal pins stand
+on the edges as follows, with the centres of the first and last pin of each
+group from the final DEF of ``make tile128``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 10 8 38
+
+   * - edge
+     - ports
+     - layer
+     - pins
+     - span of the pin centres (um)
+   * - north
+     - ``map_*``
+     - Metal2
+     - 69
+     - x 813.12 to 976.32, at 2.4 um
+   * - west
+     - ``pix_*``
+     - Metal3
+     - 69
+     - y 475.02 to 801.78, at 4.8 um on the Metal3 tracks
+   * - east
+     - ``res_*``
+     - Metal3
+     - 66
+     - y 115.08 to 427.14, at 4.8 um on the Metal3 tracks
+   * - south
+     - ``apb_*``
+     - Metal2
+     - 81
+     - x 479.04 to 863.04, at 4.8 um
+   * - south
+     - ``pclk``, ``presetn``, ``clk``, ``rst_n``
+     - Metal2
+     - 4
+     - x 882.72 to 912.48, about 10 um apart
+   * - south
+     - ``scan_*``, ``test_mode``
+     - Metal2
+     - 18
+     - x 927.84 to 1009.44, at 4.8 um
+
+``pin_order.csv`` keeps release 1.1's columns and is written from release
+4.0's layout.
+
+``VDD`` and ``VSS`` are pins on TopMetal2 only, the horizontal straps of
+release 3.0's grid laid out on the taller rectangle. They are 5 um wide at a
+pitch of 90 um for each net, 22 for ``VDD`` at y = 78.84 + 90 k and 22 for
+``VSS`` at y = 33.84 + 90 k (k = 0 to 21), and each runs from x 10.08 to
+1778.88 um. The chip joins them with TopMetal2 straps of the same width and
+height that continue the pins. The chip must route nothing over the block
+beyond its pins, as for every release (Abstract).
+
+The six macros are RM_IHPSG13_1P_1024x64_c2_bm_bist, with ten address bits
+on ``A_ADDR`` and ``A_BIST_ADDR`` and the other pins of the 512 x 64. Their
+BIST port and bit mask are tied inside the block, so no macro pin reaches
+the boundary. Their layout is merged into the block's GDS. The kit has no
+fast view of this macro at -40 C either, so the fast models join the cells
+at -40 C with the SRAM at -55 C, as before.
+
+Hand-off of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tile128_handoff`` writes release 4.0's views into
+``build/handoff_tile128``, the set of release 3.0 made in the same way
+(Hand-off of release 3.0): GDS, abstract LEF, netlist, the functional and
+shift-mode SDC, and for each corner the SPEF and the functional and
+shift-mode timing models. ``pin_order.csv``, ``spares.csv`` and
+``clock_gates.csv`` stand beside them. The spare list has release 2.3's
+columns, with ``cluster_state`` reading ``complete`` for every cluster.
+``make tile128_models`` compares the six timing models port by port with
+release 3.0's, and the comparison, the measured power and the clock
+insertion are given in the run record "Release 4.0: the long-tile
+derivative on 1024 x 64 macros". The scan chains are stitched anew, so test
+patterns are made from release 4.0's netlist. The detailed route of ``make
+tile128`` ends with no marker of the router.
 
 Known limitations
 -----------------

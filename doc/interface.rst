@@ -14,7 +14,9 @@ Release 2.1 fixes the map port's ready signal after one-word passes
 (Release 2.1: the map-store fix, below). Release 2.3 answers a SNAPSHOT
 write that it ignores with ``apb_pslverr`` (APB3 slave, below). Release 3.0
 has release 2.3's interface in a rectangular outline with new pin places
-(Release 3.0: the compact derivative, below).
+(Release 3.0: the compact derivative, below). Release 4.0 takes tiles of
+128 x 128 pixels in passes of 2,048 beats, with a twelve-bit MIN_EDGES and
+``clk`` at 115 MHz (Release 4.0: the long-tile derivative, below).
 
 The parameter ``LANES`` (fitter lanes, default 3, legal 3 to 6) changes no
 port. It changes only how long ``pix_ready`` stays low after a beat with
@@ -976,3 +978,106 @@ to 1778.88 um.
 The scan chains are stitched anew from release 3.0's placement, so their
 lengths differ from release 2.3's and release 2.3's test patterns do not
 fit.
+
+Release 4.0: the long-tile derivative
+-------------------------------------
+
+Release 4.0 takes tiles of 128 x 128 pixels, for a sensor whose tiles are
+twice as long in the scan direction, and runs ``clk`` at 115 MHz. It is
+release 2.3's function with the tile's line count doubled, laid out by
+release 3.0's plan in a taller rectangle ("Hekla-ERC specification", section
+"Release 4.0: the long-tile derivative"). Its ports, their order and
+widths, the register addresses, the result word, the counters, the stream
+tags, the framing rules and the behaviour of the APB3 slave, the error
+answer to an ignored SNAPSHOT write included, are release 2.3's. Every pass
+is twice as long, and MIN_EDGES has a twelfth bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - releases 1.0 to 3.0
+     - release 4.0
+   * - row pass
+     - 64 lines (y = 0 to 63) of 16 beats
+     - 128 lines (y = 0 to 127) of 16 beats
+   * - column pass
+     - 128 lines (x = 0 to 127) of 8 beats
+     - 128 lines (x = 0 to 127) of 16 beats
+   * - beats and map words a pass
+     - 1,024
+     - 2,048
+   * - beat that carries ``pix_last`` and ``map_last``
+     - 1,023
+     - 2,047
+   * - records a pass before overflow drops
+     - 1,024
+     - 2,048
+   * - MIN_EDGES
+     - bits 10:0
+     - bits 11:0
+   * - ``clk``
+     - 115 MHz in releases 1.0 and 1.1, 140 MHz in releases 2.0 to 3.0
+     - 115 MHz
+
+Each tile is sent as a row pass followed by a column pass, each of exactly
+2,048 beats. A row pass carries the lines ``y = 0`` to 127 with ``x``
+ascending, and a column pass the lines ``x = 0`` to 127 with ``y``
+ascending, each line in 16 beats. Beat ``j`` of line ``l`` is beat
+``16 l + j`` of the pass and carries pixels ``8j`` to ``8j+7`` of the line
+as before. Map word ``w`` covers the pixels of pixel beat ``w``. A
+``pix_last`` or ``map_last`` on a beat other than beat 2,047, or a beat
+2,047 without it, is a framing error, and the pass ends at the flagged beat
+or at beat 2,047. OVERFLOW_DROPS counts the records past the 2,048th of a
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 7 17 6 9 37
+
+   * - address
+     - register
+     - bits
+     - field
+     - access
+     - reset
+     - function
+   * - 0x014
+     - MIN_EDGES
+     - 11:0
+     - MIN_EDGES
+     - rw
+     - 1
+     - least matched edges of a pass for a valid result
+
+MIN_EDGES reads back as written in bits 11:0. Bits 31:12 of a write are
+ignored, so a write of 0x800 or 0xFFFFF800 stores 2,048 and reads back
+0x800, a write of 0x1000 stores 0, and a write of all ones stores 4,095. Releases 1.1 to 3.0 store 0 for a write of 0x800,
+so that read-back tells release 4.0 from them. A write starts an image
+transfer or marks one pending, and each pixel pass takes the value at its
+first beat, as in release 1.1 (Registers). At 2,048 a pass needs all 2,048
+matched edges to be valid, and one with 2,047 makes its tile degenerate.
+Values from 2,049 to 4,095 make every tile degenerate, 0 turns the bound
+off, and at the reset value 1 only a pass without a matched edge is sparse.
+Software written for release 2.3 runs unchanged, except that a MIN_EDGES
+value with bit 11 set now takes effect instead of losing that bit.
+
+At 115 MHz the block takes one pass every 2,048 cycles, 17.8 us a pass or
+about 56,150 passes (28,080 tiles) a second, while no 16 consecutive beats
+of a pass hold more than 32 runs. Denser passes are processed exactly but
+take longer, as under Flow control. A result is offered 286 cycles after
+the column pass's sums are copied, as in release 2.3, and the solver
+releases both input sets when the result queue takes it. The next tile's
+row sums can arrive no earlier than 2,048 cycles after that copy, so at the
+sustained rate no pass end waits for the solver. The other cases under
+Contention and ordering are unchanged.
+
+The port budgets in ns are those under Port timing, on release 3.0's sides,
+with ``pclk`` at 50 MHz and both clocks at 25 MHz in scan shift. Release 4.0
+has its own outline, pin places, abstract, pin order and timing models
+("Hekla-ERC integration", section "Release 4.0: the long-tile derivative").
+Its scan chains are stitched anew from its own placement. Chains 0, 2 and 4
+hold 927 flip-flops, chains 1, 3, 5 and 6 hold 928, and chain 7 holds 235
+against release 3.0's 233, so test patterns must be made from release 4.0's
+netlist.

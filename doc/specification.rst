@@ -21,9 +21,13 @@ Release 2.1 fixes a fault of the map store in release 2.0 and places spare
 cells for later changes (Release 2.1: the map-store fault fixed on the
 140 MHz grade). Release 2.2 lowers the power of release 2.1 with clock gates
 inferred by synthesis, in a new layout that replaces release 2.1 in the chip
-(Release 2.2: power recovery on the 140 MHz grade). Release 3.0 lays out
-release 2.3's netlist anew in a rectangle with the map port on the north
-edge (Release 3.0: the compact derivative).
+(Release 2.2: power recovery on the 140 MHz grade). Release 2.3 answers a
+SNAPSHOT write that it ignores with an error (Release 2.3: dropped snapshot
+requests answered with an error). Release 3.0 lays out release 2.3's netlist
+anew in a rectangle with the map port on the north edge (Release 3.0: the
+compact derivative). Release 4.0 runs release 2.3's function on tiles of
+128 x 128 pixels with six 1024 x 64 macros, laid out by release 3.0's plan
+in a taller rectangle at 115 MHz (Release 4.0: the long-tile derivative).
 
 Tiles and passes
 ----------------
@@ -4228,3 +4232,843 @@ Targets of release 3.0
        the floorplan check with its probe, the port distances with their
        probe, the equivalence proof, and release 2.3's testbench on the
        final netlist
+
+Release 4.0: the long-tile derivative
+-------------------------------------
+
+The next inspector carries a sensor whose taps give tiles of 128 x 128
+pixels, twice as long in the scan direction, at the pixel rate of the
+115 MHz block, eight pixels a cycle. A longer tile holds twice the edges a
+fit, which steadies the shift and the magnification on sparse patterns. The
+alignment ASIC is release 3.0's, with the rasterizer north of the block.
+Release 4.0 is release 2.3's function with the tile's line count doubled, on
+six 1024 x 64 macros (RM_IHPSG13_1P_1024x64_c2_bm_bist) in place of the
+512 x 64, laid out by release 3.0's plan in a taller rectangle with the map
+port on the north edge. The core clock returns to release 1.0's 8.695 ns
+(115 MHz).
+
+The ports, the register addresses, the result word, the counters, the stream
+tags, the framing rules, release 2.1's claim bits and release 2.3's answer to
+an ignored SNAPSHOT write are release 2.3's ("Hekla-ERC interface", section
+"Release 4.0: the long-tile derivative"). The edge record keeps its fields,
+because the column pass already had 128 lines and the row pass 128 pixels a
+line. Every unit keeps its function except where this section states
+otherwise. Releases 1.0 to 3.0 stay as they are, and their layouts must
+still be rebuilt equal in DEF.
+
+The frozen RTL under ``rtl/``, the locked testbench under ``tb/`` and the
+locked cases under ``tests/cases`` do not change. Release 1.1's to 2.3's
+patches apply to them by context, and sign-off's testbench cannot override a
+parameter, so a tile length set by a parameter of the RTL would break the
+earlier releases and still leave the derivative's testbench on 64-line
+tiles. The derivative's RTL and testbench are therefore patches applied
+after release 2.3's (``derivative/tile128/rtl.patch`` and
+``derivative/tile128/tb.patch``). ``make tile128_src`` applies all of them
+to a copy in ``build/tile128/src``. The RTL patch adds the wrapper
+``hekla_sram_1024x64``, whose address has ten bits, and the file list names
+it in place of ``hekla_sram_512x64``. The derivative has its own design
+description (``derivative/tile128/design.json``). The reference model takes
+the tile's line count as a parameter. Its default of 64 lines must write
+every case in ``tests/cases`` byte for byte, and at 128 lines it writes the
+derivative's cases into ``tests/cases_tile128``.
+
+``make tile128_synth`` synthesizes the patched RTL with release 2.2's gated
+synthesis, its settings, gate cell and smallest group included. The kept
+sets are found as for release 2.2 (Registers on the ungated tree), in the
+derivative's own ungated synthesis. ``make tile128`` builds the layout in
+``build/tile128`` with release 3.0's stages and the derivative's settings
+(``flow/tile128.tcl``). The sign-off configuration ``hekla_erc-tile128``
+includes the locked limits file ``hekla_erc-tile128.limits.toml``. It stands
+alone rather than including release 2.3's limits, which carry the goals of
+1,024 cycles a pass and 1,024 matched edges. It holds the clocks of 8.695,
+20 and 40 ns with their uncertainties, the port budgets, drivers and loads,
+3% static drop, signals on Metal1 to Metal5, the supply on TopMetal2, a
+ceiling of 64,000 cells, and goals of at most 2,048 cycles a pass, at least
+2,048 matched edges, at most 69.0 mW on the workload and a die of at most
+3,650,000 um2. It has no frozen check, because the outline, the pins and the
+placement are new.
+
+Tiles and buffers of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both passes of a tile carry 128 lines of 128 pixels in 16 beats a line, so
+every line has the geometry of the row pass of releases 1.0 to 3.0
+(``L`` = 128 and ``W`` = 16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - releases 1.0 to 3.0
+     - release 4.0
+   * - tile
+     - 128 x 64 pixels
+     - 128 x 128 pixels
+   * - row pass
+     - 64 lines (y = 0 to 63) of 128 pixels, 16 beats a line
+     - 128 lines (y = 0 to 127) of 128 pixels, 16 beats a line
+   * - column pass
+     - 128 lines (x = 0 to 127) of 64 pixels, 8 beats a line
+     - 128 lines (x = 0 to 127) of 128 pixels, 16 beats a line
+   * - beats and map words a pass
+     - 1,024, the last flag on beat 1,023
+     - 2,048, the last flag on beat 2,047
+   * - records and matched edges a pass
+     - at most 1,024
+     - at most 2,048
+   * - edge list
+     - 2 buffers of 512 words, 2 records a word
+     - 2 buffers of 1,024 words, 2 records a word
+   * - map store
+     - 2 buffers x 2 banks of 512 words
+     - 2 buffers x 2 banks of 1,024 words
+   * - centred position ``u``
+     - ``P - 4096`` (row), ``P - 2048`` (column)
+     - ``P - 4096`` on both passes
+
+Beat ``j`` of line ``l`` is beat ``16 l + j`` of its pass. A framing error
+is a ``pix_last`` or ``map_last`` on a beat other than beat 2,047, or a beat
+2,047 without it, and the pass ends at the flagged beat or at beat 2,047.
+The edge writer packs records ``2k`` and ``2k + 1`` into word ``k`` as
+before. A pass holds at most 2,048 records in 1,024 words, and later records
+are overflow drops. Bank ``k`` of a map buffer holds the words ``w`` of the
+pass with ``w mod 2 = k`` at address ``w / 2``, so each bank holds 1,024
+words on ten address bits.
+
+The detector judges every line at ``L`` = 128, so on both passes a crossing
+whose run leaves its line (``p < 2`` or ``p > 124``) is a line-end drop. The
+line of a beat is bits 10:4 of its beat count on both passes, and beat 15 is
+the last of every line. The matcher reads the window that starts at word
+``16 l + max(0, floor((floor(P/64) - 4) / 8))`` on both passes, and a
+candidate ``q`` counts only within its line (``0 <= q < 128``). The second
+word of a window is masked whenever the window starts in beat 15 of its
+line. A window that starts in word 2,047 (bank 1, address 1,023) reads word
+2,048 as address 0 of bank 0, which is masked by the same rule. A matched
+edge takes ``u = P - 4096`` on both passes, so the matcher and the record
+reader no longer tell the passes apart.
+
+The counts and addresses that follow the pass length widen by one bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - field
+     - release 2.3
+     - release 4.0
+   * - beat count of the pixel input, word count of the map input
+     - 10 bits
+     - 11 bits
+   * - map bank address (``map_wr_word[10:1]``), map read address, macro
+       address
+     - 9 bits
+     - 10 bits
+   * - edge-list word address
+     - 9 bits
+     - 10 bits
+   * - records written in a pass (overflow once bit 11 is set)
+     - 11 bits
+     - 12 bits
+   * - matcher word numbers (``start_word``, ``out_word``)
+     - 10 bits
+     - 11 bits
+   * - prefetch entry of the matcher
+     - 25 bits
+     - 26 bits
+   * - MIN_EDGES and every copy of it
+     - 11 bits
+     - 12 bits
+
+The edge list, the map store, the sequencer, the map input and the edge
+writer change only in these widths. The counters, the result port, the
+fitter lanes and their divider do not change.
+
+The block sustains one pass every 2,048 cycles with up to 2,048 matched
+edges, within the envelope of release 1.0 (no 16 consecutive beats with
+more than 32 runs). The credit limit ``C`` = 42, the hand-over point
+``H`` = 34 (ceil((``C`` + 24) / 2) + 1), the prefetch depth of 34 records
+against the bound ``D >= H - L + 7`` = 32, the 15-cycle bound from a pass's
+last pixel to its last record and the accumulator's add of one edge a cycle
+do not depend on the pass length and are unchanged. The bound under Dense
+passes holds with ``B`` up to 2,048.
+
+Two deadlines move with the pass. The first beat of pass ``P`` + 2 is
+accepted no earlier than 2,049 cycles after the last beat of ``P``, and its
+first record reaches the head of the queue 10 cycles later, so the matcher
+must release the edge-list buffer of ``P`` no more than 2,025 cycles after
+``pass_done`` of ``P`` (Busy buffer). A pass of 2,048 records is read from 8
+to 2,055 cycles after its ``pass_done``, and its buffer is marked free 33
+cycles before the last read, at cycle 2,022, three cycles inside the bound
+as in release 1.0. A map buffer is still marked free three reads before the
+end of its pass. The solver must release both input sets before the next
+tile's row sums can arrive, no earlier than 2,048 cycles after the column
+pass's copy (Sums and widths of release 4.0).
+
+Sums and widths of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator keeps its five 36-bit signed sums and adds one edge a
+cycle. The line-end rule keeps the crossing pair of every record inside its
+line (``2 <= p <= 124``), but the fit of a record may land anywhere in its
+six-pixel run (Fitter), so the record of pair ``p`` lies within
+``64 (p - 2) <= P <= 64 (p + 4) - 1``. A single edge can therefore reach
+``u`` = -4,096 (pair 2 fitted at ``P`` = 0) or ``u`` = +4,095 (pair 124
+fitted at ``P`` = 8,191).
+
+The sums are bounded by the count of records that a line can give at each
+distance from its centre. A line gives at most one record for each pair, so
+the ``k``-th record from either end of a line (``k`` from 0) has ``|u|`` at
+most ``4096 - 64 k`` at the start of the line and ``4095 - 64 k`` at its
+end. The largest ``Suu`` of a pass of 2,048 edges takes the eight outermost
+pairs at each end of all 128 lines:
+
+.. math::
+
+   Suu \le 128 \left( \sum_{k=0}^{7} (4096 - 64 k)^2
+   + \sum_{k=0}^{7} (4095 - 64 k)^2 \right)
+   = 30{,}740{,}513{,}792 \approx 0.895 \cdot 2^{35}
+
+This lies inside the signed 36-bit range of the sums, which the bound of
+each term alone (2,048 x 4,096^2 = 2^35) would not. The other four sums
+stay far inside 36 bits on the bound of each term. The fields copied into
+the solver's input sets hold the bound of each term, so the solver does not
+depend on the argument above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 48 18 18
+
+   * - sum
+     - term
+     - bound for 2,048 edges
+     - bits copied, release 2.3
+     - bits copied, release 4.0
+   * - n
+     - 1
+     - 2,048
+     - 11, unsigned
+     - 12, unsigned
+   * - Su
+     - u
+     - ``|Su|`` <= 2,048 x 4,096 = 2^23, at most 7,405,568 from the ports
+     - 23, signed
+     - 24, signed
+   * - Suu
+     - u u
+     - 2,048 x 4,096^2 = 2^35, at most 30,740,513,792 from the ports
+     - 35, unsigned
+     - 36, unsigned
+   * - Sr
+     - r
+     - ``|Sr|`` <= 2,048 x 256 = 2^19, and +2^19 needs the 21st bit
+     - 20, signed
+     - 21, signed
+   * - Sur
+     - u r
+     - ``|Sur|`` <= 2,048 x 4,096 x 256 = 2^31
+     - 32, signed
+     - 33, signed
+
+The largest ``Su`` from the ports takes the 16 records nearest one end of
+every line. The products ``u u`` and ``u r`` keep their widths, and a pass
+is sparse when ``n`` is below the pass's 12-bit MIN_EDGES.
+
+The solver takes these widths. With ``n_x`` and ``n_y`` up to 2,048,
+``A = n_x n_y`` reaches 2^22 and is held in 23 bits. Each term of ``den``
+lies within 2^57, so its partial sums stay within 2^58 and need 60 bits.
+``|num|`` stays within 2^55, and the quotient's range check compares
+``16 |num|`` with ``den``, which needs 61 bits. The shared adder and the
+accumulator, addend, multiplicand, divisor and partial-result registers
+therefore widen from 58 to 61 bits. By the Cauchy-Schwarz inequality the input sets that the
+ports can produce would fit in 59 bits, and 58 bits are too few for them,
+but 61 bits let the width rest on the bound of each term alone. The Booth
+multiplier keeps its 24-bit operand, so each multiply-accumulate still
+takes 14 cycles. The divisor of ``sx`` and ``sy`` is ``n`` in 12 bits, and
+the quotient keeps 20 bits with its check for ``2^20`` or more.
+
+The steps and their times are those under Solver. A result is offered 286
+cycles after the column copy (14 + 84 + 84 + 25 + 39 + 39 + 1), and both
+input sets are released when it is taken, far inside the 2,048 cycles
+before the next row copy. The solver's release assertion allows 2,000
+cycles on an 11-bit counter, in place of 1,000.
+
+Registers of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass can now hold 2,048 matched edges, so MIN_EDGES widens to 12 bits to
+let software ask for all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x014
+     - MIN_EDGES
+     - 11:0
+     - rw
+     - 1
+     - least matched edges of a pass for a valid result
+
+Bits 31:12 of a write are ignored, so a write of 0x800 stores 2,048, where
+releases 1.1 to 3.0 store 0. At 2,048 a pass with exactly 2,048 matched
+edges is valid and one with 2,047 is sparse. Values from 2,049 to 4,095 make
+every tile degenerate, and 0 and the reset value 1 act as in release 1.1.
+The configuration image becomes
+``{MIN_EDGES[11:0], ENABLE, THRESHOLD[7:0], GATE[8:0]}`` (30 bits), with
+MIN_EDGES in bits 29:18, so the other fields keep their places in the
+launch register and the crossing entry of the image covers 30 bits. Every
+copy of the value that travels with a pass, in the pixel input, the edge
+writer, the sequencer, the matcher and the accumulator's product register,
+grows by one bit. The register and the launch register each gain a
+``pclk`` flip-flop, so chain 7 holds 235 flip-flops against release 3.0's
+233. ``apb_pwdata[11]`` is now read, and sign-off's list of unread inputs
+starts at ``apb_pwdata[12]``.
+
+Clock and SRAM read of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024 x 64 macro has the pins of the 512 x 64 with a tenth address bit
+(``A_ADDR[9:0]`` and ``A_BIST_ADDR[9:0]``), the same input setup and hold
+times and the same width of 784.48 um, and it stands 336.46 um tall against
+191.34 um. Its read is slower. From ``A_CLK`` to ``A_DOUT`` it takes 7.27 to
+7.41 ns at the slow corner, 0.86 ns more than the 512 x 64. The budgets
+below are formed as at release 2.0 (Budgets at 7.142 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - path
+     - how the budget is formed
+     - budget
+   * - SRAM read
+     - 7.27 to 7.41 ns from the macro clock to ``A_DOUT``, 7.63 to 7.78 ns
+       with the 5% derate, plus 0.34 ns setup at the capture register,
+       0.25 ns uncertainty and wire, about 8.4 ns
+     - about 0.2 ns inside 8.695 ns at no lead, once the derate on the
+       clock paths that the macro and the capture register do not share is
+       paid, so about 1 ns at the planned lead of 0.95 ns
+   * - SRAM inputs
+     - 8.695 ns less the lead, the pin's setup and 0.25 ns uncertainty
+     - about 6.3 ns from the input register at the macro at a lead of
+       1.2 ns
+
+At release 2.0's 7.142 ns the read would need a lead of about 1.35 ns,
+beyond the 0.6 to 1.2 ns that the clock reports of the 140 MHz releases
+accept, and would then close with no margin. Release 4.0 therefore runs
+``clk`` at 8.695 ns, where a lead of 0.6 to 1.2 ns at every macro leaves
+about 0.8 to 1.4 ns on the read. No 140 MHz grade of the derivative is
+planned. The macro inputs need the same hold as the 512 x 64's, which the
+lead covers as before.
+
+Outline of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is sized as release 3.0's (Outline of release 3.0). The new
+macro is as wide as the old one, so the core keeps release 3.0's width of
+1768.80 um. Its height follows from the core needed at 64%, rounded up to
+whole rows of 3.78 um, with margins of 10.08 um west and east and 11.34 um
+south and north. The numerator is the cell area of the derivative's first
+gated synthesis (``make tile128_synth``) with every flip-flop at the area
+of its scan twin, plus the six macros. That synthesis has 31,421 cells
+(31,427 with the macros), 6,728 flip-flops and 648 inferred clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, flip-flops at the area of their scan twins
+     - 679,803 um2
+   * - macros (6 x 784.48 x 336.46 um)
+     - 1,583,677 um2
+   * - core needed at 64%
+     - 3,536,687 um2
+   * - core width, 2 x (784.48 + 10) + 180 um snapped down to the site
+     - 1768.80 um
+   * - core height, 3,536,687 um2 over the width rounded up to rows
+     - 1999.62 um (529 rows)
+   * - core area
+     - 3,536,928 um2
+   * - utilisation
+     - 64.00% at the floorplan, 63.99% after scan replacement
+   * - die
+     - 1788.96 x 2022.30 um, 3,617,814 um2
+
+The figures are those of the floorplan stage of ``make tile128``. The
+estimate made before synthesis, release 3.0's 665,642 um2 of cells with
+about 1% added for the wider sums, solver and counters, gave about
+672,000 um2, 528 rows and a die of about 1788.96 x 2018.52 um. The
+synthesized cells are 1.2% larger and take one row more. The margins take
+80,886 um2.
+
+The project's utilisation check keeps release 3.0's band of 63.4% to 66%,
+measured on the rectangular core after scan replacement. With this
+numerator the locked bound of 3,650,000 um2 admits at most 533 rows, a
+utilisation of 63.52% or more, so at the low end of the band sign-off's
+goal on ``die_area_um2`` is the tighter limit. The rows outside the macros
+and their halos, the channels included, cover 1.85 mm2 and hold about
+0.75 mm2 of cells after layout, a local density of about 40% against about
+50% in release 3.0.
+
+Floorplan of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is release 3.0's with taller macros (Floorplan of release
+3.0). The two map buffers stand side by side along the north edge, one
+facing pair each, and the edge-list pair stands below the east map pair,
+back to back with it. No macro is rotated, so R0 faces a macro's pins south
+and MX north. Coordinates are in micrometres from the southwest corner of
+the die, as the floorplan stage of ``make tile128`` places the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance (``u_sram.u_macro`` under)
+     - lower left
+     - orientation
+     - pins face
+   * - ``u_map_store.g_buffer[0].g_bank[1]``
+     - (10.08, 1670.76)
+     - R0
+     - south
+   * - ``u_map_store.g_buffer[0].g_bank[0]``
+     - (10.08, 1273.86)
+     - MX
+     - north
+   * - ``u_map_store.g_buffer[1].g_bank[1]``
+     - (994.08, 1670.76)
+     - R0
+     - south
+   * - ``u_map_store.g_buffer[1].g_bank[0]``
+     - (994.08, 1273.86)
+     - MX
+     - north
+   * - ``u_edge_list.g_buffer[1]``
+     - (994.08, 933.66)
+     - R0
+     - south
+   * - ``u_edge_list.g_buffer[0]``
+     - (994.08, 536.76)
+     - MX
+     - north
+
+The places are snapped down to the row grid, so a channel asked at 60 um
+comes out at 60.44 um from macro edge to macro edge and holds ten rows of
+cells inside the halos. The east map pair and the edge-list pair stand back
+to back 3.74 um apart, where the n-well spacing rule (NW.b1) asks 1.8 um.
+The corridor between the map pairs' halos runs from x 804.56 to 984.08 um
+(179.52 um). Each pair stands 753.36 um tall with its halos, against about
+465 um in release 3.0, so the edge-list pair's halo reaches down to
+526.76 um above the south edge. No macro stands near the south edge, whose
+103 pins and ``clk`` entry must stay clear of every macro.
+
+The map port's registers and the write buses sit in the corridor by the
+map pins, and the matcher and the sequencer in the hub below it. The read
+capture registers stay in the channels at the macros' pins, because the
+``A_DOUT`` delay table ends at 64 fF. The edge list's channel opens west
+into the hub. The pixel input, the detector, the fitter lanes and the edge
+writer run from the west edge toward the hub, and the accumulator, the
+solver and the result port take the area below the edge-list pair, with
+the result port's 66 registers within about 300 um of the east pins.
+
+Arrangements and routing of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two arrangements were placed, given their clock trees and routed globally
+on this outline with the derivative's netlist (``make tile128_groute`` and
+``make tile128_alt_groute``, set by ``macro_arrangement`` in
+``flow/tile128.tcl`` and ``flow/tile128_alt.tcl``). One is the pairs
+described above. In the other (alt) the edge-list pair stands below the
+west map pair, beside the edge writer, with its channel opening east into
+the hub, and the accumulator and the solver stand below the east map pair.
+Both end the global route with no overflow. The tightest gcell of each lies
+at the west mouth of the northeast map channel (104% for the pairs and 102%
+for alt), and the congestion maps of both are hottest where the map
+channels open into the corridor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - pairs
+     - alt
+   * - wire length
+     - 2,848,143 um
+     - 2,933,307 um (+3.0%)
+   * - overflow of the first routes
+     - 2,663 tracks on 1,766 gcell edges
+     - 2,338 tracks on 1,346 gcell edges
+   * - worst setup, and its class
+     - +1.111 ns (fitter lanes)
+     - +0.851 ns (fitter lanes)
+   * - matcher paths
+     - +1.263 ns
+     - +1.428 ns
+   * - hold misses at ``map_data``, fast corner
+     - 18 endpoints
+     - 43 endpoints
+   * - worst chain end from its ``scan_out`` pin
+     - 278.3 um
+     - 313.9 um
+
+The pairs were kept. They need 2.9% less wire, meet setup with 0.2 to
+0.26 ns more on the fitter lanes and the accumulator and solver paths, miss
+hold at the map port on fewer endpoints before routing, and end every chain
+within 300 um of its pin. Alt has fewer overflowing edges in its first
+routes and a better matcher, but its chain 4 ends 313.9 um from its pin and
+cannot be brought within 300 um by reordering inside the chain. The
+comparison is given in full in the run record "Release 4.0: the long-tile
+derivative on 1024 x 64 macros". Alt is a run record only. It is never
+routed in detail, and ``make signoff`` builds only the pairs.
+
+Detailed routing starts only when the global route's overflow is no worse
+than that of the signed-off layouts (none at the end of release 3.0's
+global route, 15 tracks in release 2.0 and 3 gcell edges in release 2.2),
+none of it lies at a channel's mouth or in the corridor, and placed timing
+is nearly met. The detailed route must end clean, with the router's own
+markers counted. In ``make tile128`` the global route ends with no
+overflow, and the detailed route ends with no marker of the router and no
+antenna violation after repair.
+
+Pins of release 4.0
+~~~~~~~~~~~~~~~~~~~
+
+The pin map is release 3.0's (Pins of release 3.0). Every group keeps its
+edge, layer, pitch and rule of placement. Places are those of the pin
+centres in the final DEF of ``make tile128``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 8 9 22 28
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - pitch
+     - span
+   * - ``map_*``
+     - 69
+     - north
+     - Metal2
+     - 2.4 um (five Metal2 tracks)
+     - x 813.12 to 976.32
+   * - ``pix_*``
+     - 69
+     - west
+     - Metal3
+     - 4.8 um on the Metal3 tracks
+     - y 475.02 to 801.78
+   * - ``res_*``
+     - 66
+     - east
+     - Metal3
+     - 4.8 um on the Metal3 tracks
+     - y 115.08 to 427.14
+   * - ``apb_*``
+     - 81
+     - south
+     - Metal2
+     - 4.8 um
+     - x 479.04 to 863.04
+   * - ``pclk``, ``presetn``, ``clk``, ``rst_n``
+     - 4
+     - south
+     - Metal2
+     - about 10 um
+     - x 882.72 to 912.48 (``clk`` at 902.40)
+   * - ``scan_*``, ``test_mode``
+     - 18
+     - south
+     - Metal2
+     - 4.8 um
+     - x 927.84 to 1009.44
+
+The die keeps release 3.0's width and the corridor its place, so the pins of
+the north and south edges take release 3.0's places. The pixel pins are
+centred on the west edge below the west map pair's halo, and the result pins
+on the east edge below the edge-list pair's, so both stand higher than in
+release 3.0. The grid is release 3.0's, laid out on the taller rectangle,
+with 22 TopMetal2 straps of each supply net as the block's supply pins.
+
+Clock tree, scan chains and spare cells of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree follows release 3.0's plan (Clock tree of release 3.0).
+``clk`` enters on the south edge, a trunk buffer stands above the pin
+halfway to the root, and the root stands at the die's centre
+(894.48, 1011.15) in the hub below the corridor. Once the register tree is
+built, the clock pins of the six SRAMs leave it for a branch of their own.
+The map pairs hang on a splitter in the corridor between their channels,
+and the edge-list pair on a relay at the mouth of its channel that faces the
+hub. Each pair has its own buffer in its channel, and the delay buffers
+ahead of it aim the pair 0.95 ns ahead of the registers' mean at the
+placement estimate. In ``make tile128`` each map pair stands behind one
+delay buffer and the edge-list pair behind two, with an sg13g2_buf_4 as
+each pair's buffer. The lead must lie within 0.6 to 1.2 ns at every macro,
+measured on the built tree at the slow corner.
+
+The clock gates keep release 2.2's plan (Gating checks, Clock tree of
+release 2.2). The netlist holds 652 gates, the 648 that synthesis infers
+and the four of the RTL. Every gate's clock pin takes an ideal latency of
+-0.6 ns at placement, every gate drives its flip-flops through a buffer,
+every ``SCE`` is joined to ``scan_en``, the gating checks are met with
+propagated clocks after the tree and after its repair, and the kept sets
+stay off the gates.
+
+The eight chains are stitched at the scan stage in release 3.0's order,
+which ends each chain at the flip-flop nearest its ``scan_out`` pin on the
+placement of that stage. Chains 0, 2 and 4 hold 927 ``clk`` flip-flops,
+chains 1, 3, 5 and 6 hold 928, and chain 7 holds the 235 ``pclk``
+flip-flops (Registers of release 4.0). That placement is untimed, and on the
+taller die the timed placement can carry a chain's last flip-flop more than
+300 um from its pin. Before the tree is built, the clock-tree stage of
+release 4.0 (``flow/tile128_cts.tcl``) therefore moves each chain's member
+nearest its ``scan_out`` pin to the end of the chain. Members on the first
+stage of a synchroniser and members that drive an output port stay where
+they are, because no chain may end on them (Scan chains). The links are
+followed through the buffers and inverter pairs that placement repair put
+into them, and a repeater left driving nothing is removed. The chains keep
+their lengths, and hold repair, which follows the tree, sees the new links.
+
+The spare cells follow release 2.1's plan (Spare cells) on release 4.0's own
+placement. ``make tile128_plan`` runs ``eco/map_fix/plan_spares.py`` on
+``build/tile128/4_place.def``, and the clusters are placed at the clock-tree
+stage after repair. The plan gives 57 clusters, 9 of them in the three
+macro channels, with 399 spare cells and 171 tie cells, and puts every
+standard cell within 138.6 um of a cluster's centre
+(``build/logs/tile128_plan.log``). The spacing check must find every
+standard cell within 150 um of a complete cluster, the macro channels and
+the corridor included. The hand-off's spare list has release 2.3's columns,
+with every cluster complete.
+
+Power of release 4.0
+~~~~~~~~~~~~~~~~~~~~
+
+Power on the workload was estimated near 62 mW before layout. Release 2.3's
+65.9 mW at 140 MHz scales to about 54 mW at 115 MHz. At the typical corner,
+where sign-off measures power, the 1024 x 64 macro takes 33% more energy a
+read and 39% more a write than the 512 x 64, about 6 mW more, and the
+taller die adds about 2 mW of clock wire. The goal of 69.0 mW carries over.
+The measured power is stated by class (flip-flops, clock, SRAMs, other
+logic) against release 3.0's in the run record "Release 4.0: the long-tile
+derivative on 1024 x 64 macros".
+
+Testbench and cases of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's testbench keeps sign-off's twelve runs with release 2.3's
+plusargs and reads its cases from ``tests/cases_tile128``. Every case of
+release 2.3 has a counterpart of the same name at 128 lines in the run that
+plays it in release 2.3. The workload's counterpart has four tiles, the
+16,384 beats of release 2.3's eight, and matches 2,048 edges on every pass
+at one pass per 2,048 cycles. Its run prints ``FIGURE pass_cycles``, half
+the mean interval between results 2 to 4, and ``FIGURE matched_edges`` as
+before. The cases below cover the limits that the longer tile moves, and
+the model checks each of them (``python3 -m unittest
+tests/test_model.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - case
+     - tiles
+     - content
+   * - ``edges_2048``
+     - 3
+     - exactly 2,048 runs, records and matched edges in every pass, so that
+       ``n`` is 2,048 in both sets of the solver and ``A`` is 2^22
+   * - ``suu_max``
+     - 1
+     - eight matched edges at each end of every line of both passes, one of
+       them at ``u`` = -4,096, with ``Suu`` = 29,314,503,680
+       (0.853 x 2^35) in each pass
+   * - ``last_line``
+     - 1
+     - 31 matched edges on line 127 of the row pass against map words
+       2,032 to 2,047, and a record whose window reads word 2,047 and the
+       wrapped word 0, where a decoy edge lies
+   * - ``column_far``
+     - 1
+     - column-pass records only beyond pixel 63, where ``u`` > 0
+   * - ``min_edges_2048``
+     - 2
+     - MIN_EDGES at 2,048 on every pass, a tile of two passes of 2,048
+       matched edges (valid) and one whose row pass has 2,047 (degenerate)
+
+The new cases go into the existing runs other than ``workload``, whose
+activity gives the power. Each is played from a power-on reset after the
+run's cases of release 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - run
+     - cases
+     - change from release 2.3
+   * - ``workload``
+     - workload
+     - four tiles
+   * - ``dense_end``
+     - dense_end, sparse_stall, last_line
+     - last_line must give the model's result and counters, which a
+       matcher that takes the decoy across the wrap does not
+   * - ``clustered``
+     - clustered, suu_max, column_far
+     - suu_max must have runs at both ends of every line and a valid,
+       not degenerate result, and its result and counters must equal the
+       model's
+   * - ``config_change``
+     - config_change, min_edges, min_edges_2048
+     - min_edges_2048 with each configuration written 512 beats before the
+       end of the pass ahead of it, and the degenerate bit of every tile
+       must follow ``n`` < MIN_EDGES
+   * - ``drops``
+     - drops, edges_2048
+     - edges_2048 under the stall rule
+   * - ``framing``
+     - framing, workload, made by the testbench, late_tag
+     - after the core reset the pixel source restarts with two tiles while
+       the map source plays the workload's stream twice over, so that it
+       cannot run dry, and at least one result must follow. The early end
+       follows a row pass of 1,920 records.
+   * - ``one_beat``
+     - one_beat, map_one_word
+     - the counterparts
+   * - ``core_reset``
+     - workload, min_edges
+     - the counterparts
+   * - ``apb_reset``
+     - workload, min_edges
+     - ``presetn`` alone during a column pass at a MIN_EDGES above 2,048
+   * - ``reset_cdc``
+     - workload, tile 0
+     - the counterpart
+   * - ``apb``
+     - made by the testbench
+     - MIN_EDGES at 12 bits, and the saturating case at 128 lines
+   * - ``backpressure``
+     - workload played twice, sparse_stall
+     - the full result queue first holds ``pix_ready`` low in the ninth
+       pass, so the workload is played twice in a row with its counters
+       doubled, and the map source stops for 6,000 cycles in sparse_stall
+
+The ``apb`` run writes 0x800, 0xFFFFF800, 0x1FFF, 0x1000, 2,047, 2,049, 1
+and all ones to MIN_EDGES, which must read back 2,048, 2,048, 0xFFF, 0,
+2,047, 2,049, 1 and 0xFFF. The read-back pattern 0x5A5A5A5A shows that
+``apb_pwdata[11]`` is stored. The saturating case sends five tiles of
+128 lines of 128 pixels on both passes, each line giving four line-end
+drops and 123 records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - per pass
+     - five tiles
+   * - TILES
+     -
+     - 5
+   * - LINE_DROPS
+     - 512
+     - 5,120
+   * - OVERFLOW_DROPS
+     - 15,744 - 2,048 = 13,696
+     - 65,535 (136,960 saturated)
+   * - UNMATCHED
+     - 2,048
+     - 20,480
+
+The waits of the testbench double with the pass. The watchdogs end a run
+after 6 ms of simulated time or 80,000 ``clk`` cycles without a transfer on
+any port. A run waits up to 40,000 cycles without progress for its results,
+``backpressure`` holds ``res_ready`` low for up to 60,000 cycles, and
+``map_one_word`` waits 10,000 cycles for its streams to settle.
+
+``make tile128_bench`` runs the twelve runs on the derivative's RTL, one
+simulator thread a run, and ``make tile128_bench_netlist`` on its final
+netlist. The twelve runs must take under 40 s together on the RTL, as
+sign-off's testbench check measures them. That check measures about 11 to
+13 s, and ``make tile128_bench`` takes about 33 s on an idle machine and
+longer under load.
+
+Targets of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - function
+     - 128 x 128 tiles as above, the derivative's testbench passes on its
+       RTL and final netlist in twelve runs under 40 s together as
+       sign-off's testbench check measures them, every case of release 2.3
+       has its counterpart and the limit cases pass, coverage and
+       sign-off's mutants as for release 2.3, the netlist is equal to the
+       derivative's RTL, and ``rtl/``, ``tb/``, the locked cases and the
+       earlier layouts are unchanged
+   * - throughput
+     - at most 2,048 cycles a pass and at least 2,048 matched edges on the
+       workload (locked goals)
+   * - clocks
+     - 8.695 ns in func, 20 ns on ``pclk`` and 40 ns in shift, every locked
+       limit met at every corner with the updated kit
+       (``hekla_erc-tile128``)
+   * - power
+     - at most 69.0 mW on the workload, stated by class against release
+       3.0's
+   * - outline
+     - a rectangle sized from 64% utilisation, die at most 3,650,000 um2
+       (locked goal), utilisation 63.4% to 66%
+   * - macros
+     - six 1024 x 64 macros in R0 or MX facing their channels, the read
+       captures in the channels at the macros' pins
+   * - pins
+     - release 3.0's pin map, every map pin on the north edge over the
+       corridor, the result port's 66 registers within about 300 um of the
+       east pins
+   * - floorplan and routing
+     - two arrangements judged at global route with the choice recorded,
+       global-route overflow no worse than the signed-off layouts' and none
+       at a channel's mouth or in the corridor before detailed routing, a
+       clean detailed route with the router's markers counted, signals on
+       Metal1 to Metal5
+   * - power grid
+     - Metal5, TopMetal1 and TopMetal2 within the DC current limits, static
+       drop at most 3%
+   * - SRAM clock lead
+     - 0.6 to 1.2 ns at every macro at the slow corner on the built tree
+   * - hold buffers
+     - under 8% of the cell area, no delay cell
+   * - clock gates
+     - release 2.2's plan, every ``SCE`` on ``scan_en``, a buffer under
+       every gate, every gating check met with propagated clocks
+   * - scan chains
+     - chains 0 to 6 within two flip-flops of each other, every chain
+       ending within 300 um of its ``scan_out`` pin, and the shift fails
+       with one inferred gate's ``SCE`` tied low
+   * - spare cells
+     - release 2.1's plan on release 4.0's placement, about 1% of the
+       logic cells, every standard cell within 150 um of a complete cluster
+   * - project checks (``make tile128_checks``)
+     - scan shift through every chain and its gate probe, four-state reset,
+       TopMetal2 spacing, current density, utilisation against the band,
+       the clock report, spare spacing and the spare probes, the kept sets
+       and the layout's gates against the synthesis's with their probe,
+       the floorplan check with its probe, the port distances with their
+       probe, the equivalence proof, and the derivative's testbench on the
+       RTL and the final netlist
+   * - hand-off
+     - release 3.0's views for the derivative with its LEF and pin order,
+       the timing models compared port by port with release 3.0's, and the
+       interface and integration notes of the changed counts and widths
