@@ -92,6 +92,17 @@ compact_sources() {
     [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
 }
 
+# release 4.0's sources: the derivative's patches after release 2.3's, its bench on the patched RTL, and the
+# configuration's lock, design and bench
+tile128_sources() {
+    local out=$1
+    make kit_update tile128_src || return 1
+    make tile128_bench || return 1
+    signoff run signoff/hekla_erc-tile128.toml -j "$threads" --out "$out" --only lock,design,bench 2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$out.log"
+}
+
 mkdir -p build
 step model python3 -m unittest tests/test_model.py
 step sources signoff_only build/ci_sources --only lock,design,bench,coverage,mutants
@@ -101,6 +112,7 @@ step map_fix_sources map_fix_sources build/ci_map_fix
 step low_power_sources low_power_sources build/ci_low_power
 step snapshot_error_sources snapshot_error_sources build/ci_snapshot_error
 step compact_sources compact_sources build/ci_compact
+step tile128_sources tile128_sources build/ci_tile128
 step place make THREADS="$threads" place
 step checks make THREADS="$threads" checks
 step floorplan make THREADS="$threads" check_floorplan
