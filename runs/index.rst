@@ -319,3 +319,32 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - not run
      - not recorded
      - ``compact.rst``
+   * - release 4.0, release 2.3's netlist as a stand-in on 1024 x 64
+       macros, pairs
+     - layout to GDS, no sign-off
+     - 0 (+1.13 after the ECO stage)
+     - 0
+     - +0.06
+     - 0 at the end of global route
+     - not run (router's own count 0)
+     - not recorded
+     - ``tile128.rst``
+   * - release 4.0, long tiles on 1024 x 64 macros in a taller rectangle
+     - whole sign-off --record, SIGNOFF PASS (29 checks, record not
+       applicable as the run wrote the rows)
+     - 0 (+1.187)
+     - 0
+     - +0.050
+     - 0 at global route, 2,663 tracks on the first routes
+     - 0 (router's own count 0)
+     - 745,020
+     - ``tile128.rst``
+   * - release 4.0, global route of the alt arrangement
+     - global route only
+     - 0 (+0.851)
+     - 0
+     - -0.045 at a port (43 endpoints), before the routed repair
+     - 0 at the end, 2,338 tracks on the first routes
+     - not run
+     - 745,174
+     - ``tile128.rst``
