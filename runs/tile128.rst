@@ -190,10 +190,22 @@ signoff`` builds only the pairs.
 Layout
 ------
 
-The tree builder took the registers from a root at the die's centre. The
-SRAM branch put one delay stage ahead of each map pair and two ahead of the
-edge-list pair, and the final clock report gives a lead of 0.951 to 0.976 ns
-at the slow corner. Hold repair added 138 buffers, 0.17% of the cell area.
+The clock tree follows release 3.0's plan, set for the taller die in
+``flow/tile128_cts.tcl``. The ``clk`` pin at the centre of the south edge
+feeds a trunk buffer (sg13g2_buf_8) halfway up to the root, which stands at
+the die's centre, 1011 um above the south edge, in the hub below the
+corridor. The tree builder takes the registers from the root with the
+buffer list sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 and leaf clusters of
+at most 8 sinks, the Liberty fanout limit, as in release 3.0; the clock
+gates are not copied. The SRAM clock pins leave that tree and hang on a
+branch of their own: a splitter in the corridor between the map pairs'
+channels, a relay at the edge-list pair's channel mouth on the side that
+faces the hub (west in this arrangement, east in the other), and one buffer
+in each pair's channel between its two clock pins. The SRAM branch thus puts
+one delay stage ahead of each map pair and two ahead of the edge-list pair,
+and the final clock report gives a lead of 0.951 to 0.976 ns at the slow
+corner. At global route the registers' insertion delay averaged 2.116 ns
+with a spread of 0.107 ns. Hold repair added 138 buffers, 0.17% of the cell area.
 The global route ended with no overflow, and its tightest gcell (104%) lies
 at the west mouth of the northeast map channel with no overflow there. The
 detailed route's first pass had 15,625 markers of the router, and it ended
