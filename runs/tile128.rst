@@ -478,7 +478,15 @@ checks, and the record check did not apply because the run wrote the rows::
     SIGNOFF PASS hekla_erc-tile128: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Every goal passed: 2,048 cycles a pass, 2,048 matched edges, 56.93 mW and a
-die of 3,617,814 um2. Coverage reached 100% of lines and 467 of 469
+die of 3,617,814 um2. With those rows committed, ``signoff run --release`` on
+the same layout (4 threads, its own ``--out``) passed 30 checks with nothing
+open, the record check comparing all 16 figures::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hekla_erc-tile128: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its mutant draw caught 29 of 30, with the map store's read enable as the
+survivor and the edge-list one set aside by rule. Coverage reached 100% of lines and 467 of 469
 branches. The clean ``make signoff`` from a fresh checkout of cea2932
 started at 18:52, and its result is recorded in the status table of the
 README.
