@@ -152,3 +152,21 @@ front, back, wells and extra parts 0 to 5) holds no item. The rectangle's
 2,522,326 um2 of die took 1 h 40 min against 3 h 41 min for release 2.3 on
 the L, with part 4 again the longest at about 1 h 36 min. The run ends with
 sign-off's note that density was not checked.
+
+Release 4.0
+-----------
+
+Release 4.0's run (``make drc_extra_tile128``, ``DRC_JOBS=4``) started at
+18:05 on its GDS as built on 8 threads from the sources committed at
+85b44d2, beside its own sign-off runs and, from 18:52, the clean ``make
+signoff`` at cea2932. It passed with no marker in any part::
+
+    PASS  drc          3 of 3 items passed, 8748 s     (hekla_erc-tile128-extra)
+    drc with the extra rules: 8752 s
+
+Every report (``*.lyrdb`` in ``build/drc_extra/hekla_erc-tile128/drc``:
+front, back, wells and extra parts 0 to 5) holds no item. The taller
+rectangle's 3,617,814 um2 of die took 2 h 26 min against 1 h 40 min for
+release 3.0's 2,522,326 um2, with part 4 again the longest at about 2 h
+20 min. The 1024 x 64 macros are black boxes to the check, as the 512 x 64
+were, and the run ends with sign-off's note that density was not checked.

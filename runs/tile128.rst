@@ -610,8 +610,8 @@ Unchecked and weak
 ------------------
 
 - Density rules were not checked, as in every release.
-- The kit's extra DRC rules are still running on release 4.0's GDS. Their
-  result will be recorded in the run record "The kit's extra DRC rules".
+- The kit's extra DRC rules found no marker on release 4.0's GDS in 2 h 26
+  min (run record "The kit's extra DRC rules"). Density is still unchecked.
 - The clean ``make signoff`` from cea2932 had not ended when this record
   was written.
 - No formal proof covers mutant 5. Its survival rests on the argument and
