@@ -619,8 +619,8 @@ Unchecked and weak
 - Mutant 13 was set aside by rule in the earlier full sign-off and in the
   mutant-only run (``build/signoff_try/t128_mut``), both at 29 of 30. In the
   record run the proof that sets it aside ended without a verdict, so it
-  was simulated and survived. The pending row of release 4.0 names only
-  mutant 5.
+  was simulated and survived. The release run set it aside again (29 of
+  30). The pending row of release 4.0 names both mutants.
 - ``make tile128_checks`` has not yet passed as one run. The gate lists
   and the netlist runs passed separately after their fixes.
 - The current density check read the currents of the earlier full
