@@ -494,7 +494,14 @@ README.
 ``make tile128_checks`` ran on the build in 380 s and passed every check
 but the gate lists, and its netlist runs simulated the synthesis netlist
 (Attempts). The changed gate rule then passed alone, and the netlist runs
-were repeated on the final netlist after f06dfa4.
+were repeated on the final netlist after f06dfa4. At 5328af4 the whole of
+``make tile128_checks`` passed in one run on the same layout (4 threads,
+298 s, reading the currents of the record run)::
+
+    tile128_checks: every check passed in 298 s
+
+The twelve runs took 29.9 s on the RTL and 126.4 s on the final netlist
+there.
 
 .. list-table::
    :header-rows: 1
@@ -621,10 +628,9 @@ Unchecked and weak
   record run the proof that sets it aside ended without a verdict, so it
   was simulated and survived. The release run set it aside again (29 of
   30). The pending row of release 4.0 names both mutants.
-- ``make tile128_checks`` has not yet passed as one run. The gate lists
-  and the netlist runs passed separately after their fixes.
-- The current density check read the currents of the earlier full
-  sign-off, whose inputs equal the record run's.
+- The first ``make tile128_checks`` read the currents of the earlier full
+  sign-off, whose inputs equal the record run's, and the one at 5328af4
+  those of the record run.
 - Sign-off's proof against the RTL left 188 of 21,995 compare points, in
   the fitter lanes' numerators and denominators, to 64 random runs of
   20,000 cycles, as release 3.0 left 185.
