@@ -488,8 +488,9 @@ open, the record check comparing all 16 figures::
 Its mutant draw caught 29 of 30, with the map store's read enable as the
 survivor and the edge-list one set aside by rule. Coverage reached 100% of lines and 467 of 469
 branches. The clean ``make signoff`` from a fresh checkout of cea2932
-started at 18:52, and its result is recorded in the status table of the
-README.
+(8 threads, sign-off at up to 10 cores) ended with every step passed in
+230 minutes: SIGNOFF PASS for all nine layouts and every project check
+passing, with each layout equal in DEF to the one built before.
 
 ``make tile128_checks`` ran on the build in 380 s and passed every check
 but the gate lists, and its netlist runs simulated the synthesis netlist
@@ -619,8 +620,6 @@ Unchecked and weak
 - Density rules were not checked, as in every release.
 - The kit's extra DRC rules found no marker on release 4.0's GDS in 2 h 26
   min (run record "The kit's extra DRC rules"). Density is still unchecked.
-- The clean ``make signoff`` from cea2932 had not ended when this record
-  was written.
 - No formal proof covers mutant 5. Its survival rests on the argument and
   the shadow-macro simulation above.
 - Mutant 13 was set aside by rule in the earlier full sign-off and in the
