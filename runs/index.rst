@@ -331,8 +331,9 @@ deck's markers (main rules), area the standard-cell area after the stage.
      - ``tile128.rst``
    * - release 4.0, long tiles on 1024 x 64 macros in a taller rectangle
      - whole sign-off --record, SIGNOFF PASS (29 checks, record not
-       applicable as the run wrote the rows), and at release (30 checks,
-       nothing open)
+       applicable as the run wrote the rows), at release (30 checks,
+       nothing open) and in the clean ``make signoff`` at cea2932 (29
+       checks, equal in DEF)
      - 0 (+1.187)
      - 0
      - +0.050
