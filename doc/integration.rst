@@ -1025,13 +1025,14 @@ snapshot, and the snapshot in progress completes.
 Software must therefore check the answer to every SNAPSHOT write. On
 ``apb_pslverr`` it polls STATUS.SNAPSHOT_BUSY until it reads 0 and writes
 SNAPSHOT again, and it repeats this until a write completes without an
-error. A task whose write gets no error owns the snapshot that follows. The
-COUNTER registers and STATUS bits 0 and 3 hold that task's snapshot once
-SNAPSHOT_BUSY next reads 0, because every other write made in the meantime
-is refused. Reading SNAPSHOT_BUSY before a write does not give ownership,
-since another task may write between the read and the write. A single task
-that waits for SNAPSHOT_BUSY to read 0 before each write never gets the
-error.
+error. An error tells a task that its request was refused. A write without
+one reserves nothing: once SNAPSHOT_BUSY has cleared, another task's write
+is accepted and its snapshot replaces the registers, also between two reads
+of the first task. Tasks that share the block must therefore serialise the write,
+the poll and the reads in software. Reading SNAPSHOT_BUSY before a write
+does not tell whether the write will be accepted, since another task may
+write between the read and the write. A single task that waits for
+SNAPSHOT_BUSY to read 0 before each write never gets the error.
 
 Drop-in for release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~

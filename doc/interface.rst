@@ -290,7 +290,8 @@ Handshake
 A beat is transferred at each rising edge of ``clk`` at which valid and
 ready are both high. A source may leave gaps (valid low) anywhere in a pass.
 ``pix_ready`` and ``map_ready`` come from registers and do not depend on the
-same cycle's valid.
+same cycle's valid. A source may change or withdraw an offered beat while
+ready is low.
 
 Passes and beats
 ~~~~~~~~~~~~~~~~
@@ -353,7 +354,10 @@ The two ready signals are low in these cases:
        pass in progress always completes)
      - low
      - low
-   * - after a beat with ``n`` runs, for ``ceil(n / LANES) - 1`` cycles
+   * - a beat with ``n`` runs costs ``ceil(n / LANES) - 1`` cycles.
+       ``pix_ready`` is low for them once the input and skid registers are
+       both full, which at one beat a cycle is after the second beat that
+       follows. Gaps in the stream absorb them.
      - low
      -
    * - the records queued in the edge writer and the runs in the fitter
@@ -361,11 +365,17 @@ The two ready signals are low in these cases:
      - low
      -
    * - last beat of a pass, until the matcher has released that pass's
-       edge-list buffer
+       edge-list buffer. The matcher releases an edge-list buffer one cycle
+       after its record reader's last read of the pass reaches the macro, on
+       the way into its prefetch queue of 34 records, which can be before the
+       pass's map pass arrives. The reader holds at most two passes that the
+       matcher has not started.
      - low
      -
-   * - the map buffer of the pass (tag bit 0) still holds an earlier pass
-       that the matcher has not released
+   * - the map buffer of the pass (the buffers are filled in turn, one pass
+       each, from buffer 0 after a core reset, which is the tag's bit 0 while
+       the tags follow the pass count) still holds an earlier pass that the
+       matcher has not released
      -
      - low
    * - result queue full, or a solver input set still in use, once the
@@ -385,6 +395,11 @@ Result stream
 the oldest result stays on ``res_data`` until it is taken. ``res_ready`` can
 be held low for any time. The queue then fills, the solver stalls and both
 ready signals fall as above, so no result is lost.
+
+When the matcher and the solver are idle, a tile's result is offered
+``S + n + 294`` cycles after ``S = max(a + 42, w + 3)``, where ``a`` and
+``w`` are the cycles in which the column pass's last beat and last map word
+are accepted and ``n`` is its records. A degenerate tile comes sooner.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +507,8 @@ Registers
      - CORE_CONFIGURED
      - ro
      - 0
-     - the core holds a configuration image, from the last snapshot
+     - the core holds a configuration image, from the last snapshot. A
+       snapshot requested during a core reset reads 0.
    * - 0x010
      - SNAPSHOT
      - \-
@@ -713,7 +729,12 @@ counter.
      - The edge writer holds its records, the credits stop the detector and
        ``pix_ready`` falls. The last beat of the pass is not accepted until
        the matcher has released the buffer, so the hand-over always finds
-       the whole pass written, even for a pass with few or no records.
+       the whole pass written, even for a pass with few or no records. The
+       matcher releases an edge-list buffer one cycle after its record
+       reader's last read of the pass reaches the macro, on the way into its
+       prefetch queue of 34 records, which can be before the pass's map pass
+       arrives. The reader holds at most two passes that the matcher has not
+       started.
    * - A map pass is offered for a map buffer that the matcher still holds.
      - ``map_ready`` stays low until the buffer is released, after the
        matcher's last read of the earlier pass or when that pass is dropped
@@ -759,7 +780,9 @@ Resets
 is asserted asynchronously and released through a two-stage synchroniser of
 its own clock. Each must be held low for at least 40 ns (two ``pclk``
 periods), so that the other side of each handshake between the clocks sees
-it before it ends.
+it before it ends. The block is specified with ``pclk`` at 50 MHz and
+``clk`` at 115 MHz, or at up to 140 MHz in releases 2.0 to 3.0. The 40 ns
+minimum reset and the times in ns hold for these clocks.
 
 A core reset alone clears the pipelines, the buffer states, the sums, the
 result queue, the counters, SYNC_LOST, the tile number and the expected
@@ -1067,7 +1090,8 @@ At 115 MHz the block takes one pass every 2,048 cycles, 17.8 us a pass or
 about 56,150 passes (28,080 tiles) a second, while no 16 consecutive beats
 of a pass hold more than 32 runs. Denser passes are processed exactly but
 take longer, as under Flow control. A result is offered 286 cycles after
-the column pass's sums are copied, as in release 2.3, and the solver
+the column pass's sums are copied, as in release 2.3, which is
+``S + n + 294`` cycles after ``S`` as under Result stream. The solver
 releases both input sets when the result queue takes it. The next tile's
 row sums can arrive no earlier than 2,048 cycles after that copy, so at the
 sustained rate no pass end waits for the solver. The other cases under

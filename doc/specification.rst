@@ -103,8 +103,11 @@ a line), whose runs pass the line's end.
 A crossing whose run leaves its line (``p < 2`` or ``p > L-4``) is dropped
 and counted as a line-end drop. Every other crossing is issued as a run to a
 fitter lane, lowest ``p`` first. A beat with ``n`` runs takes
-``ceil(n / LANES)`` detector cycles; ``pix_ready`` is low for the extra
-cycles. The threshold used to select a run travels with it to the fitter.
+``ceil(n / LANES)`` detector cycles, so it costs ``ceil(n / LANES) - 1``
+cycles. ``pix_ready`` is low for them once the input and skid registers are
+both full, which at one beat a cycle is after the second beat that follows.
+Gaps in the stream absorb them. The threshold used to select a run travels
+with it to the fitter.
 
 Fitter
 ------
@@ -192,10 +195,12 @@ whole pass written.
 Map store
 ---------
 
-The map input registers each map word and writes it into buffer ``b`` (map
-tag bit 0). Buffer ``b`` has two banks; bank ``k`` holds the words ``w`` of
-the pass with ``w mod 2 = k`` at address ``w / 2``. Any two consecutive words
-``w`` and ``w + 1`` are read in one cycle as a 16-pixel window.
+The map input registers each map word and writes it into buffer ``b`` (the
+buffers are filled in turn, one pass each, from buffer 0 after a core reset,
+which is the tag's bit 0 while the tags follow the pass count). Buffer ``b``
+has two banks; bank ``k`` holds the words ``w`` of the pass with
+``w mod 2 = k`` at address ``w / 2``. Any two consecutive words ``w`` and
+``w + 1`` are read in one cycle as a 16-pixel window.
 
 ``map_ready`` for a pass is high only while its buffer is free. At the
 sustained rate the matcher's first read of pass ``P`` comes in the cycle after
@@ -1016,10 +1021,13 @@ back-to-back writes end with the last values in the core. STATUS.CONFIG_BUSY
 is set while a transfer is pending, while the handshake is not idle, and while
 the synchronised ``cfg_valid`` is low.
 
-Measured over random clock phases, the core holds the new image 37 to 45 ns
-after the ``pclk`` edge that ends the write, and CONFIG_BUSY reads 0 from 120
-to 160 ns after that edge. The core takes the image into a pass only at the
-pass's first beat.
+The core holds the new image one ``pclk`` period plus two to three ``clk``
+periods after the ``pclk`` edge that ends the write, 37.4 to 46.1 ns at
+115 MHz and 34.3 to 41.4 ns at 140 MHz. CONFIG_BUSY reads 0 from 120 to
+160 ns after that edge at 115 MHz. These are the ``pclk`` edges at which the
+flag changes, 120, 140 or 160 ns after the write. A read whose setup phase
+starts at or after the edge of the change returns the new value. The core
+takes the image into a pass only at the pass's first beat.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~
@@ -1040,8 +1048,11 @@ A snapshot copies the nine counters, ``SYNC_LOST`` and ``cfg_valid`` in one
 
 The held registers change only in step 2, which cannot recur until the
 ``pclk`` side has finished step 5 and raised a new request. The read registers
-are loaded 60 to 80 ns after the ``pclk`` edge that ends the write, and
-SNAPSHOT_BUSY reads 0 from 100 to 140 ns after it.
+are loaded 60 to 80 ns after the ``pclk`` edge that ends the write, and at
+115 MHz SNAPSHOT_BUSY reads 0 from 100 to 140 ns after it. These are the
+``pclk`` edges at which the registers or the flag change: the registers at
+60 or 80 ns, the flag at 100, 120 or 140 ns. A read whose setup phase starts
+at or after the edge of the change returns the new value.
 
 Reset behaviour
 ~~~~~~~~~~~~~~~
@@ -1083,15 +1094,18 @@ synchronisers are bypassed and each domain takes its reset pin directly.
      - drops its acknowledge when it sees the request low
    * - snapshot, ``pclk`` side
      - a request that is up is answered after the reset with the counts of
-       that time
+       that time, copied no later than the cycle in which the image loads,
+       so STATUS.CORE_CONFIGURED reads 0
      - request dropped, acknowledge synchroniser and read registers cleared
 
 After ``presetn`` alone, the core keeps running the pass in progress with its
 image and takes the reset image at the next pass. After ``rst_n`` alone, the
 core receives the image that the APB side reads back. With a 40 ns reset and
-no APB traffic, ``cfg_valid`` is set 35 to 45 ns after ``rst_n`` is released,
-because the ``pclk`` side has raised the request during the reset. The
-launch register of the configuration and the held registers of the snapshot
+no APB traffic, the ``pclk`` side raises the request within one ``pclk``
+period after ``rst_n`` is released, and ``cfg_valid`` is set four ``clk``
+periods to one ``pclk`` period plus three ``clk`` periods after the release,
+34.8 to 46.1 ns at 115 MHz and 28.6 to 41.4 ns at 140 MHz. The launch
+register of the configuration and the held registers of the snapshot
 have no reset, so a reset of either domain never changes data that the other
 domain may be sampling. The launch register is not loaded while ``apb_rst_n``
 is asserted nor in the first cycle after it.
@@ -1140,12 +1154,14 @@ Clocks and test
 ---------------
 
 The block has two clocks, ``clk`` for the core and ``pclk`` for the APB
-registers. They are asynchronous to each other. Every flip-flop is a scan
-flip-flop, and the block has two timing modes: functional (``func``) and scan
-shift (``shift``). The constraints of each mode are written in its own file,
-and both files serve before and after clock tree synthesis. The variable
-``clock_tree_built`` selects ideal clocks before the tree and propagated
-clocks after it.
+registers. They are asynchronous to each other. The block is specified with
+``pclk`` at 50 MHz and ``clk`` at 115 MHz, or at up to 140 MHz in releases
+2.0 to 3.0. The 40 ns minimum reset and the times in ns hold for these
+clocks. Every flip-flop is a scan flip-flop, and the block has two timing
+modes: functional (``func``) and scan shift (``shift``). The constraints of
+each mode are written in its own file, and both files serve before and after
+clock tree synthesis. The variable ``clock_tree_built`` selects ideal
+clocks before the tree and propagated clocks after it.
 
 .. list-table::
    :header-rows: 1
@@ -1540,16 +1556,17 @@ The model reads the points below as stated here, and the RTL must agree for
 the cases to pass.
 
 - A pass carries the tag of its first beat. The row or column geometry, the
-  buffer and the pairing use that tag, also when it differs from the
-  expected tag.
+  edge-list buffer of a pixel pass and the pairing use that tag, also when
+  it differs from the expected tag. A map pass takes its buffer by the pass
+  count (Map store and hand-over).
 - The expected tag of a stream advances by one after every pass, whatever
   tag the pass carried. A stream that starts at tag 2 therefore gives a tag
   error on every pass.
 - A pass counts at most one tag error, even when a wrong first tag is
   followed by a change within the pass.
-- A pixel pass ended early by ``pix_last`` judges only the pairs whose pixel
-  ``p + 3`` has arrived. The line-end pairs of its unfinished line are not
-  judged.
+- A pixel pass ended early by ``pix_last`` judges every line whose last beat
+  has arrived, its line-end pairs included, and in its unfinished line only
+  the pairs whose pixel ``p + 3`` has arrived.
 - The row set of the solver keeps its sums until the next row pass replaces
   them, and holds zeros after a core reset.
 - Because the residual is ``r = E - P``, the result is the correction from
@@ -2529,10 +2546,14 @@ at most 21.4 ns. A new capture after ``rst_n`` needs at least
 to act on the last acknowledge, and the acknowledge stays low for those
 68.6 ns against the 40 ns that the ``pclk`` side needs to see it low.
 
-The times in ns under Configuration transfer and Counter snapshot were
-measured at 115 MHz. The ``clk`` side's share of them is counted in ``clk``
-cycles, so they come out somewhat shorter in the grade. Software that waits
-for CONFIG_BUSY and SNAPSHOT_BUSY is not affected.
+Configuration transfer gives the time at which the core holds a new image
+at both frequencies. The other times in ns there and under Counter snapshot
+are ``pclk`` edges at 115 MHz. The ``clk`` side's share of them, two to
+three ``clk`` periods at each crossing, is shorter in the grade, so at
+140 MHz the read registers are still loaded 60 or 80 ns after the write, but
+CONFIG_BUSY reads 0 from 120 or 140 ns and SNAPSHOT_BUSY from 100 or 120 ns
+after it. Software that waits for CONFIG_BUSY and SNAPSHOT_BUSY is not
+affected.
 
 Budgets at 7.142 ns
 ~~~~~~~~~~~~~~~~~~~
